@@ -85,3 +85,12 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_region_cycles"
 max    = 2048
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Frozen at RTL freeze: 230.04 x 153.36 um, 1.5:1, 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max    = 35279
