@@ -647,16 +647,27 @@ north in columns, so each starts and ends at the north edge under its pins. A
 synchronizer's first stage is stitched just ahead of its second stage, so that
 no chain ends on a flop that may be metastable in functional mode.
 
-The chain lengths below are estimates from section 11. The ring domain holds
-about 850 flops: the ring node, the shadow registers, the ring counters, the
-snapshot copy and the handshake and reset synchronizers.
+The chains below are those of the final netlist of run signoff5, as the scan
+stitching wrote them (``3_place.chains``). Chains 0 to 6 split the compute
+domain's 10,433 flops into lengths that differ by at most one flop, so they are
+balanced well within the 2% that the floorplan and scan check in CI holds. Chain
+7 is as long as the ring domain is large: the ring node, the shadow registers,
+the ring counters, the snapshot copy and the handshake and reset synchronizers.
+A load shifts in as many cycles as its longest chain has flops, 1,491 at 10 ns,
+that is 14.91 us, and the ring chain finishes within that time.
 
-=============== ============== ========== ============= =======================
-Chains          Clock          Flops      Per chain     Shift of one load
-=============== ============== ========== ============= =======================
-0 to 6          ``clk``        9,400      about 1,343   13.4 us at 100 MHz
-7               ``ring_clk``   850        about 850     8.5 us at 100 MHz
-=============== ============== ========== ============= =======================
+===== ============== ================ ================= ======= =================
+Chain Clock          Input            Output            Flops   Shift at 100 MHz
+===== ============== ================ ================= ======= =================
+0     ``clk``        ``scan_in[0]``   ``scan_out[0]``   1,491   14.91 us
+1     ``clk``        ``scan_in[1]``   ``scan_out[1]``   1,490   14.90 us
+2     ``clk``        ``scan_in[2]``   ``scan_out[2]``   1,491   14.91 us
+3     ``clk``        ``scan_in[3]``   ``scan_out[3]``   1,490   14.90 us
+4     ``clk``        ``scan_in[4]``   ``scan_out[4]``   1,491   14.91 us
+5     ``clk``        ``scan_in[5]``   ``scan_out[5]``   1,490   14.90 us
+6     ``clk``        ``scan_in[6]``   ``scan_out[6]``   1,490   14.90 us
+7     ``ring_clk``   ``scan_in[7]``   ``scan_out[7]``   805     8.05 us
+===== ============== ================ ================= ======= =================
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is held at 1.
 ``scan_in`` and ``scan_out`` have 4 ns outside the block on the clock of their

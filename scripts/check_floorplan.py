@@ -20,6 +20,7 @@ MIN_ROW_PIECE = 14.0
 TOP_SIGNAL_LAYER = "M7"
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CHAINS = {index: "clk" for index in range(7)} | {7: "ring_clk"}
+BALANCE_PCT = 2.0
 ASYNC_PORTS = {"rst_n", "ring_rst_n"}
 
 # West to east along the south edge: instance pattern and orientation (DEF
@@ -395,6 +396,14 @@ def check_chains(layout, masters, chains, checks):
             or (feed[0] != "PIN" and feed[0] in components and components[feed[0]]["master"].startswith("SDFH")
                 and source(pin_net.get((feed[0], "CLK")), True) != source(pin_net.get((last, "CLK")), True)))
         checks.expect(not first_stage, f"chain {index} does not end on a synchronizer's first stage", last)
+
+    # Shift time is set by the longest chain, so the compute chains stay
+    # within BALANCE_PCT of each other.
+    compute = [len(chains[index]["flops"]) for index in chains if CHAINS.get(index) == "clk"]
+    if compute:
+        spread = 100.0 * (max(compute) - min(compute)) / max(compute)
+        checks.expect(spread <= BALANCE_PCT, f"compute chains within {BALANCE_PCT:g}% of each other",
+                      f"{min(compute)} to {max(compute)} flops, {spread:.2f}%")
 
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
     chained = {flop for chain in chains.values() for flop in chain["flops"]}
