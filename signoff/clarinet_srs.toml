@@ -6,9 +6,10 @@
 include = "signoff/clarinet_srs.limits.toml"
 design  = "design.json"
 
-# About 45,000 cells: the proofs behind the mutant and crossing checks need
-# more than the default time on a design of this size.
-patience = 3
+# About 45,000 cells. The proofs that replace power-saving mutants (clock-gate
+# enables, write enables) did not finish at 3 times the default time, so each
+# tool gets 12 times its default.
+patience = 12
 
 [files]
 synth = "build/synth/clarinet_srs.v"
