@@ -144,6 +144,46 @@ s = round(32767 sin(2 pi e / 64)), rounding half away from zero:
 T is applied for every e, e = 0 included, so e = 0 scales by 32767/32768 before
 rounding.
 
+The sat18 of R(a - b) acts only for a - b = 2\ :sup:`18` - 1, that is for
+a = 2\ :sup:`17` - 1 and b = -2\ :sup:`17` exactly, and valid data never
+reaches it at stage 5. Because \|y conj(x)\| is at most
+(2\ :sup:`15` sqrt 2)\ :sup:`2` = 2\ :sup:`31`, an LS value has a magnitude of
+at most 2\ :sup:`17` plus 0.71 for its rounding. The inputs of a stage-5
+butterfly are positions i and i + 2 of a block of four, and after stage 4
+position i holds a combination of the sixteen IFFT inputs k = i (mod 4) only.
+One of these (k = 60 to 63) is zero. Stages 1 to 4 halve four times and
+\|T(e)\| is at most 1, so a stage-5 input has a magnitude of at most 15/16 of
+131,072.71 = 122,880.7. The four R and two T of stages 1 to 4 add at most
+0.71 each. Each component of a stage-5 input is therefore at most 122,884 in
+magnitude, and \|a - b\| is at most 245,768, which is 16,375 below the limit.
+
+The extreme port values below were run through the model by
+``model/stage5_bound.py``, which fails when a difference reaches the limit or
+exceeds the bound. All y and x words are at full scale (-32768 or 32767 in each
+of I and Q). In the aligned patterns each subcarrier takes the pair of y and x
+that moves its stage-5 input furthest in one direction of one component, the
+inputs at positions 0 and 1 of the block in one direction and those at 2 and 3
+in the other. There are four frames for each block (I and Q, both signs).
+Full-scale words are sufficient because, up to rounding, a stage-4 output is
+linear in y for a given x and in x for a given y, so each of its components is
+largest at a corner of the 16-bit range. The table gives the largest \|a - b\|
+that each pattern reaches.
+
+============================================== ======= =========== ===========
+Input pattern                                  Frames  I           Q
+============================================== ======= =========== ===========
+same y and x on every subcarrier, 16 pairs     16      15,991      15,991
+aligned, blocks 0 and 1                        8       245,740     245,741
+aligned, blocks 2 and 3                        8       227,040     227,039
+aligned, blocks 4 to 15                        48      222,819     222,820
+analytic bound                                         245,768     245,768
+limit of R(a - b)                                      262,143     262,143
+============================================== ======= =========== ===========
+
+The largest differences come from block 0, with a = 122,872 and b = -122,868
+for I, and a = 122,871 and b = -122,870 for Q. The model self-test runs the
+same check on these frames.
+
 3.3 Reorder and windows
 -----------------------
 

@@ -110,10 +110,14 @@ def twiddle(e, z):
             sat_signed((r_q + (1 << 14)) >> 15, 18))
 
 
-def ifft64(samples):
-    """Natural-order input; returns the frame in bit-reversed output order."""
+def ifft64(samples, stages=6):
+    """Natural-order input; returns the frame in bit-reversed output order.
+
+    With stages below 6 the frame is returned after that stage's multiplier,
+    as the next stage's butterflies read it.
+    """
     z = [tuple(s) for s in samples]
-    for stage in range(1, 7):
+    for stage in range(1, stages + 1):
         span = 64 >> stage
         for block in range(0, 64, 2 * span):
             for i in range(block, block + span):

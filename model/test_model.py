@@ -14,6 +14,7 @@ import numpy
 from srs_model import (Block, Config, REGION_BEATS, WINDOW_STARTS, accumulate,
                        bitrev6, frame_taps, history_word, ifft64, ls_estimate,
                        report_length, window_powers)
+from stage5_bound import analytic_bound, pattern_rows, peaks, rails_frame
 
 # =============================================================================
 # Checks
@@ -75,6 +76,14 @@ def check_accumulator(antenna_powers):
     return peak
 
 
+def check_stage5(frames):
+    peak_i, peak_q, reached = peaks(frames)
+    assert not reached, "stage-5 difference limited, |a-b| I %d Q %d" % (peak_i, peak_q)
+    assert max(peak_i, peak_q) <= analytic_bound(), "|a-b| I %d Q %d above the bound" % (
+        peak_i, peak_q)
+    return max(peak_i, peak_q)
+
+
 def check_history_saturation(sums, sb_shift, wb_shift, expected):
     assert history_word(sums, [False] * 4, sb_shift, wb_shift) == expected, "history word %s" % (
         history_word(sums, [False] * 4, sb_shift, wb_shift),)
@@ -130,6 +139,7 @@ def good_inputs():
         "report_format": ([1, 2, 3, 4], 10,
                           [9 | 1 << 8, 1 | 2 << 24 | 3 << 48, 4 << 8, 10]),
         "accumulator": adversarial_frames(3, 1),
+        "stage5": [frame for _, frames in pattern_rows() for frame in frames],
         "history_saturation": ([1 << 30, 5, 6, 7], 6, 2,
                                ([(1 << 24) - 1, 0, 0, 0], (1 << 28) + 4, True)),
         "hop_tracking": ((0, 1), True, 1),
@@ -144,6 +154,7 @@ WRONG = {
     "report_length": [(12, 11)],
     "report_format": ([1, 2, 3, 4], 10, [9 | 1 << 8, 1 | 2 << 24 | 3 << 48, 4 << 7, 10]),
     "accumulator": [[[1 << 39] * 4] * 12] * 8,
+    "stage5": [rails_frame()],
     "history_saturation": ([1 << 30, 5, 6, 7], 6, 2,
                            ([(1 << 24) - 1, 0, 0, 0], (1 << 28) + 4, False)),
     "hop_tracking": ((0, 1), False, 1),
@@ -164,6 +175,8 @@ def run_check(name, value):
         check_report_format(*value)
     elif name == "accumulator":
         return check_accumulator(value)
+    elif name == "stage5":
+        return check_stage5(value)
     elif name == "history_saturation":
         check_history_saturation(*value)
     elif name == "hop_tracking":
