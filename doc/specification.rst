@@ -712,3 +712,111 @@ Chain Clock          Input            Output            Flops   Shift at 100 MHz
 In shift mode both clocks run at 10 ns and ``scan_en`` is held at 1.
 ``scan_in`` and ``scan_out`` have 4 ns outside the block on the clock of their
 chain, and functional sign-off holds ``scan_en`` at 0.
+
+13. Verification
+================
+
+The self-checking testbench drives the block at its ports only. A case
+generator derives each run's stimulus, register accesses and expected reports
+from the reference model, and the testbench compares every report beat and
+register read with them. Three runs, reset_ring, reset_compute and
+reset_both, pull the resets from a random start state. Their sweeps hold each
+pin for exactly its minimum length (interface document, section 6).
+
+13.1 Handshake timing
+---------------------
+
+Each reset run places its reset against the three handshakes of the interface
+document, sections 5.2 to 5.4. Ring edges are counted from the ``ring_clk``
+edge that samples the write starting the handshake (edge 0), and clk edges
+from the first ``clk`` edge after it. The table gives the edges at which the
+RTL moves with an idle datapath, as seen in runs reset_ring and reset_compute.
+
+==================== ========= ============= ========= ============= ==========
+Handshake            Request   Acknowledge   Request   Acknowledge   Done set,
+                     rises     rises         falls     falls         busy clear
+                     (ring)    (clk)         (ring)    (clk)         (ring)
+==================== ========= ============= ========= ============= ==========
+commit               0         52            7         77            10
+snapshot             0         2             3         34            6
+base-sequence write  0         5             3         33 to 34      6
+==================== ========= ============= ========= ============= ==========
+
+The acknowledge falls after the ring edge that drops the request, so its clk
+edge moves by one with the phase between the clocks.
+
+13.2 Reset sweeps
+-----------------
+
+A domain is in reset from the second edge of its clock after its pin falls.
+The offsets below give that edge, in the clock named, and every offset of a
+range is run once. Each span starts one edge before the starting write and
+ends one edge after done sets, so it holds both phases of the handshake: the
+request rising until its acknowledge rises, and the request falling until the
+acknowledge falls and done sets. The rise and fall column splits each range at
+the edge where the request falls. In reset_both the pins fall together, first
+stepped by ring edges over the whole span and then by clk edges over the
+compute-side part, from the request's first sampling edge to one edge after
+the acknowledge falls.
+
+After every reset the run checks the outcome in the table and that no
+handshake stays busy. It then commits a configuration and sends a region whose
+reports are compared with the model's. After a compute reset the region's first
+beat is offered in the first cycle after the reset and must be taken in it.
+Where the table allows two outcomes, a run accepts either of them and nothing
+else.
+
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| Run             | Handshake             | Offsets           | Rise, fall        | Checks after the reset                             |
++=================+=======================+===================+===================+====================================================+
+| reset_ring      | commit                | ring edges -1 to  | -1 to 6, 7 to 11  | ``STATUS``, the shadow, ``BSEQ_I``, the ring       |
+|                 |                       | 11                |                   | counters and the snapshot copies read 0. A write   |
+|                 |                       |                   |                   | at edge -1 is lost, and one at edge 0 is taken     |
+|                 |                       |                   |                   | without a response. The active configuration is    |
+|                 |                       |                   |                   | the old one at edge -1, the old or the new one     |
+|                 |                       |                   |                   | from 0 to 9, and the new one from 10 on.           |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_ring      | snapshot              | ring edges -1 to  | -1 to 2, 3 to 7   | As for the commit. The next snapshot copies the    |
+|                 |                       | 7                 |                   | compute counters.                                  |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_ring      | base-sequence write   | ring edges -1 to  | -1 to 2, 3 to 7   | As for the commit. The word is the old one at edge |
+|                 |                       | 7                 |                   | -1, either from 0 to 5, and the new one from 6 on. |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_compute   | commit                | clk edges -1 to   | -1 to 73, 74 to   | Commit done sets and the shadow is kept. The new   |
+|                 |                       | 108               | 108               | configuration is served after the reset below edge |
+|                 |                       |                   |                   | 52. From 52 to 106 it is served again or cleared,  |
+|                 |                       |                   |                   | and from 107 on it is cleared.                     |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_compute   | snapshot              | clk edges -1 to   | -1 to 31, 32 to   | Snapshot done sets. The four snapshot copies all   |
+|                 |                       | 65                | 65                | read 0 below edge 2, all 0 or all the counters     |
+|                 |                       |                   |                   | from before the reset from 2 to 63, and the        |
+|                 |                       |                   |                   | counters from 64 on. Each counter is above 0       |
+|                 |                       |                   |                   | before the reset.                                  |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_compute   | base-sequence write   | clk edges -1 to   | -1 to 31, 32 to   | The write is performed at every offset.            |
+|                 |                       | 65                | 65                |                                                    |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_compute   | none (datapath)       | clk edges 71 to   |                   | The reports sent before the reset are a prefix of  |
+|                 |                       | 75, 519 to 523    |                   | the region's expected reports. The last samples of |
+|                 |                       | and 609 to 623    |                   | frames 0 and 7 enter the IFFT in the cycles from   |
+|                 |                       | after a region's  |                   | edges 72 and 520, and the history reads of the     |
+|                 |                       | last beat         |                   | first three reports are pending in the cycles from |
+|                 |                       |                   |                   | 612, 617 and 622.                                  |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_both      | commit                | ring edges -1 to  | -1 to 6, 7 to 11, | The ring registers read 0 as in reset_ring. The    |
+|                 |                       | 11, then clk      | then -1 to 73, 74 | active configuration is empty, or the new one if   |
+|                 |                       | edges -1 to 78    | to 78             | the commit was served between the two resets. It   |
+|                 |                       |                   |                   | is empty at ring edge -1 and from 10 on.           |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_both      | snapshot              | ring edges -1 to  | -1 to 2, 3 to 7,  | The ring registers and the snapshot copies read 0. |
+|                 |                       | 7, then clk edges | then -1 to 31, 32 | The next snapshot copies the compute counters      |
+|                 |                       | -1 to 35          | to 35             | counted since the reset.                           |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_both      | base-sequence write   | ring edges -1 to  | -1 to 2, 3 to 7,  | The ring registers read 0. The word is the old one |
+|                 |                       | 7, then clk edges | then -1 to 31, 32 | at ring edge -1, either from 0 to 5 and over the   |
+|                 |                       | -1 to 35          | to 35             | clk edges, and the new one from 6 on.              |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+
+The outcome of a region is judged from its reports, and the base-sequence word
+from the reports of a region read with its comb mapped. A word that was left
+open is written again before its comb is mapped a second time.

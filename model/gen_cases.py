@@ -48,10 +48,21 @@ OP_NOTE         = 0x18
 OP_RESET_WAIT   = 0x19
 OP_RING_BURST   = 0x1A
 OP_RESET_HOLD   = 0x1B
+OP_RESET_AT     = 0x1C
+OP_READ_GROUP   = 0x1D
 
 RESET_COMPUTE = 1
 RESET_RING    = 2
 RESET_BOTH    = 3
+
+# Reset anchors: the edge that samples the next ring word, the first clk edge
+# after it, or the clk edge that took the last beat of a region. A pin falls
+# a fixed phase after an edge of the anchor's clock, clear of both clocks.
+ANCHOR_RING   = 0
+ANCHOR_CLK    = 8
+ANCHOR_TLAST  = 16
+RING_PHASE_PS = 3700
+CLK_PHASE_PS  = 300
 
 REGION_CYCLES = 2048
 CLK_PS        = 941
@@ -156,6 +167,7 @@ class Scenario:
         self.stimulus = []
         self.stimulus_index = {}
         self.expected = []
+        self.expected_index = {}
         self.counters_known = True
         self.op(OP_WATCHDOG, watchdog_us)
 
@@ -166,7 +178,9 @@ class Scenario:
     # Ring
     # -------------------------------------------------------------------------
 
-    def write(self, address, data, lost=False, node_count=0):
+    def write(self, address, data, lost=False, node_count=0, echo=True):
+        """A write; a lost one changes nothing, and one without echo has its
+        response dropped by a reset that starts right after it."""
         data &= 0xFFFF
         if not lost and node_count == 0:
             self.block.ring_write(address, data)
@@ -175,7 +189,7 @@ class Scenario:
             reply = (1 << 31) | (1 << 27) | (address << 16) | data
         else:
             reply = word - (1 << 28)
-        self.op(OP_RING, 0 if lost else 1, word, reply | (0xFFFFFFFF << 32))
+        self.op(OP_RING, 1 if echo and not lost else 0, word, reply | (0xFFFFFFFF << 32))
 
     def read(self, address, value=MODEL):
         """Reads a register and checks it against the model; None leaves data unchecked."""
@@ -210,6 +224,13 @@ class Scenario:
 
     def read_check(self, address, first, second, mask=0xFFFF):
         self.op(OP_READ_CHECK, address, (second << 16) | first, mask)
+
+    def read_group(self, checks):
+        """Registers that must all read their first value, or all their second."""
+        self.op(OP_READ_GROUP, 1)
+        for address, first, second in checks:
+            self.read_check(address, first, second)
+        self.op(OP_READ_GROUP, 0)
 
     def wait_clk(self, cycles):
         self.op(OP_WAIT_CLK, cycles)
@@ -301,11 +322,15 @@ class Scenario:
         return reports
 
     def add_expected(self, reports):
+        key = tuple(tuple(report.beats) for report in reports)
+        if key in self.expected_index:
+            return self.expected_index[key]
         start = len(self.expected)
         for report in reports:
             for index, (data, mask) in enumerate(report.beats):
                 self.expected.append((data, mask, index == len(report.beats) - 1))
-        return start, len(self.expected) - start
+        self.expected_index[key] = (start, len(self.expected) - start)
+        return self.expected_index[key]
 
     def expect(self, reports):
         if reports:
@@ -340,6 +365,17 @@ class Scenario:
         kind |= 0 if wait else 4
         shape = (offset_ps & 0xFFFFFFFF) | (compute_cycles << 32) | (ring_cycles << 48)
         self.op(OP_RESET, kind, delay_ps, shape)
+
+    def reset_at(self, kind, first, anchor=ANCHOR_RING, region=1):
+        """Pulls the pins at their minimum lengths, so that the domain is in
+        reset from edge `first` of the anchor's clock on (edge 0 is the
+        anchor). OP_RESET_WAIT ends it."""
+        if anchor == ANCHOR_RING:
+            offset = (first - 2) * RING_PS + RING_PHASE_PS
+        else:
+            offset = (first - 2) * CLK_PS + CLK_PHASE_PS
+        selector = anchor | (region << 8 if anchor == ANCHOR_TLAST else 0)
+        self.op(OP_RESET_AT, kind | selector, offset, (8 << 32) | (8 << 48))
 
     # -------------------------------------------------------------------------
     # Output
@@ -877,8 +913,350 @@ def mid_traffic(s, kind, regions, config, delay=700):
     s.drain()
 
 
+# -----------------------------------------------------------------------------
+# Handshake sweeps
+# -----------------------------------------------------------------------------
+
+# Handshake timing of the RTL with an idle datapath. Ring edges count from
+# the edge that samples the starting write, clk edges from the first clk edge
+# after it. A reset that lands between the acknowledge and done may find the
+# request served or not. Before and after, the interface fixes the outcome.
+COMMIT_ACK_CLK     = 52
+COMMIT_SIDE_CLK    = 77
+COMMIT_DONE_RING   = 10
+SNAPSHOT_ACK_CLK   = 2
+SNAPSHOT_SIDE_CLK  = 34
+SNAPSHOT_DONE_RING = 6
+BSEQ_SIDE_CLK      = 34
+BSEQ_DONE_RING     = 6
+
+PROBE_QUIET = 900
+BSEQ_COMBS  = (1, 2)
+
+
+def clk_after(ring_edges):
+    """First clk edge that is sure to come after the given ring edge."""
+    return -(-ring_edges * RING_PS // CLK_PS)
+
+
+def ring_span(done):
+    """Ring edges from one before the write to one after done."""
+    return range(-1, done + 2)
+
+
+def clk_span(last):
+    return range(-1, last + 2)
+
+
+class Sweep:
+    """One reset kind and anchor, stepped over the three handshakes."""
+
+    def __init__(self, s, kind, anchor, probe, probes, bseq_configs):
+        self.s = s
+        self.kind = kind
+        self.anchor = anchor
+        self.probe = probe
+        self.probes = probes
+        self.bseq_configs = bseq_configs
+        self.open_words = {}
+
+    @property
+    def ring_known(self):
+        """The ring edge of the reset is known, so a lost write can be told."""
+        return self.kind & RESET_RING and self.anchor == ANCHOR_RING
+
+    # -------------------------------------------------------------------------
+    # Steps shared by the handshakes
+    # -------------------------------------------------------------------------
+
+    def start(self, first, address, data):
+        """The write that starts a handshake, with the reset placed against it.
+        The ring takes a write in its first reset cycle but drops the response."""
+        s = self.s
+        s.sync()
+        s.reset_at(self.kind, first, self.anchor)
+        lost = self.ring_known and first <= -1
+        echo = not (self.ring_known and first <= 0)
+        s.write(address, data, lost=lost, echo=echo)
+        s.op(OP_RESET_WAIT)
+        return lost
+
+    def cleared_registers(self):
+        """After a ring reset: status, shadow, counters and snapshot copies read 0."""
+        s = self.s
+        port = self.probes[0].window_port(PROBE_COMB, 0)
+        for address in (REG_STATUS, REG_SHIFTS, REG_BSEQ_I, REG_DROP_SHADOW, REG_DROP_BSEQ_BUSY,
+                        REG_DROP_BSEQ_MAPPED, REG_DROP_REGIONS, REG_REGIONS_READ, REG_REPORTS_SENT,
+                        REG_PORT_MAP + WINDOWS * PROBE_COMB, REG_HOP_COUNT + port):
+            s.read(address)
+
+    def verdict(self, first, lost, ack_clk, done_ring, early, late):
+        """Outcomes that the interface allows for a reset landing at `first`."""
+        if self.anchor == ANCHOR_RING:
+            if lost:
+                return [early]
+            if first >= done_ring:
+                return [late]
+        elif self.kind == RESET_COMPUTE:
+            if first < ack_clk:
+                return [early]
+            if first >= clk_after(done_ring):
+                return [late]
+        return [early, late]
+
+    def works_again(self, config):
+        """A commit and a region whose reports are checked."""
+        s = self.s
+        s.commit(config)
+        s.send(self.probe)
+        s.drain(timeout=6000, quiet=50)
+
+    def other_probe(self):
+        active = self.s.block.active.port_map
+        return self.probes[1] if active == self.probes[0].port_map else self.probes[0]
+
+    # -------------------------------------------------------------------------
+    # Commit
+    # -------------------------------------------------------------------------
+
+    def commit(self, first):
+        s = self.s
+        target = self.other_probe()
+        s.load_shadow(target)
+        lost = self.start(first, REG_CONTROL, 1)
+
+        # before: abandoned, or served after the compute reset
+        # after: applied, then kept or cleared
+        before = copy.deepcopy(s.block)
+        after = copy.deepcopy(s.block)
+        if self.kind == RESET_RING:
+            before.abandon_commit()
+            after.apply_commit()
+        elif self.kind == RESET_COMPUTE:
+            before.compute_reset()
+            before.apply_commit()
+            after.apply_commit()
+            after.compute_reset()
+        else:
+            before.abandon_commit()
+            before.compute_reset()
+            after.compute_reset()
+            if not lost:
+                after.apply_commit()
+        if self.kind & RESET_RING:
+            before.ring_reset()
+            after.ring_reset()
+        if self.kind == RESET_BOTH:
+            # nothing kept, or the commit served between the two resets
+            ended = self.ring_known and first >= COMMIT_DONE_RING
+            allowed = [before] if lost or ended else [before, after]
+        else:
+            allowed = self.verdict(first, lost, COMMIT_ACK_CLK, COMMIT_DONE_RING, before, after)
+
+        # the region that shows the active configuration, offered in the
+        # first cycle after a compute reset
+        s.op(OP_COLLECT)
+        s.send(self.probe, read=False)
+        outcomes = probe_outcomes(s, self.probe, allowed)
+        s.block, s.counters_known = settle(allowed, allowed[0])
+        if self.kind & RESET_RING:
+            self.cleared_registers()
+        else:
+            s.poll(REG_STATUS, 0x2, 0x3)
+            s.read(REG_SHIFTS)
+            s.read(REG_PORT_MAP + WINDOWS * PROBE_COMB)
+        s.wait_ingress()
+        s.alternatives(outcomes, PROBE_QUIET)
+        self.works_again(self.other_probe())
+
+    # -------------------------------------------------------------------------
+    # Snapshot
+    # -------------------------------------------------------------------------
+
+    def snapshot(self, first):
+        s = self.s
+        config = self.other_probe()
+        if self.kind == RESET_COMPUTE:
+            # every counter away from 0, so that a copy from before the reset shows
+            s.send(malformed(self.probe, beats=5))
+            s.write(REG_BASE_SEQ + 64 * PROBE_COMB + 63, 0x5A5A)
+            s.poll(REG_STATUS, 0, 0x10)
+            s.block.apply_bseq()
+            s.wait_ingress()
+            assert s.counters_known
+        counters = [s.block.drop_bseq_mapped, s.block.drop_regions, s.block.regions_read,
+                    s.block.reports_sent]
+        lost = self.start(first, REG_CONTROL, 2)
+        if self.kind & RESET_COMPUTE:
+            s.block.compute_reset()
+            s.counters_known = True
+            s.send(self.probe, read=False)
+        if self.kind & RESET_RING:
+            s.block.ring_reset()
+            self.cleared_registers()
+            s.commit(config)
+        else:
+            zeros = [0, 0, 0, 0]
+            allowed = self.verdict(first, lost, SNAPSHOT_ACK_CLK, SNAPSHOT_DONE_RING, zeros, counters)
+            s.write(REG_CONTROL, 1)
+            s.poll(REG_STATUS, 0xA, 0xF)
+            s.block.apply_commit()
+            s.block.snapshot_busy = False
+            s.block.snapshot_done = True
+            s.read_group([(REG_DROP_BSEQ_MAPPED + i, allowed[0][i], allowed[-1][i]) for i in range(4)])
+            s.block.snapshot_values = allowed[0]
+            s.block.snapshot_known = len(allowed) == 1
+        if self.kind == RESET_RING:
+            s.send(self.probe)
+        else:
+            s.read_region(self.probe)
+        s.drain(timeout=6000, quiet=50)
+        if self.kind & RESET_RING:
+            s.snapshot()
+
+    # -------------------------------------------------------------------------
+    # Base-sequence write
+    # -------------------------------------------------------------------------
+
+    def bseq(self, first):
+        s = self.s
+        mapped = [comb for comb in BSEQ_COMBS if s.block.active.comb_mapped(comb)]
+        comb = BSEQ_COMBS[1] if BSEQ_COMBS[0] in mapped else BSEQ_COMBS[0]
+        config = self.bseq_configs[comb]
+
+        # a word that an earlier reset left open is written again first
+        if comb in self.open_words:
+            m = self.open_words.pop(comb)
+            word = (s.rng.randrange(-30000, 30000), s.rng.randrange(-30000, 30000))
+            s.write(REG_BSEQ_I, word[0])
+            s.write(REG_BASE_SEQ + 64 * comb + m, word[1])
+            s.poll(REG_STATUS, 0, 0x10)
+            s.block.apply_bseq()
+
+        m = s.rng.randrange(60)
+        address = 64 * comb + m
+        word = (s.rng.randrange(-30000, 30000), s.rng.randrange(-30000, 30000))
+        if s.block.base_sequence[address] == word:
+            word = (word[0] ^ 0x100, word[1])
+        old = s.block.base_sequence[address]
+        s.write(REG_BSEQ_I, word[0])
+        lost = self.start(first, REG_BASE_SEQ + address, word[1])
+        if not lost:
+            s.block.apply_bseq()
+        if self.kind & RESET_COMPUTE:
+            s.block.compute_reset()
+        if self.kind & RESET_RING:
+            s.block.ring_reset()
+        if self.kind == RESET_COMPUTE:
+            words = [word]
+        else:
+            words = self.verdict(first, lost, 0, BSEQ_DONE_RING, old, word)
+
+        # the comb is mapped and a region read with it, offered in the first
+        # cycle after a compute reset
+        if self.kind & RESET_COMPUTE:
+            s.op(OP_COLLECT)
+            s.send(self.probe, read=False)
+        if self.kind & RESET_RING:
+            self.cleared_registers()
+        s.load_shadow(config)
+        s.write(REG_CONTROL, 1)
+        s.poll(REG_STATUS, 0x2, 0x13)
+        s.block.apply_commit()
+        if self.kind == RESET_RING:
+            s.op(OP_COLLECT)
+            s.send(self.probe, read=False)
+        allowed = []
+        for value in words:
+            block = copy.deepcopy(s.block)
+            block.base_sequence[address] = value
+            allowed.append(block)
+        outcomes = probe_outcomes(s, self.probe, allowed)
+        s.block = allowed[0]
+        s.wait_ingress()
+        s.alternatives(outcomes, PROBE_QUIET)
+        if len(words) > 1:
+            self.open_words[comb] = m
+
+    def close_words(self):
+        """Writes again every word that a reset left open, with no comb mapped."""
+        s = self.s
+        s.commit(Config())
+        for comb, m in sorted(self.open_words.items()):
+            word = (s.rng.randrange(-30000, 30000), s.rng.randrange(-30000, 30000))
+            s.write(REG_BSEQ_I, word[0])
+            s.write(REG_BASE_SEQ + 64 * comb + m, word[1])
+            s.poll(REG_STATUS, 0, 0x10)
+            s.block.apply_bseq()
+        self.open_words = {}
+
+    # -------------------------------------------------------------------------
+    # Datapath
+    # -------------------------------------------------------------------------
+
+    def datapath(self, first):
+        """A compute reset at clk edge `first` after the region's last beat,
+        and a beat offered in the first cycle after it."""
+        s = self.s
+        s.op(OP_COLLECT)
+        s.op(OP_MARK_TLAST)
+        s.send(self.probe, read=False)
+        reports = s.block.read_region(self.probe)
+        s.reset_at(RESET_COMPUTE, first, ANCHOR_TLAST, 1)
+        s.op(OP_RESET_WAIT)
+        s.block.compute_reset()
+        s.send(self.probe, read=False)
+        s.write(REG_CONTROL, 1)
+        start, count = s.add_expected(reports)
+        s.op(OP_PREFIX_CHECK, start, count, 10)
+        s.poll(REG_STATUS, 0x2, 0x3)
+        s.block.apply_commit()
+        s.read_region(self.probe)
+        s.drain(timeout=6000, quiet=50)
+
+
+def sweep_setup(s):
+    """Probe configurations on comb 1, and one for each comb that the
+    base-sequence sweep writes. Their ports keep a hop count of 1."""
+    ports = s.rng.sample(range(1, 63), 24)
+    probes = [comb_config(PROBE_COMB, ports[:12]), comb_config(PROBE_COMB, ports[12:])]
+    bseq_configs = {comb: comb_config(comb, ports[:12]) for comb in BSEQ_COMBS}
+    for config in probes + list(bseq_configs.values()):
+        for port in ports:
+            config.hop_count[port] = 1
+    return probes, bseq_configs
+
+
+def sweep(s, kind, anchor, probe, spans, note):
+    """Steps the reset over each handshake; spans gives the edges for each."""
+    probes, bseq_configs = sweep_setup(s)
+    run = Sweep(s, kind, anchor, probe, probes, bseq_configs)
+    s.commit(probes[0])
+    s.sync()
+    s.note(note)
+    for first in spans[0]:
+        run.commit(first)
+    s.note(note + 1)
+    for first in spans[1]:
+        run.snapshot(first)
+    s.note(note + 2)
+    for first in spans[2]:
+        run.bseq(first)
+    run.close_words()
+    s.commit(probes[0])
+    return run
+
+
+def finish(s, config):
+    s.commit(config)
+    s.send(channel_region(s.rng, s.block.base_sequence, 0))
+    s.drain()
+    s.snapshot()
+    return s
+
+
 def run_reset_ring():
-    s = Scenario("reset_ring", 10, 500)
+    s = Scenario("reset_ring", 10, 400)
     config = full_config(hop_rule=lambda port: 1)
     sequences = {comb: base_words(s.rng) for comb in range(4)}
     s.setup([0, 1, 2, 3], config, sequences)
@@ -906,72 +1284,24 @@ def run_reset_ring():
     s.read(REG_SHIFTS)
     s.sync()
 
-    # commit handshake, reset at each ring cycle
-    s.note(3)
-    probe = probe_config(s.rng, 0)
-    s.commit(probe)
-    s.sync()
-    probe_region = channel_region(s.rng, s.block.base_sequence, 0)
-    for step in range(14):
-        target = probe_config(s.rng, step + 1)
-        s.load_shadow(target)
-        s.sync()
-        s.write(REG_CONTROL, 1)
-        s.reset(RESET_RING, step * RING_PS + 3700)
-        old = copy.deepcopy(s.block)
-        old.abandon_commit()
-        new = copy.deepcopy(s.block)
-        new.apply_commit()
-        for block in (old, new):
-            block.ring_reset()
-        s.block = new
-        s.read(REG_STATUS)
-        s.op(OP_COLLECT)
-        s.send(probe_region, read=False)
-        outcomes = probe_outcomes(s, probe_region, (old, new))
-        s.block = new
-        s.wait_ingress()
-        s.alternatives(outcomes, 1600)
-        s.commit(probe_config(s.rng, step + 20))
-        s.sync()
+    # each ring cycle of the three handshakes
+    probe = channel_region(s.rng, s.block.base_sequence, 0)
+    spans = (ring_span(COMMIT_DONE_RING), ring_span(SNAPSHOT_DONE_RING), ring_span(BSEQ_DONE_RING))
+    sweep(s, RESET_RING, ANCHOR_RING, probe, spans, 3)
+    return finish(s, config)
 
-    # snapshot handshake
-    s.note(4)
-    s.snapshot()
-    for step in range(10):
-        s.write(REG_CONTROL, 2)
-        s.reset(RESET_RING, step * RING_PS + 6100)
-        s.block.ring_reset()
-        s.read(REG_STATUS)
-        for address in (REG_DROP_BSEQ_MAPPED, REG_DROP_REGIONS, REG_REGIONS_READ, REG_REPORTS_SENT):
-            s.read(address)
-        s.snapshot()
 
-    # base-sequence handshake, rewritten after each reset
-    s.note(5)
-    s.commit(comb_config(0, list(range(40, 52))))
-    words = sequences[PROBE_COMB]
-    for step in range(16):
-        m = step * 3
-        s.write(REG_BSEQ_I, 0x7000 + step)
-        s.write(REG_BASE_SEQ + 64 * PROBE_COMB + m, 0x6000 + step)
-        s.reset(RESET_RING, step * RING_PS + 2900)
-        s.block.ring_reset()
-        s.poll(REG_STATUS, 0, 0x10)
-        words[m] = (s.rng.randrange(-30000, 30000), s.rng.randrange(-30000, 30000))
-        s.write(REG_BSEQ_I, words[m][0])
-        s.write(REG_BASE_SEQ + 64 * PROBE_COMB + m, words[m][1])
-        s.poll(REG_STATUS, 0, 0x10)
-        s.block.apply_bseq()
-    s.commit(probe_config(s.rng, 40))
-    s.send(channel_region(s.rng, s.block.base_sequence, 0))
-    s.drain()
-    s.snapshot()
-    return s
+# The probe region's timing with one comb mapped and the read side idle, in
+# clk edges after its last beat: the last sample of frame f enters the IFFT
+# at edge 73 + 64 f, and the first report's history read is pending from
+# edge 612 on, the next ones every five or six edges.
+IFFT_LAST_SAMPLE = 73
+FRAME_EDGES      = 64
+REPORT_READ      = 612
 
 
 def run_reset_compute():
-    s = Scenario("reset_compute", 11, 600)
+    s = Scenario("reset_compute", 11, 1800)
     config = full_config(hop_rule=lambda port: 1 if port % 3 else 2)
     sequences = {comb: base_words(s.rng) for comb in range(4)}
     s.setup([0, 1, 2, 3], config, sequences)
@@ -984,81 +1314,25 @@ def run_reset_compute():
         mid_traffic(s, RESET_COMPUTE, regions, config, delay)
         s.snapshot()
 
-    # commit handshake, reset at each compute cycle
-    s.note(3)
-    s.commit(probe_config(s.rng, 0))
-    probe_region = channel_region(s.rng, s.block.base_sequence, 0)
-    offsets = [1000 + k * CLK_PS for k in range(32)] + [1000 + k * CLK_PS for k in range(32, 120, 4)]
-    for step, offset in enumerate(offsets):
-        target = probe_config(s.rng, step + 1)
-        s.load_shadow(target)
-        s.sync()
-        s.write(REG_CONTROL, 1)
-        s.reset(RESET_COMPUTE, offset)
-        served = copy.deepcopy(s.block)
-        served.compute_reset()
-        served.apply_commit()
-        completed = copy.deepcopy(s.block)
-        completed.apply_commit()
-        completed.compute_reset()
-        s.op(OP_COLLECT)
-        s.send(probe_region, read=False)
-        outcomes = probe_outcomes(s, probe_region, (served, completed))
-        s.block, s.counters_known = settle((served, completed), served)
-        s.poll(REG_STATUS, 0x2, 0x3)
-        s.wait_ingress()
-        s.alternatives(outcomes, 1600)
-        s.commit()
-        s.sync()
-    s.reset(RESET_COMPUTE, 1000)
-    s.block.compute_reset()
-    s.counters_known = True
-    s.commit()
+    # each clk cycle of the three handshakes
+    probe = channel_region(s.rng, s.block.base_sequence, 0)
+    spans = (clk_span(clk_after(COMMIT_DONE_RING)), clk_span(clk_after(SNAPSHOT_DONE_RING)),
+             clk_span(clk_after(BSEQ_DONE_RING)))
+    run = sweep(s, RESET_COMPUTE, ANCHOR_CLK, probe, spans, 2)
 
-    # snapshot handshake
-    s.note(4)
-    s.send(malformed(probe_region, beats=5))
-    s.send(probe_region)
-    s.drain()
-    for step in range(12):
-        s.snapshot()
-        previous = [s.block.drop_bseq_mapped, s.block.drop_regions, s.block.regions_read,
-                    s.block.reports_sent]
-        s.write(REG_CONTROL, 2)
-        s.reset(RESET_COMPUTE, 1000 + step * 3 * CLK_PS)
-        s.block.compute_reset()
-        s.poll(REG_STATUS, 0x8, 0xC)
-        for index, address in enumerate((REG_DROP_BSEQ_MAPPED, REG_DROP_REGIONS, REG_REGIONS_READ,
-                                         REG_REPORTS_SENT)):
-            s.read_check(address, previous[index], 0)
-        s.snapshot()
-        s.commit()
-        s.send(malformed(probe_region, beats=5))
-        s.send(probe_region)
-        s.drain()
-
-    # base-sequence handshake: a waiting write is served after the reset
+    # the last sample of the first and last frames entering the IFFT, and
+    # the first three report reads
     s.note(5)
-    s.commit(comb_config(0, list(range(40, 52))))
-    words = sequences[PROBE_COMB]
-    for step in range(30):
-        m = step * 2
-        words[m] = (s.rng.randrange(-30000, 30000), s.rng.randrange(-30000, 30000))
-        s.write(REG_BSEQ_I, words[m][0])
-        s.write(REG_BASE_SEQ + 64 * PROBE_COMB + m, words[m][1])
-        s.reset(RESET_COMPUTE, 1000 + step * 4 * CLK_PS)
-        s.block.apply_bseq()
-        s.block.compute_reset()
-        s.poll(REG_STATUS, 0, 0x10)
-    s.commit(probe_config(s.rng, 40))
-    s.send(channel_region(s.rng, s.block.base_sequence, 0))
-    s.drain()
-    s.snapshot()
-    return s
+    for centre in (IFFT_LAST_SAMPLE, IFFT_LAST_SAMPLE + 7 * FRAME_EDGES):
+        for first in range(centre - 2, centre + 3):
+            run.datapath(first)
+    for first in range(REPORT_READ - 3, REPORT_READ + 12):
+        run.datapath(first)
+    return finish(s, config)
 
 
 def run_reset_both():
-    s = Scenario("reset_both", 12, 500)
+    s = Scenario("reset_both", 12, 1500)
     config = full_config(hop_rule=lambda port: 1)
     sequences = {comb: base_words(s.rng) for comb in range(4)}
     s.setup([0, 1, 2, 3], config, sequences)
@@ -1074,7 +1348,7 @@ def run_reset_both():
         s.send(channel_region(s.rng, s.block.base_sequence, 0))
         s.drain()
 
-    # commit handshake, both at their minimum lengths, in several orders
+    # commit handshake, the compute pin ahead of, with and behind the ring pin
     s.note(2)
     probe_region = channel_region(s.rng, s.block.base_sequence, 0)
     s.commit(probe_config(s.rng, 0))
@@ -1124,7 +1398,14 @@ def run_reset_both():
     s.send(channel_region(s.rng, s.block.base_sequence, 0))
     s.drain()
     s.snapshot()
-    return s
+
+    # each ring cycle of the three handshakes, then each clk cycle of their
+    # compute-side part
+    spans = (ring_span(COMMIT_DONE_RING), ring_span(SNAPSHOT_DONE_RING), ring_span(BSEQ_DONE_RING))
+    sweep(s, RESET_BOTH, ANCHOR_RING, probe_region, spans, 4)
+    spans = (clk_span(COMMIT_SIDE_CLK), clk_span(SNAPSHOT_SIDE_CLK), clk_span(BSEQ_SIDE_CLK))
+    sweep(s, RESET_BOTH, ANCHOR_CLK, probe_region, spans, 7)
+    return finish(s, config)
 
 
 RUNS = [run_workload, run_idle, run_quarter, run_backpressure, run_malformed, run_commit,

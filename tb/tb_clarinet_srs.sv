@@ -39,6 +39,8 @@ module tb_clarinet_srs;
   localparam logic [7:0] OP_RESET_WAIT   = 8'h19;
   localparam logic [7:0] OP_RING_BURST   = 8'h1a;
   localparam logic [7:0] OP_RESET_HOLD   = 8'h1b;
+  localparam logic [7:0] OP_RESET_AT     = 8'h1c;
+  localparam logic [7:0] OP_READ_GROUP   = 8'h1d;
 
   localparam int SCRIPT_DEPTH   = 32768;
   localparam int STIMULUS_DEPTH = 65536;
@@ -51,6 +53,7 @@ module tb_clarinet_srs;
   localparam real DRIVE_RING_NS = 1.0;
   localparam real RING_HALF_NS  = 5.0;
   localparam real RING_PHASE_NS = 3.217;
+  localparam int  RESET_LEAD    = 4;
 
   // ===========================================================================
   // Design under test
@@ -150,6 +153,8 @@ module tb_clarinet_srs;
   bit      first_cycle_offer;
   bit      reset_compute_pulled;
   bit      reset_ring_pulled;
+  bit      read_group_on;
+  logic [1:0] read_group;
 
   // ingress
   int      ingress_start [0:QUEUE_DEPTH-1];
@@ -162,6 +167,7 @@ module tb_clarinet_srs;
   int      ingress_gap;
   longint  ingress_last_start;
   longint  tlast_cycle [0:TLAST_DEPTH-1];
+  realtime tlast_time [0:TLAST_DEPTH-1];
   int      tlast_count;
   longint  stall_run;
   longint  stall_max;
@@ -194,6 +200,7 @@ module tb_clarinet_srs;
   int          ring_reply_head;
   int          ring_reply_tail;
   longint      ring_last_sample_edge;
+  longint      ring_hold_edge;
   logic [31:0] ring_rx_word;
   longint      ring_rx_edge;
 
@@ -410,6 +417,58 @@ module tb_clarinet_srs;
     end
   endtask
 
+  function automatic longint to_ps(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // A reset placed against a handshake or a region. The next ring word is
+  // held back RESET_LEAD ring cycles, so that the pins may fall before the
+  // edge that samples it. The offset counts from that edge, from the first
+  // clk edge after it (kind bit 3), or from the clk edge that took the last
+  // beat of region kind[23:8] after the last mark (kind bit 4).
+  task automatic arm_reset(logic [23:0] kind, logic [31:0] offset_ps, logic [63:0] shape);
+    longint anchor_ps;
+    longint period_ps;
+    longint edge_ps;
+    longint start_ps;
+    real    offset_ns;
+    real    compute_ns;
+    real    ring_ns;
+    if (kind[4]) begin
+      while (tlast_count < kind[23:8])
+        @(posedge clk);
+      anchor_ps = to_ps(tlast_time[kind[23:8] - 1]);
+    end else begin
+      wait (ring_send_head == ring_send_tail);
+      @(posedge ring_clk);
+      ring_hold_edge = ring_edge + RESET_LEAD - 1;
+      anchor_ps = to_ps($realtime) + RESET_LEAD * to_ps(2.0 * RING_HALF_NS);
+      if (kind[3]) begin
+        period_ps = to_ps(clk_period_ns);
+        edge_ps = to_ps(clk_edge_time);
+        anchor_ps = edge_ps + ((anchor_ps - edge_ps) / period_ps + 1) * period_ps;
+      end
+    end
+    start_ps = anchor_ps + longint'($signed(offset_ps)) - to_ps($realtime);
+    if (start_ps <= 0) begin
+      fail($sformatf("reset placed %0d ps in the past", -start_ps));
+      start_ps = 1;
+    end
+    offset_ns = $itor($signed(shape[31:0])) / 1000.0;
+    compute_ns = $itor(shape[47:32]) * clk_period_ns;
+    ring_ns = $itor(shape[63:48]) * 2.0 * RING_HALF_NS;
+    reset_compute_pulled = kind[0];
+    reset_ring_pulled = kind[1];
+    reset_pulsing = 1'b1;
+    fork
+      begin
+        #($itor(start_ps) / 1000.0);
+        pulse_resets(kind[0], kind[1], offset_ns, compute_ns, ring_ns);
+        reset_pulsing = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic finish_reset();
     wait (!reset_pulsing);
     wait_reset_end(reset_compute_pulled, reset_ring_pulled);
@@ -495,8 +554,10 @@ module tb_clarinet_srs;
               $display("first beat after the reset taken %0d edges after it ended", clk_cycle - reset_end_cycle);
           end
           if (s_axis_tlast) begin
-            if (tlast_count < TLAST_DEPTH)
+            if (tlast_count < TLAST_DEPTH) begin
               tlast_cycle[tlast_count] = clk_cycle;
+              tlast_time[tlast_count] = clk_edge_time;
+            end
             tlast_count++;
           end
           #(DRIVE_CLK_NS);
@@ -605,7 +666,7 @@ module tb_clarinet_srs;
       @(posedge ring_clk);
       #(DRIVE_RING_NS);
       lfsr_ring = xorshift(lfsr_ring);
-      if (ring_send_head != ring_send_tail) begin
+      if (ring_send_head != ring_send_tail && ring_edge >= ring_hold_edge) begin
         ring_in_valid = 1'b1;
         ring_in_data = ring_send_word[ring_send_head % QUEUE_DEPTH];
         ring_last_sample_edge = ring_edge + 1;
@@ -747,6 +808,18 @@ module tb_clarinet_srs;
           if ((value & c[15:0]) != (b[15:0] & c[15:0]) && (value & c[15:0]) != (b[31:16] & c[15:0]))
             fail($sformatf("register %h reads %h, expected %h or %h (mask %h)",
                            a[10:0], value, b[15:0], b[31:16], c[15:0]));
+          if (read_group_on)
+            read_group &= {(value & c[15:0]) == (b[31:16] & c[15:0]), (value & c[15:0]) == (b[15:0] & c[15:0])};
+        end
+        OP_READ_GROUP: begin
+          if (a[0]) begin
+            read_group_on = 1'b1;
+            read_group = 2'b11;
+          end else begin
+            if (read_group == 2'b00)
+              fail("registers of one group match neither outcome as a whole");
+            read_group_on = 1'b0;
+          end
         end
         OP_REGION: begin
           wait (ingress_tail - ingress_head < QUEUE_DEPTH - 1);
@@ -824,6 +897,9 @@ module tb_clarinet_srs;
         end
         OP_RESET_WAIT: begin
           finish_reset();
+        end
+        OP_RESET_AT: begin
+          arm_reset(a, b, c);
         end
         OP_RESET_HOLD: begin
           if (a[0])
@@ -947,6 +1023,9 @@ module tb_clarinet_srs;
     ring_reply_head = 0;
     ring_reply_tail = 0;
     ring_last_sample_edge = 0;
+    ring_hold_edge = 0;
+    read_group_on = 1'b0;
+    read_group = 2'b00;
     ring_rx_word = 32'd0;
     ring_rx_edge = 0;
 
