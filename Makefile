@@ -112,5 +112,5 @@ ci:
 # Every level from a clean checkout to GDS, then the whole sign-off run and
 # the project's own checks.
 signoff: flow-final
-	signoff run $(CONFIG) -j 8 --out build/signoff/$(TOP)
+	signoff run $(CONFIG) -j 8 --record --out build/signoff/$(TOP)
 	$(MAKE) -k checks
