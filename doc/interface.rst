@@ -146,8 +146,10 @@ Hop h of port p is held in history SRAM h / 4 (integer division) at address
 4 p + (h mod 4). A history word holds subbands 0 to 3 in bits 95:0, 24 bits
 each with subband 0 lowest, and the hop's wideband power in bits 127:96. Reports
 read the words of hops 0 to n - 1 whether or not they were written in the
-current sounding; a word not written since reset has undefined content, and its
-report then carries the incomplete flag unless every hop was written in order.
+current sounding. A word not written since reset has undefined content, so the
+data beats that hold it and the trailer's sum are undefined too, and its report
+then carries the incomplete flag unless every hop was written in order. The
+header and ``m_axis_tlast`` are always defined.
 
 4. Configuration ring
 =====================

@@ -617,8 +617,10 @@ module tb_clarinet_srs;
     beats_received++;
     if (verbose)
       $display("beat %h %b at clk %0d", beat[63:0], beat[64], clk_cycle);
-    if ($isunknown(beat)) begin
-      fail($sformatf("report beat with unknown bits %h", beat));
+    // A history word that was never written reads as unknown, and its mask
+    // bits are clear, so only tlast must be known here.
+    if ($isunknown(beat[64])) begin
+      fail($sformatf("report beat with unknown tlast %h", beat));
       return;
     end
     if (collect_mode) begin
@@ -634,7 +636,7 @@ module tb_clarinet_srs;
     index = expect_start[expect_head % QUEUE_DEPTH] + expect_offset;
     entry = expected[index];
     mask = entry[127:64];
-    if (((beat[63:0] ^ entry[63:0]) & mask) != 64'd0 || beat[64] != entry[128])
+    if (((beat[63:0] ^ entry[63:0]) & mask) !== 64'd0 || beat[64] !== entry[128])
       fail($sformatf("report beat %0d (expected entry %0d): seen %h last %b, expected %h last %b mask %h",
                      expect_offset, index, beat[63:0], beat[64], entry[63:0], entry[128], mask));
     expect_offset++;
@@ -650,7 +652,7 @@ module tb_clarinet_srs;
       return 1'b0;
     for (int i = 0; i < collected_count; i++) begin
       entry = expected[start + i];
-      if (((collected[i][63:0] ^ entry[63:0]) & entry[127:64]) != 64'd0 || collected[i][64] != entry[128])
+      if (((collected[i][63:0] ^ entry[63:0]) & entry[127:64]) !== 64'd0 || collected[i][64] !== entry[128])
         return 1'b0;
     end
     return 1'b1;
