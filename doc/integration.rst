@@ -1,191 +1,503 @@
 .. =============================================================================
 .. integration.rst
-.. Clarinet-SRS notes for SoC integration
+.. Clarinet-SRS datasheet for SoC integration
 .. =============================================================================
 
-===============================
-Clarinet-SRS integration notes
-===============================
-
-1. Block
-========
+==================================
+Clarinet-SRS integration datasheet
+==================================
 
 ``clarinet_srs`` is a flat ASAP7 hard macro with nine SRAMs inside. The SoC
 places eight instances, each serving eight receive antennas. Ingress comes from
 the front-end FFT on the west edge, reports leave for the report aggregator on
 the east edge, and the configuration ring and the scan ports are on the north
-edge. The south edge carries no pins. Behaviour at the ports is given in the
-Clarinet-SRS interface document, and the floorplan and budgets in the
-Clarinet-SRS specification, sections 8 to 12.
+edge. Behaviour at the ports is given in the Clarinet-SRS interface document,
+and the floorplan and budgets in the Clarinet-SRS specification, sections 8 to
+12.
 
-The outline is a rectangle 1.5 times as wide as it is tall, 230.04 x 153.36 um,
-fixed at RTL freeze from the synthesized area (specification, section 8.1).
+The tables between ``begin generated table`` and ``end generated table``
+markers are written by ``make views-doc`` from the views that ``make views``
+built, and the sentence below names the layout and commit of that build. Every
+other figure names the run it comes from.
 
-2. Views
-========
+.. begin generated table: origin
 
-The views below are handed off. ``make views`` writes them into
-``build/flow/views`` from the final layout, and ``make checks`` writes the power
-reports into ``build/checks/power``.
+The generated tables of this document come from the views of layout 6_final.def (sha256 5fd8ae98710f8df5) in build/views_dev/flow of commit 83db8ea-dirty.
 
-=================== ================================================= ===================
-View                Content                                           Source
-=================== ================================================= ===================
-GDS                 final layout                                      ``6_final.gds``
-LEF                 abstract with signal pins, M9 supply pins and     ``clarinet_srs.lef``
-                    obstructions
-Liberty             one view each at SS (0.63 V, 100 C) and FF        ``clarinet_srs_slow``
-                    (0.77 V, 0 C)                                     and ``_fast.lib``
-netlist             routed Verilog netlist with scan chains           ``6_final.v``
-SPEF                extracted parasitics                              ``6_final.spef``
-SDC                 one file each for the modes ``func`` and          constraints folder
-                    ``shift``
-power reports       idle, quarter load and full load                  own power check
-=================== ================================================= ===================
+.. end generated table
 
-No typical Liberty view is written yet, because the flow loads only the slow
-and fast corners.
+1. Outline and pins
+===================
 
-The Liberty views are written without a driving cell on the clock and data
-inputs, so the SoC's own drivers count once. The three power reports come from
-simulated activity with regions offered at one per 2,048 cycles at the ingress.
-The quarter-load run has one comb of four occupied. The ratios between the
-reports depend on that rate (specification, section 7).
+1.1 Outline
+-----------
 
-3. Clocks
+The outline was fixed at RTL freeze from the synthesized area (specification,
+section 8.1). Its figures are listed below.
+
+.. begin generated table: outline
+
+================= ===========================================
+Item              Value
+================= ===========================================
+die (LEF size)    230.04 x 153.36 um
+die area          35,278.9 um2
+aspect ratio      1.50 : 1
+core, lower left  2.16, 2.16 um
+core, upper right 227.88, 151.20 um
+origin            lower left corner of the die, orientation N
+================= ===========================================
+
+.. end generated table
+
+1.2 Pins
+--------
+
+Each interface has an edge of its own, and the south edge, where the macro row
+stands, has no pins. Pins on the west and east edges are on M4 and lie above the
+macro row. Pins on the north edge are on M5, with ``clk`` at the centre of the
+edge. The table gives each port group with its layer and its span along the
+edge, measured from the die's south edge for the west and east edges and from
+its west edge for the north edge.
+
+.. begin generated table: pins
+
+===== ======================= ========= ==== ===== ================= =============
+Edge  Port                    Direction Pins Layer Position (um)     Pin (um)
+===== ======================= ========= ==== ===== ================= =============
+west  ``s_axis_tuser[3:0]``   input     4    M4    89.292 to 90.252  0.084 x 0.024
+west  ``s_axis_tdata[63:0]``  input     64   M4    89.676 to 100.236 0.084 x 0.024
+west  ``s_axis_tlast``        input     1    M4    90.444            0.084 x 0.024
+west  ``s_axis_tvalid``       input     1    M4    91.308            0.084 x 0.024
+west  ``s_axis_tready``       output    1    M4    91.596            0.084 x 0.024
+north ``scan_in[0]``          input     1    M5    17.292            0.024 x 0.084
+north ``scan_in[7]``          input     1    M5    18.444            0.024 x 0.084
+north ``scan_out[0]``         output    1    M5    19.26             0.024 x 0.084
+north ``scan_in[1]``          input     1    M5    49.548            0.024 x 0.084
+north ``scan_out[1]``         output    1    M5    51.516            0.024 x 0.084
+north ``scan_out[7]``         output    1    M5    75.18             0.024 x 0.084
+north ``scan_in[2]``          input     1    M5    81.756            0.024 x 0.084
+north ``scan_out[2]``         output    1    M5    83.772            0.024 x 0.084
+north ``ring_rst_n``          input     1    M5    90.156            0.024 x 0.084
+north ``ring_out_valid``      output    1    M5    90.252            0.024 x 0.084
+north ``ring_out_data[31:0]`` output    32   M5    90.348 to 94.668  0.024 x 0.084
+north ``ring_in_data[31:0]``  input     32   M5    90.828 to 96.588  0.024 x 0.084
+north ``ring_in_valid``       input     1    M5    92.844            0.024 x 0.084
+north ``ring_clk``            input     1    M5    93.42             0.024 x 0.084
+north ``scan_en``             input     1    M5    113.004           0.024 x 0.084
+north ``scan_in[3]``          input     1    M5    114.012           0.024 x 0.084
+north ``clk``                 input     1    M5    115.02            0.024 x 0.084
+north ``scan_out[3]``         output    1    M5    116.028           0.024 x 0.084
+north ``rst_n``               input     1    M5    117.036           0.024 x 0.084
+north ``scan_in[4]``          input     1    M5    146.268           0.024 x 0.084
+north ``scan_out[4]``         output    1    M5    148.284           0.024 x 0.084
+north ``scan_in[5]``          input     1    M5    178.524           0.024 x 0.084
+north ``scan_out[5]``         output    1    M5    180.492           0.024 x 0.084
+north ``scan_in[6]``          input     1    M5    210.78            0.024 x 0.084
+north ``scan_out[6]``         output    1    M5    212.748           0.024 x 0.084
+east  ``m_axis_tdata[63:0]``  output    64   M4    89.292 to 95.34   0.084 x 0.024
+east  ``m_axis_tlast``        output    1    M4    95.436            0.084 x 0.024
+east  ``m_axis_tready``       input     1    M4    95.532            0.084 x 0.024
+east  ``m_axis_tvalid``       output    1    M4    95.628            0.084 x 0.024
+===== ======================= ========= ==== ===== ================= =============
+
+.. end generated table
+
+1.3 Layers and keep-outs
+------------------------
+
+Signal and clock nets are routed on M2 to M7, and M1 carries only their vias to
+cell pins. M8 and M9 carry only the supply grid. The LEF abstract obstructs M1
+to M9 over the whole die, so the SoC routes nothing across the block below the
+Pad layer and reaches each pin from outside the outline. The layer use of the
+layout is given below.
+
+.. begin generated table: layers
+
+===== ====================== ====================== ===============
+Layer Signal and clock nets  Supply grid            LEF obstruction
+===== ====================== ====================== ===============
+M1    vias to cell pins only followpins             whole die
+M2    wires                  followpins, via stacks whole die
+M3    wires                  via stacks             whole die
+M4    wires                  via stacks             whole die
+M5    wires                  via stacks             whole die
+M6    wires                  via stacks             whole die
+M7    wires                  via stacks             whole die
+M8    none                   straps, via stacks     whole die
+M9    none                   straps                 whole die
+===== ====================== ====================== ===============
+
+.. end generated table
+
+1.4 Supply grid
+---------------
+
+The supply pins are the M9 straps of the block grid. They run north to south
+over the whole height, as the table shows.
+
+.. begin generated table: supply
+
+=== ===== ====== ========== ========== ================ ===========
+Net Layer Straps Width (um) Pitch (um) Centre x (um)    Length
+=== ===== ====== ========== ========== ================ ===========
+VDD M9    84     0.288      2.70       2.835 to 226.935 full height
+VSS M9    83     0.288      2.70       4.185 to 225.585 full height
+=== ===== ====== ========== ========== ================ ===========
+
+.. end generated table
+
+Every strap is a pin of its net, and the SoC must connect all of them. The
+Pad layer is free above the block, so SoC straps on the Pad layer can cross it
+from east to west with a V9 on every strap they meet. The static IR drop of
+section 6 feeds each strap along its whole length, so a SoC grid that joins the
+straps only at the north and south edges is not covered by that figure. The
+block's 2% per rail counts from these pins, and the SoC's own drop down to them
+must fit in the SoC's share of the supply budget.
+
+2. Port timing
+==============
+
+2.1 Budgets
+-----------
+
+The budgets below are those of the specification, section 9.1. The outside
+share must hold the neighbour's clock-to-output or setup, the SoC's wires and
+buffers, and any difference between the neighbour's clock arrival and the
+block's.
+
+===================== ============== ====== ======== ======== ============================
+Ports                 Clock          Edge   Outside  Inside   Neighbour
+===================== ============== ====== ======== ======== ============================
+``s_axis_*``          ``clk``        west   330 ps   583 ps   front-end FFT
+``m_axis_*``          ``clk``        east   470 ps   443 ps   report aggregator
+``ring_in_*``         ``ring_clk``   north  4 ns     5.8 ns   previous instance or master
+``ring_out_*``        ``ring_clk``   north  4 ns     5.8 ns   next instance or master
+``scan_*``, shift     chain's clock  north  4 ns     5.8 ns   test controller
+===================== ============== ====== ======== ======== ============================
+
+The inside share is the period less the outside delay and the setup
+uncertainty. The functional ports keep their delays in shift mode, where both
+clocks run at 10 ns. In functional mode the scan ports have 40% of their chain
+clock's period outside the block (376.4 ps on ``clk``). Inputs, clocks included,
+are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with 4 fF of load,
+10 fF on ``m_axis_*``. The asynchronous resets are bounded to one period of
+their own clock, and paths between ``clk`` and ``ring_clk`` to one ``clk``
+period.
+
+2.2 Reference point
+-------------------
+
+Every budget counts from the mean clock arrival at the block's flops, not from
+the clock pin. The committed constraints take that point from the sign-off
+command's helper, which picks the register nearest the mean at each corner. The
+hand-off constraints (``clarinet_srs_MODE_CORNER.sdc``) stand alone and hold the
+reference register's early and late arrival as numbers, one file for each mode
+and corner, so an SoC timer reads them without the helper. The values are
+listed below.
+
+.. begin generated table: reference
+
+============ ====== ========= =========================== ==================================================================
+Clock        Corner Mean (ps) Reference early / late (ps) Reference register
+============ ====== ========= =========================== ==================================================================
+``clk``      SS     241.8     221.0 / 262.6               ``u_ifft.u_stage2.g_array.u_delay.g_array.entry[9][32]$_DFFE_PP_``
+``clk``      TT     179.2     163.9 / 194.5               ``u_reorder.entry[17][15]$_DFFE_PP_``
+``clk``      FF     144.3     132.4 / 156.1               ``u_back_end.u_accum.g_slot[47].value[29]$_DFFE_PP_``
+``ring_clk`` SS     139.9     127.5 / 152.3               ``u_ring.hop_entry[60][0]$_DFFE_PP_``
+``ring_clk`` TT     103.2     94.7 / 111.7                ``u_ring.hop_entry[55][1]$_DFFE_PP_``
+``ring_clk`` FF     82.6      76.0 / 89.1                 ``u_ring.snap_value[36]$_DFFE_PP_``
+============ ====== ========= =========================== ==================================================================
+
+.. end generated table
+
+In shift mode OpenSTA passes no clock through a clock gate whose test enable is
+held at 1, so there the helper's mean counts only the flops outside clock
+gates. The shift files therefore carry a reference a few ps from the
+functional one. For the same reason OpenSTA leaves every port whose register
+sits behind a clock gate untimed in shift mode, among them the scan ports of
+chains 0 to 6. The sign-off command times those paths in its own shift-mode
+run.
+
+2.3 Slack at the ports
+----------------------
+
+The slacks below come from the committed constraints, read with the helper in
+OpenROAD on the view build's layout and parasitics at SS, TT and FF. Each is the
+least over the interface's ports and the three corners. The shift-mode slacks
+are taken with ``scan_en`` free after reading, so that the ports behind clock
+gates are timed (section 2.2), and each is the lesser of the functional and the
+scan path into its register.
+
+.. begin generated table: port_slack
+
+=================== ============ ======================= ============================== =============================
+Interface           Clock        Mode, reading           Least setup slack, ps (corner) Least hold slack, ps (corner)
+=================== ============ ======================= ============================== =============================
+ingress             ``clk``      ``func``, as read       +80.2 (SS)                     +49.9 (FF)
+egress              ``clk``      ``func``, as read       +107.3 (SS)                    +18.5 (FF)
+ring                ``ring_clk`` ``func``, as read       +4,702.4 (SS)                  +16.2 (FF)
+scan, chains 0 to 6 ``clk``      ``func``, as read       +252.5 (SS)                    +32.7 (FF)
+scan, chain 7       ``ring_clk`` ``func``, as read       +5,628.0 (SS)                  +21.8 (FF)
+ingress             ``clk``      ``shift``, scan_en free +8,968.0 (SS)                  +54.0 (FF)
+egress              ``clk``      ``shift``, scan_en free +8,995.1 (SS)                  +22.6 (FF)
+ring                ``ring_clk`` ``shift``, scan_en free +4,701.2 (SS)                  +18.0 (FF)
+scan, chains 0 to 6 ``clk``      ``shift``, scan_en free +5,516.7 (SS)                  +36.8 (FF)
+scan, chain 7       ``ring_clk`` ``shift``, scan_en free +5,629.1 (SS)                  +23.6 (FF)
+=================== ============ ======================= ============================== =============================
+
+.. end generated table
+
+2.4 Timing models
+-----------------
+
+Each corner has a Liberty model of its own, written in a session in which only
+that corner's libraries are loaded. The models were written from constraints
+without ``set_driving_cell``, so the SoC's own drivers count once, and with
+``scan_en`` free, so the shift arcs stay in the model. The derates of the
+constraints are in the arcs. The router leaves exceptions with ``-to`` out of a
+model, which can make it tighter than the block. Here these are the crossings
+between ``clk`` and ``ring_clk``, which lie inside the block. Figures of each
+model are given below, at the least clock slew and load of its tables.
+
+.. begin generated table: models
+
+====== ============= ======================= ====================== ============================= ================== ================== =================
+Corner Conditions    File                    clk period, least (ps) clk tree path, min / max (ps) Latest output (ps) Largest setup (ps) Largest hold (ps)
+====== ============= ======================= ====================== ============================= ================== ================== =================
+SS     0.63 V, 100 C ``clarinet_srs_SS.lib`` 909.4                  160.1 / 290.0                 569.0              255.8              170.1
+TT     0.70 V, 25 C  ``clarinet_srs_TT.lib`` 650.5                  125.0 / 222.2                 420.6              153.2              129.7
+FF     0.77 V, 0 C   ``clarinet_srs_FF.lib`` 572.3                  104.4 / 183.4                 336.4              117.2              110.6
+====== ============= ======================= ====================== ============================= ================== ================== =================
+
+.. end generated table
+
+The clock-to-output and the setup and hold figures count from the ``clk`` pin
+of the block, so they include the insertion delay of section 3.
+
+3. Clock latency
+================
+
+The SoC balances the block's ``clk`` against the front-end FFT and the report
+aggregator, and the ``ring_clk`` of the eight instances against each other. The
+table gives the latency from the clock pin at each corner. Sinks are flop and
+SRAM clock pins, and clock gates are not sinks. Each sink's latency is taken
+midway between its early and late arrival, with the 5% derate, and the port
+registers are those on the paths of the clocked data ports. The last column is
+the largest late arrival, which the insertion cap counts.
+
+.. begin generated table: latency
+
+============ ====== ============== ======================== ========= ======================== ===========
+Clock        Corner Port registers Min / mean / max (ps)    All sinks Min / mean / max (ps)    Latest (ps)
+============ ====== ============== ======================== ========= ======================== ===========
+``clk``      SS     224            233.82 / 241.13 / 252.14 10,442    186.75 / 241.77 / 299.49 322.23
+``clk``      TT     224            172.62 / 178.51 / 190.70 10,442    142.14 / 179.16 / 222.10 238.32
+``clk``      FF     224            138.24 / 143.77 / 156.80 10,442    116.24 / 144.24 / 179.56 192.48
+``ring_clk`` SS     685            136.26 / 139.91 / 143.80 805       136.26 / 139.92 / 143.80 156.61
+``ring_clk`` TT     685            100.40 / 103.20 / 106.59 805       100.40 / 103.24 / 106.59 115.70
+``ring_clk`` FF     685            80.05 / 82.51 / 85.55    805       80.05 / 82.56 / 85.68    93.00
+============ ====== ============== ======================== ========= ======================== ===========
+
+.. end generated table
+
+The specification caps the ``clk`` insertion delay at 350 ps at every flop and
+SRAM clock pin at SS. The project's own insertion check read 320.0 ps at most in
+runs signoff5 and signoff6, and ``make views`` fails when the SS latest of the table exceeds
+the cap. ``ring_clk`` has no cap. The earliest sinks of ``clk`` are SRAM clock
+pins, and no SRAM is a port register.
+
+4. Resets
 =========
 
-The two clocks are asynchronous to each other.
+Each reset is asynchronous at its pin and reaches its domain through a two-stage
+synchronizer. A domain is in reset from the second rising edge of its clock
+after the pin falls until the second rising edge after it rises, and its clock
+must run throughout. The minimum lengths are given below (interface document,
+section 6).
 
-============ =========== ========== =========================== ================
-Clock        Period      Mode       Uncertainty (hold / setup)  Insertion delay
-============ =========== ========== =========================== ================
-``clk``      941 ps      ``func``   8 ps / 28 ps                at most 350 ps
-``ring_clk`` 10 ns       ``func``   8 ps / 200 ps               not capped
-both         10 ns       ``shift``  8 ps / 200 ps               as in ``func``
-============ =========== ========== =========================== ================
+============== ======================== ===================== =================================
+Reset          Minimum length           Domain                Ports held while in reset
+============== ======================== ===================== =================================
+``rst_n``      8 ``clk`` cycles         compute               ``s_axis_tready`` and
+                                                              ``m_axis_tvalid`` low
+``ring_rst_n`` 8 ``ring_clk`` cycles    ring                  ``ring_out_valid`` low,
+                (80 ns)                                       ``ring_in_*`` ignored
+============== ======================== ===================== =================================
 
-The uncertainty is all that the block assumes for jitter and for skew outside
-it. The compute clock reaches every flop and macro clock pin within 350 ps at
-SS. The actual latency of each corner is in that corner's Liberty view, and the
-SoC balances the front-end FFT and the report aggregator to it.
+A reset of the compute domain alone clears the datapath, the hop tracking, the
+report queue and the active configuration, so software must commit again. A
+region being received is lost, and a report being sent stops without its last
+beat. A request from the ring domain that waits when the reset ends is then
+served.
 
-4. Port budgets
-===============
+A reset of the ring domain alone clears the three requests and, two ring cycles
+later, the shadow, ``BSEQ_I``, the status bits, the ring counters and the
+snapshot copies. The active configuration and the compute counters are kept. A
+commit that the compute domain has not yet applied is abandoned, and a
+base-sequence write in flight may or may not be performed. Words that reach an
+instance while its ring domain is in reset are lost, so the ring master resets a
+ring domain only while the ring is idle, or repeats the commands that were in
+flight.
 
-The budgets count from the mean clock arrival at the block's port registers.
-The outside share must hold the neighbour's clock-to-output or setup, the SoC's
-wire and buffers, and any difference between the neighbour's clock arrival and
-the block's.
-
-================= ============ ======== =========== ============================
-Interface         Clock        Edge     Outside     Neighbour
-================= ============ ======== =========== ============================
-``s_axis_*``      ``clk``      west     330 ps      front-end FFT
-``m_axis_*``      ``clk``      east     470 ps      report aggregator
-``ring_in_*``     ``ring_clk`` north    4 ns        previous instance or master
-``ring_out_*``    ``ring_clk`` north    4 ns        next instance or master
-``scan_*``        shift clock  north    4 ns        test controller
-================= ============ ======== =========== ============================
-
-Between two instances of the ring, the output share of one and the input share
-of the next leave 10 - 4 - 4 - 0.2 = 1.8 ns for the SoC's wire between them and
-for the difference of their ``ring_clk`` arrivals.
-
-Inputs, clocks included, are timed with a ``BUFx4_ASAP7_75t_L`` driver. Outputs
-are timed with 4 fF of load, and ``m_axis_*`` with 10 fF.
-
-5. Pins and supplies
-====================
-
-Pins on the west and east edges are on M4 and lie above the macro row. Pins on
-the north edge are on M5. The edges hold the ports below.
-
-======== ===== ======================================================================
-Edge     Pins  Ports
-======== ===== ======================================================================
-west     71    ``s_axis_*``
-east     67    ``m_axis_*``
-north    87    ``clk``, ``rst_n``, ``scan_en`` at the centre, the ring group and
-               ``scan_in[7]``, ``scan_out[7]`` in the west half, and the pins of scan
-               chains 0 to 6 spread over the width
-======== ===== ======================================================================
-
-VDD and VSS are M9 straps running north to south over the whole height, 0.576 um
-wide, each net every 5.4 um. Every strap is a block pin, and the SoC grid must
-connect to all of them. The block's static IR drop of at most 2% per rail counts
-from these pins. The SoC's own drop down to them comes on top and must fit in the
-SoC's share of its supply budget. The block routes signals only up to M7.
-
-6. Resets and start-up
-======================
-
-Each reset is asynchronous at its pin and is synchronized inside, and its clock
-must run throughout it. ``rst_n`` must be low for at least 8 ``clk`` cycles and
-``ring_rst_n`` for at least 8 ``ring_clk`` cycles (80 ns). The two may be
-released in either order. No port accepts a transfer while the logic behind it
-is in reset.
-
-A start-up after both resets goes as follows.
+At power-up both clocks must run before either reset is released. The two
+resets may be asserted and released in any order and with any overlap. A
+start-up then goes as follows.
 
 1. Release both resets with both clocks running.
-2. Write ``SHIFTS``, ``PORT_MAP`` and ``HOP_COUNT`` over the ring. After reset no
-   comb is mapped, so every base sequence can be written now, at least 24 ring
-   cycles apart or after ``STATUS`` bit 4 has cleared.
+2. Write ``SHIFTS``, ``PORT_MAP`` and ``HOP_COUNT`` over the ring. No comb is
+   mapped after reset, so every base sequence can be written now, at least 24
+   ring cycles apart or after ``STATUS`` bit 4 has cleared.
 3. Write 1 to ``CONTROL`` bit 0 and wait for commit done (``STATUS`` bit 1).
 4. Start the ingress traffic.
 
-After a compute reset alone, the active configuration is cleared and software
-must commit again. After a ring reset alone, the active configuration is kept but
-the shadow is cleared, so it is written again before the next commit. While an
-instance's ring domain is in reset, words that reach it are lost and its
-``ring_out_valid`` is low. The ring master therefore resets a ring domain only
-while the ring is idle, or repeats the commands that were in flight.
-
-7. Ring position
-================
-
-The eight instances form one daisy chain on ``ring_clk``. The master drives
-``ring_in_*`` of the first instance, each ``ring_out_*`` drives ``ring_in_*`` of
-the next, and the last instance's ``ring_out_*`` returns to the master. A command
-is executed by the instance whose position in the chain (0 for the first) equals
-the command's node count, and comes back to the master as a response. Each
-instance adds one ring cycle, so a command returns 8 ring cycles after it enters
-the first instance, plus the master's own stages. The 3-bit node count addresses
-at most eight instances.
-
-8. Scan
+5. Scan
 =======
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, and no chain crosses a
-clock domain. Shift runs both clocks at 10 ns (100 MHz) with ``scan_en`` high.
-In functional mode ``scan_en`` must be held low. Scan flops have only an
-inverting output, so a chain may invert the data it shifts. The chain lengths
-and order come from the stitched netlist and are not known until it is built.
+Scan is full, with eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains
+0 to 6 hold the compute domain's flops and chain 7 the ring domain's, so no
+chain crosses a clock domain and none has a lock-up latch. The chains of the
+view build are given below.
 
-9. What the SoC provides
-========================
+.. begin generated table: chains
 
-The constraints of the block assume the following of the SoC.
+===== ============ ============== =============== ===== ================
+Chain Clock        Input          Output          Flops Shift at 100 MHz
+===== ============ ============== =============== ===== ================
+0     ``clk``      ``scan_in[0]`` ``scan_out[0]`` 1,491 14.91 us
+1     ``clk``      ``scan_in[1]`` ``scan_out[1]`` 1,490 14.90 us
+2     ``clk``      ``scan_in[2]`` ``scan_out[2]`` 1,491 14.91 us
+3     ``clk``      ``scan_in[3]`` ``scan_out[3]`` 1,490 14.90 us
+4     ``clk``      ``scan_in[4]`` ``scan_out[4]`` 1,491 14.91 us
+5     ``clk``      ``scan_in[5]`` ``scan_out[5]`` 1,490 14.90 us
+6     ``clk``      ``scan_in[6]`` ``scan_out[6]`` 1,490 14.90 us
+7     ``ring_clk`` ``scan_in[7]`` ``scan_out[7]`` 805   8.05 us
+===== ============ ============== =============== ===== ================
 
-====================================== ================================================
-Item                                   Assumed
-====================================== ================================================
-input drivers, clocks included         at least as strong as ``BUFx4_ASAP7_75t_L``
-output loads                           at most 4 fF, 10 fF on ``m_axis_*``
-external delays                        within the outside shares of section 4
-compute clock                          941 ps, jitter and skew within 28 ps setup and
-                                       8 ps hold, balanced to the block's insertion
-ring clock                             10 ns, within 200 ps setup and 8 ps hold
-resets                                 lengths and order of section 6
-supplies                               every M9 strap connected, SoC drop within its
-                                       own share
-egress                                 on average at least 960 beats accepted per
-                                       2,048 cycles at full load
-``scan_en``                            low in functional mode
-====================================== ================================================
+.. end generated table
 
-If the aggregator accepts less than the egress rate in the table, reports back up
-into the history and the ingress holds ``s_axis_tready`` low, so the front-end
-FFT must tolerate back-pressure.
+Shift runs both clocks at 10 ns (100 MHz) with ``scan_en`` held high, and a
+load takes as many cycles as the longest chain has flops. Every clock gate takes
+``scan_en`` on its test enable, so all gates are open in shift and the tester
+drives no other test control. In functional mode ``scan_en`` must be held low.
+Each scan flop passes its inverted output to the next, so a bit reaches
+``scan_out`` inverted once for every flop of its chain.
+
+The stitching writes the scan order into the flow's ``3_place.chains``, which is
+handed off as ``clarinet_srs.chains``. It lists each chain's flops from
+``scan_in`` to ``scan_out`` by instance name, and ``make views`` checks every
+name against the scan flops of the final netlist.
+
+6. Power
+========
+
+The reports hold the power at TT (0.70 V, 25 C) of the final netlist with its
+extracted parasitics. The activity of each load comes from a run of the
+testbench on that netlist, with regions offered at one per 2,048 cycles at the
+ingress, and the quarter load has one comb of four occupied. The SRAM column is
+their Liberty power alone. The power of the three loads is given below.
+
+.. begin generated table: power
+
+================ ========== ========== ========== ==================== ===== =====================================
+Load             Cells (mW) SRAMs (mW) Total (mW) Cells, share of full Limit Activity
+================ ========== ========== ========== ==================== ===== =====================================
+idle             1.28       12.59      13.88      6.5%                 15%   ``+test=idle``, 1243 to 16660 ns
+one comb of four 7.20       18.51      25.71      36.8%                40%   ``+test=quarter``, 7123 to 22541 ns
+full load        19.58      28.75      48.33      100%                       ``+test=workload``, 56142 to 71560 ns
+================ ========== ========== ========== ==================== ===== =====================================
+
+.. end generated table
+
+The limits are the specification's two ratios of standard-cell power, which the
+project's own power check holds.
+
+The IR analysis of sign-off charges each SRAM its Liberty power plus the fixed
+power of the specification (section 10). The powers at full load are listed
+below.
+
+.. begin generated table: macro_power
+
+===================== ===== ======================= ========== ========= ==========
+SRAM                  Count Liberty, full load (mW) Fixed (mW) Each (mW) Total (mW)
+===================== ===== ======================= ========== ========= ==========
+``fakeram_256x128``   7     2.92                    3.0        5.92      41.42
+``fakeram7_256x32``   1     2.82                    1.0        3.82      3.82
+``fakeregfile_32x46`` 1     5.51                    0.8        6.31      6.31
+total                                                                    51.55
+===================== ===== ======================= ========== ========= ==========
+
+.. end generated table
+
+Sign-off's ir check read a static drop of 0.48% on VDD and 0.42% on VSS of the
+0.70 V supply at TT, with the workload's simulated activity and every strap fed
+along its length, in run signoff6 (the layout of run signoff5). The limit is 2%
+per rail.
+
+7. Estimates
+============
+
+The SRAMs have one Liberty view each, for timing and power, which the
+specification takes as typical. Timing reads that view at SS, TT and FF with a
+further 10% derate. The figures below rest on it and are estimates:
+
+- any slack or model arc of a path that starts or ends at an SRAM, at every
+  corner, including the minimum period of a model where its worst path reads an
+  SRAM (the IFFT first stage reads its delay memory, specification, section
+  9.2). On the view build the worst ``clk`` path at SS runs between flops of
+  the IFFT twiddle multiplier, so the SS minimum period does not rest on it.
+- the SRAM columns of the power table and the SRAM powers of section 6,
+- the static IR drop, whose SRAM currents come from the same view.
+
+No port register is an SRAM, so the port slacks of section 2.3 and the
+port-register latencies of section 3 do not rest on those views.
+
+8. Views
+========
+
+``make views`` builds the views below into ``views`` in the flow's results
+folder, from the final layout. None is committed. CORNER is SS, TT or FF,
+MODE is ``func`` or ``shift``, and LOAD is ``idle``, ``quarter`` or ``full``.
+
+================================== ==========================================================
+File                               Content
+================================== ==========================================================
+``clarinet_srs.gds``               merged layout, with empty cells for the SRAMs, because the
+                                   kit ships no layout for them
+``clarinet_srs.lef``               abstract with size, pins and their layers, M9 supply pins
+                                   and obstructions
+``clarinet_srs_CORNER.lib``        timing model of one corner
+``clarinet_srs.v``                 routed netlist with scan chains
+``clarinet_srs.spef``              extracted parasitics, one set for every corner
+``clarinet_srs_MODE_CORNER.sdc``   stand-alone constraints of one mode and corner
+``clarinet_srs_clocks_CORNER.rpt`` clock latency of section 3
+``clarinet_srs_power_LOAD.rpt``    power of one load (section 6)
+``clarinet_srs.chains``            scan order
+``clarinet_srs_gds.rpt``           cells and extent of the GDS
+``clarinet_srs_datasheet.rst``     the generated tables of this document
+``clarinet_srs_origin.txt``        layout and commit of the build
+================================== ==========================================================
+
+The kit has one set of RC rules, and sign-off extracts its SS, TT and FF
+corners with it, so one SPEF serves every corner. It is extracted by OpenROAD
+as sign-off does.
+
+``make views`` fails when a session fails or a check below finds a fault, and
+it ends with a listing of the folder:
+
+- every connected signal net of the layout is in the SPEF,
+- each stand-alone SDC gives every port the slack that the committed file gives
+  with the helper, to 0.01 ps, at its corner, once as read and once with
+  ``scan_en`` free, so that the ports that shift mode leaves untimed are
+  compared too,
+- the LEF has the die's size and every pin with the layout's layers and shapes,
+  and the supply pins only on M9,
+- each Liberty model has every signal pin of the LEF, and its clock-to-output
+  falls from SS to TT to FF,
+- the GDS covers the die and lacks layout only in the SRAM cells,
+- every flop of the scan order is a scan flop of the netlist,
+- the power ratios pass the project's own power check.
+
+The Liberty arcs are not compared with flat timing of an SoC, and the SPEF is
+not compared with sign-off's own extraction beyond using the same tool, rules
+and via resistances.

@@ -142,15 +142,6 @@ flow-check: flow-place
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-VIEW_DIR := $(FLOW_RESULTS)/views
-
-views: flow-final
-	@mkdir -p $(VIEW_DIR)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_DIR)/views.sdc
-	@for corner in slow fast; do \
-	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
-	    $(FLOW_DIR)/views.tcl > $(FLOW_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
+# The views have a make file of their own, which is kept out of the stage
+# keys, so that a change to the views reruns no stage.
+include $(FLOW_DIR)/views.mk

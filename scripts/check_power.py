@@ -21,6 +21,7 @@ LOADS = [("idle", "test=idle"), ("quarter", "test=quarter"), ("full", "test=work
 MACRO_MODELS = ["tb/macros/fakeram_256x128.v",
                 "tb/macros/fakeram7_256x32.v",
                 "tb/macros/fakeregfile_32x46.v"]
+MACROS = [os.path.splitext(os.path.basename(model))[0] for model in MACRO_MODELS]
 WRAPPER = "tests/power_tb.sv"
 SCOPE = "power_tb/bench/dut"
 
@@ -86,10 +87,16 @@ def parse_power(log):
     results = {}
     for block in re.finditer(r"^POWER LOAD (\w+)\n(.*?)^POWER END \1 pins (\d+)", log, re.M | re.S):
         name, text = block.group(1), block.group(2)
+        macro_text = ""
+        split = re.search(r"^POWER MACROS %s (\d+)\n" % name, text, re.M)
+        if split:
+            text, macro_text = text[:split.start()], text[split.start():]
         groups = {}
+        rows = {}
         for row in re.finditer(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+"
                                r"(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M):
             groups[row.group(1)] = float(row.group(5))
+            rows[row.group(1)] = row.groups()[1:5]
         annotation = dict((word, int(count)) for word, count in
                           re.findall(r"^(vcd|unannotated|constant|clock|input|user|saif)\s+(\d+)\s*$",
                                      text, re.M))
@@ -102,6 +109,8 @@ def parse_power(log):
             "cells_w": groups["Total"] - groups["Macro"] - groups["Pad"],
             "clock_w": groups["Clock"],
             "annotated_pct": 100.0 * annotation["vcd"] / counted if counted else 0.0,
+            "groups": rows,
+            "macro_text": macro_text,
         }
     return results
 
@@ -121,6 +130,9 @@ def main():
     parser.add_argument("--keep", action="store_true", help="keep the activity files")
     parser.add_argument("--reuse", action="store_true",
                         help="judge the power log of an earlier run again, for trials of the limits")
+    parser.add_argument("--reports", default="",
+                        help="also write a report of each load, with each SRAM's power, into this folder")
+    parser.add_argument("--origin", default="", help="layout and commit, for the reports' headers")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -152,7 +164,14 @@ def main():
                 dump = os.path.join(args.work, name + ".vcd")
                 if os.path.exists(dump):
                     os.remove(dump)
-    return judge(args, log, results, idle_max, quarter_max)
+    status = judge(args, log, results, idle_max, quarter_max)
+    if args.reports:
+        try:
+            write_reports(args, results, idle_max, quarter_max)
+        except CheckError as error:
+            print("check-power: FAIL %s" % error)
+            return 1
+    return status
 
 
 def analyse(args):
@@ -172,7 +191,8 @@ def analyse(args):
     os.environ.update({"CHECK_DEF": args.def_file, "CHECK_SPEF": args.spef,
                        "CHECK_PARASITICS": args.parasitics, "CHECK_SCOPE": SCOPE,
                        "CHECK_WORK": args.work,
-                       "CHECK_VCDS": " ".join(dumps)})
+                       "CHECK_VCDS": " ".join(dumps),
+                       "CHECK_POWER_MACROS": " ".join(MACROS) if args.reports else ""})
     log_path = os.path.join(args.work, "power.log")
     status, log = run_logged(args.timer, log_path, args.timeout, script="scripts/check_power.tcl")
     if status != 0 or "POWER FAIL" in log:
@@ -214,6 +234,88 @@ def judge(args, log, results, idle_max, quarter_max):
         return 1
     print("check-power: PASS %s" % figure)
     return 0
+
+
+# =============================================================================
+# Hand-off reports
+# =============================================================================
+
+def run_window(args, name):
+    """The window and command line of a load's activity run, from its logs."""
+    with open(os.path.join(args.work, name + ".log"), errors="replace") as handle:
+        log = handle.read()
+    start = re.search(r"^FIGURE power_from_ns (\d+)", log, re.M)
+    end = re.search(r"^FIGURE power_to_ns (\d+)", log, re.M)
+    with open(os.path.join(args.work, name + "_dump.log"), errors="replace") as handle:
+        command = handle.readline().lstrip("# ").strip()
+    if not start or not end or not command:
+        raise CheckError("no window or command line of the run %s in %s" % (name, args.work))
+    return int(start.group(1)), int(end.group(1)), command
+
+
+def report_values(name, result):
+    """Each group's and each SRAM's internal, switching, leakage and total power in W."""
+    try:
+        groups = dict((group, [float(value) for value in values])
+                      for group, values in result["groups"].items())
+        macros = [(row.group(5).replace("\\", ""), [float(row.group(index)) for index in range(1, 5)])
+                  for row in re.finditer(r"^\s*" + r"(\S+)\s+" * 4 + r"(\S+)\s*$",
+                                         result["macro_text"], re.M)
+                  if re.match(r"^[-+]?\d", row.group(1))]
+    except ValueError as error:
+        raise CheckError("power report of %s not parsed: %s" % (name, error))
+    count = re.match(r"POWER MACROS \w+ (\d+)\n", result["macro_text"])
+    if not count:
+        raise CheckError("no SRAM power of %s in the power log" % name)
+    if not macros or len(macros) != int(count.group(1)):
+        raise CheckError("%d SRAM rows of %s in the power log, for %s instances"
+                         % (len(macros), name, count.group(1)))
+    return groups, macros
+
+
+def write_reports(args, results, idle_max, quarter_max):
+    _, plusargs, period = bench_settings(args.design)
+    source = "SPEF %s" % args.spef if args.spef else "parasitics %s from %s" % (args.parasitics,
+                                                                                  args.def_file)
+    full = results["full"]["cells_w"]
+    limits = {"idle": idle_max, "quarter": quarter_max}
+    os.makedirs(args.reports, exist_ok=True)
+    for name, _ in LOADS:
+        result = results[name]
+        groups, macros = report_values(name, result)
+        from_ns, to_ns, command = run_window(args, name)
+        cells = [sum(groups[group][index] for group in ("Sequential", "Combinational", "Clock"))
+                 for index in range(4)]
+        lines = [
+            "# Power of the load %s at TT (0.70 V, 25 C), in mW." % name,
+            "# Written by scripts/check_power.py from the netlist %s%s." % (
+                args.netlist, ", " + args.origin if args.origin else ""),
+            "# Activity: the bench's run %s, %d to %d ns, %d cycles of clk at %g ns."
+            % (" ".join(plusargs[name]), from_ns, to_ns, round((to_ns - from_ns) / period), period),
+            "# Simulation: %s" % command,
+            "# Parasitics: %s; %.1f%% of pins annotated from the dump." % (source,
+                                                                          result["annotated_pct"]),
+            "# The SRAMs' power is that of their one Liberty view, taken as typical (an estimate).",
+            "",
+            "%-28s %12s %12s %12s %12s" % ("group", "internal", "switching", "leakage", "total"),
+        ]
+        for label, values in (("sequential", groups["Sequential"]),
+                              ("combinational", groups["Combinational"]),
+                              ("clock", groups["Clock"]),
+                              ("standard cells", cells),
+                              ("SRAMs", groups["Macro"]),
+                              ("total", groups["Total"])):
+            lines.append("%-28s %12.4f %12.4f %12.4f %12.4f" % ((label,) + tuple(1e3 * value for value in values)))
+        lines += ["", "%-52s %12s" % ("SRAM instance", "total")]
+        for instance, values in sorted(macros):
+            lines.append("%-52s %12.4f" % (instance, 1e3 * values[3]))
+        if name in limits:
+            lines += ["", "standard-cell power %.1f%% of full load (limit %g%%)"
+                      % (100.0 * result["cells_w"] / full, limits[name])]
+        path = os.path.join(args.reports, "clarinet_srs_power_%s.rpt" % name)
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    print("  reports written to %s" % args.reports)
 
 
 if __name__ == "__main__":

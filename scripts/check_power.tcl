@@ -101,6 +101,16 @@ foreach inst [get_cells *] {
   incr pin_count [llength [get_pins -of_objects $inst]]
 }
 
+# Each SRAM's own power, for the hand-off reports only
+set macro_cells {}
+foreach master [env_or CHECK_POWER_MACROS ""] {
+  set found [get_cells -quiet -filter "ref_name == $master" *]
+  if {$found eq ""} {
+    fail "no instance of $master"
+  }
+  lappend macro_cells {*}$found
+}
+
 foreach load $loads {
   lassign [split $load =] name vcd
   if {![file exists $vcd]} {
@@ -112,6 +122,10 @@ foreach load $loads {
   }
   report_activity_annotation
   report_power -digits 6
+  if {$macro_cells ne ""} {
+    puts "POWER MACROS $name [llength $macro_cells]"
+    report_power -instances $macro_cells -digits 6
+  }
   puts "POWER END $name pins $pin_count"
 }
 exit 0

@@ -1,0 +1,72 @@
+# =============================================================================
+# views.mk
+# Hand-off views of the final layout
+# =============================================================================
+
+VIEW_DIR     := $(FLOW_RESULTS)/views
+VIEW_WORK    := $(FLOW_RESULTS)/views_work
+VIEW_CORNERS := SS TT FF
+VIEW_MACROS  := fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
+
+# Name of the run for the headers of the generated files (make views
+# VIEW_RUN=signoff6)
+VIEW_RUN     ?=
+
+# Run, layout and commit that every generated file names. They are taken
+# when the recipe starts, after the final stage.
+view_comma  := ,
+VIEW_ORIGIN = $(if $(VIEW_RUN),run $(VIEW_RUN)$(view_comma) )layout 6_final.def (sha256 $(shell \
+  sha256sum $(FLOW_RESULTS)/6_final.def | cut -c1-16)) in $(FLOW_RESULTS) of commit $(shell \
+  git describe --always --dirty 2>/dev/null || echo unknown)
+
+VIEW_ENV = $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_SPEF=$(VIEW_DIR)/$(TOP).spef \
+  VIEW_ORIGIN="$(VIEW_ORIGIN)"
+
+VIEW_TABLES = python3 scripts/view_tables.py --views $(VIEW_DIR) --work $(VIEW_WORK) \
+  --def $(FLOW_RESULTS)/6_final.def
+
+.PHONY: views-doc
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+# OpenROAD extracts the parasitics and times the constraints, as sign-off
+# does, because the router's timer applies the helper's -reference_pin to
+# output delays differently (34 ps on m_axis_tvalid at SS). The router
+# writes the timing models and the abstract from its own database, one
+# session for each corner.
+views: flow-final
+	@rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(FLOW_LOGS)
+	@echo "$(VIEW_ORIGIN)" | tee $(VIEW_DIR)/$(TOP)_origin.txt
+	@$(VIEW_ENV) openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_spef.tcl \
+	  > $(FLOW_LOGS)/views_spef.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_spef.log; exit 1; }
+	@grep -h '^views-spef' $(FLOW_LOGS)/views_spef.log
+	@for corner in $(VIEW_CORNERS); do \
+	  for step in func:write func:check shift:write shift:check; do \
+	    mode=$${step%:*}; log=$(FLOW_LOGS)/views_sdc_$${mode}_$${corner}_$${step#*:}.log; \
+	    $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_STEP=$${step#*:} \
+	      VIEW_LAYOUT=$(FLOW_RESULTS)/6_final.def openroad -exit -no_init -threads $(NUM_CORES) \
+	      $(FLOW_DIR)/views_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
+	  grep -h '^views-sdc' $(FLOW_LOGS)/views_sdc_*_$${corner}_check.log; \
+	  log=$(FLOW_LOGS)/views_$$corner.log; \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LAYOUT=$(FLOW_RESULTS)/6_final.odb \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	done
+	@cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	@cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
+	@cp $(FLOW_RESULTS)/3_place.chains $(VIEW_DIR)/$(TOP).chains
+	@python3 scripts/view_gds.py $(VIEW_DIR)/$(TOP).gds --top $(TOP) --def $(FLOW_RESULTS)/6_final.def \
+	  --macros $(VIEW_MACROS) --out $(VIEW_DIR)/$(TOP)_gds.rpt
+	python3 scripts/check_power.py --simulator '$(CHECK_ACTIVITY_SIMULATOR)' --timer '$(CHECK_TIMER) {script}' \
+	  --netlist $(VIEW_DIR)/$(TOP).v --def $(FLOW_RESULTS)/6_final.def --spef $(VIEW_DIR)/$(TOP).spef \
+	  --work $(VIEW_WORK)/power --reports $(VIEW_DIR) --origin "$(VIEW_ORIGIN)"
+	@$(VIEW_TABLES) --out $(VIEW_DIR)/$(TOP)_datasheet.rst
+	@ls -l $(VIEW_DIR)
+
+# The datasheet's generated tables, from views already built. Their origin is
+# the one that the view build recorded.
+views-doc:
+	$(VIEW_TABLES) --update doc/integration.rst
