@@ -12,3 +12,14 @@ CHECK_SIMULATOR := $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --seed 1 -
 # gate-level runs do, so that the bench passes and no unknown toggles count.
 CHECK_ACTIVITY_SIMULATOR := $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --seed 1 \
   --two-state=random:1 --two-state-module clarinet_srs --top {top} -f {files}
+
+# ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+
+# Equivalence proofs behind the mutants that no port sequence shows; each
+# mutant and its edits are synthesized with tools/synth.tcl.
+mutant-proof:
+	python3 tools/mutant_proof.py tools/mutant_proofs.txt --work build/mutant_proof --top $(TOP) \
+	  --sdc $(FUNC_SDC) --rtl rtl $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  $(foreach lib,$(REF_LIBS),--ref-lib $(lib)) --threads 3
