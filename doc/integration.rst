@@ -214,7 +214,10 @@ Clock        Corner Mean (ps) Reference early / late (ps) Reference register
 In shift mode OpenSTA passes no clock through a clock gate whose test enable is
 held at 1, so there the helper's mean counts only the flops outside clock
 gates. The shift files therefore carry a reference a few ps from the
-functional one. For the same reason OpenSTA leaves every port whose register
+functional one (0.5 ps at SS, up to about 4 ps at FF). The sign-off command's
+own shift-mode reading of run signoff6 took the functional reference register
+at every corner, so the shift files differ from sign-off's reading by that
+amount, which is small against the 10 ns shift period. For the same reason OpenSTA leaves every port whose register
 sits behind a clock gate untimed in shift mode, among them the scan ports of
 chains 0 to 6. The sign-off command times those paths in its own shift-mode
 run.
