@@ -23,3 +23,8 @@ mutant-proof:
 	python3 tools/mutant_proof.py tools/mutant_proofs.txt --work build/mutant_proof --top $(TOP) \
 	  --sdc $(FUNC_SDC) --rtl rtl $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  $(foreach lib,$(REF_LIBS),--ref-lib $(lib)) --threads 3
+
+# Every output in every cycle of the bench's runs, each listed mutant
+# against the original, in the four-state simulator
+mutant-trace:
+	python3 tools/mutant_trace.py tools/mutant_traces.txt --work build/mutant_trace --jobs 4
