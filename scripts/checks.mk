@@ -15,10 +15,10 @@ CHECK_DEF     ?= build/flow/6_final.def
 CHECK_SPEF    ?= $(wildcard build/flow/6_final.spef)
 CHECK_TIMER   := openroad -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof \
+.PHONY: checks check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
         check-selftest
 
-checks: check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof
+checks: check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace
 
 # ------------------------------------------------------------------------------
 # Simulation

@@ -31,6 +31,7 @@ step function   make function
 step flow-check make flow-check
 step equiv      make equiv-place
 step early      make early-place
+step mutants    make mutant-trace
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
