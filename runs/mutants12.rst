@@ -110,13 +110,16 @@ Mutant 110 is in the control draw, whose bar of 14 of 20 is met with 19.
 The mutants item stays open at 25 of 30. Its pending row now starts with
 'tool:', because the command's own proof, held to 20 s of CPU whatever the
 patience, cannot decide mutants 9, 25 and 26, which no port sequence shows.
-The project's own proof stands in where it could be obtained:
-``make mutant-proof`` proves in 24 s that a history SRAM is selected only
-while the history clock gate is open, which covers the SRAM side of mutant 26.
-A proof of the whole mutant ended INCONCLUSIVE after 590 s, so the registers
-behind its two gates, and mutants 9 and 25, rest on the reading above
-(tools/README.rst, section 7). Mutants 2 and 4 remain survivors for the
-reasons above.
+Two own checks stand in. ``make mutant-proof`` proves in 24 s that a history
+SRAM is selected only while the history clock gate is open, which covers the
+SRAM side of mutant 26. A proof of the whole mutant ended INCONCLUSIVE after
+590 s. ``make mutant-trace`` runs the bench's twelve runs on each of mutants 9,
+25 and 26 and on the original, and finds equal outputs in every cycle, valid or
+not (3,335,740 samples a design), while it finds mutant 0 in 11 of the 12
+runs. A trace covers only the bench's sequences, so the claim that no port
+sequence shows mutants 9, 25 and the registers of 26 rests on the reading above
+(tools/README.rst, section 7). Mutants 2 and 4 remain survivors for the reasons
+above.
 
 Not run: a bench at gate level with delays, a bench that holds the internal
 reset for one cycle, which would need a port that the design does not have,
