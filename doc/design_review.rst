@@ -133,8 +133,8 @@ A second review of the specification found the three further cases below.
 
 Every bench run named above passed on the RTL and, in the gate-level runs of
 sign-off, on the synthesized and the routed netlists from three random starts
-and from all ones (run signoff5). The other rows were checked on the same
-layout as below.
+and from all ones (runs signoff6 and release1, which gave the same layout).
+The other rows were checked on the same layout as below.
 
 ======== ==================================================================
 ID       Result
@@ -143,8 +143,19 @@ DR-4     gate-level runs from all ones pass, and no control output is unknown
          after reset in the four-state check of both netlists
 DR-5     idle 6.5% and one comb of four 36.7% of full load, against 15% and
          40%, with regions offered at one per 2,048 cycles in all three runs
-DR-6     one lane, 38,774 logic cells at RTL freeze (run rtl_freeze)
+DR-6     one lane, 38,774 logic cells at RTL freeze (run rtl_freeze) and in
+         the final netlist
 DR-8     routed setup slack +32.0 ps at SS over every path, the corner-turn
          read path into the LS estimate included
 DR-10a   the saturation branch stays unreached, as stated
+R2-3     each reset alone and both together, at minimum length, in every
+         cycle of the commit, snapshot and base-sequence handshakes pass
+         (specification, section 13)
 ======== ==================================================================
+
+The runs for R2-3 are zero-delay RTL simulations, so they show no hazard
+that depends on where a synchronizer samples. Two hand-made faults of this
+kind were tried on a copy of the RTL and caught by no run: the shadow cleared
+together with the requests, and the snapshot's 16-cycle wait after a compute
+reset removed. The fixes of R2-3 therefore rest on the reading of the
+handshakes and on sign-off's crossing check, which checks their structure.

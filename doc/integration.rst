@@ -415,9 +415,10 @@ full load        19.58      28.75      48.33      100%                       ``+
 The limits are the specification's two ratios of standard-cell power, which the
 project's own power check holds.
 
-The IR analysis of sign-off charges each SRAM its Liberty power plus the fixed
-power of the specification (section 10). The powers at full load are listed
-below.
+Sign-off charges each SRAM its Liberty power plus the fixed power of the
+specification (section 10). The table below applies that rule to the view
+build's own full-load run, in which each SRAM of a kind is given the mean of
+its kind.
 
 .. begin generated table: macro_power
 
@@ -432,10 +433,26 @@ total                                                                    51.55
 
 .. end generated table
 
+Sign-off's own activity gives the SRAMs less, 44.1 mW together, and these are
+the currents that its IR analysis took in run signoff6, per instance as below.
+
+========================================== ===== =========
+SRAM instances                             Count Each (mW)
+========================================== ===== =========
+corner turn, ``fakeram_256x128``           4     6.0
+hop history, ``fakeram_256x128``           3     4.57
+IFFT delay memory, ``fakeregfile_32x46``   1     3.83
+base sequence, ``fakeram7_256x32``         1     2.60
+========================================== ===== =========
+
 Sign-off's ir check read a static drop of 0.48% on VDD and 0.42% on VSS of the
 0.70 V supply at TT, with the workload's simulated activity and every strap fed
 along its length, in run signoff6 (the layout of run signoff5). The limit is 2%
-per rail.
+per rail. The worst node on both rails is the IFFT delay memory's supply pin,
+at the end of the longest path from the M9 straps. The flow's own analysis of
+the same layout, at SS with default activity, read 0.85% (run record
+ir_readings), so the grid keeps its margin at about three times the bench's
+cell activity.
 
 7. Estimates
 ============
