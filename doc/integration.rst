@@ -22,7 +22,7 @@ other figure names the run it comes from.
 
 .. begin generated table: origin
 
-The generated tables of this document come from the views of layout 6_final.def (sha256 5fd8ae98710f8df5) in build/views_dev/flow of commit 83db8ea-dirty.
+The generated tables of this document come from the views of layout 6_final.def (sha256 5fd8ae98710f8df5) in build/flow of commit d333e04.
 
 .. end generated table
 
