@@ -10,5 +10,6 @@ flow4,2026-12-23,8f65a27,route,15.5,0,10.7,37,0,8308,"M8 straps and stacks over 
 signoff4,2026-12-23,8f65a27,sign-off,27.3,0,9.7,,0,8308,"ir 0.84%/0.98%, drc, clocks (port skew 28.6 ps), electrical, slack, routing pass"
 rtl_freeze,2026-12-23,4d27a5b,synthesis,,,,,,6692,RTL frozen; outline 230.04 x 153.36 um at 53%
 signoff5,2026-12-23,cb27315,sign-off,32.0,0,11.5,,0,8280,FAIL on mutants only (25 of 30); every other check and every own check passes
+mutants12,2026-12-23,2a84d82,sign-off,,,,,,,"mutants check alone at patience 12: 25 of 30 caught; the survivors' proofs stop at their fixed 20 s CPU limit"
 signoff6,2026-12-23,e192c4d,sign-off,32.0,0,11.5,,0,8280,"OPEN on mutants only (25 of 30, pending); clean-checkout make signoff in 2,029 s, every own check passes"
 release1,2026-12-23,d333e04,sign-off,32.0,0,11.5,,0,8280,"release 1.0: make signoff OPEN (mutants only), make views passes, --release FAIL on mutants; 4,632 s"
