@@ -19,10 +19,20 @@ CHECK_ACTIVITY_SIMULATOR := $(POPPY) sim -nospecify --threads $(CHECK_THREADS) -
 
 # Equivalence proofs behind the mutants that no port sequence shows; each
 # mutant and its edits are synthesized with tools/synth.tcl.
+MUTANT_PROOF = python3 tools/mutant_proof.py $(1) --work $(2) --top $(TOP) \
+  --sdc $(FUNC_SDC) --rtl rtl $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+  $(foreach lib,$(REF_LIBS),--ref-lib $(lib)) --threads 3
+
+MUTANT_PROOF_DIR ?= build/mutant_proof
+
 mutant-proof:
-	python3 tools/mutant_proof.py tools/mutant_proofs.txt --work build/mutant_proof --top $(TOP) \
-	  --sdc $(FUNC_SDC) --rtl rtl $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  $(foreach lib,$(REF_LIBS),--ref-lib $(lib)) --threads 3
+	$(call MUTANT_PROOF,tools/mutant_proofs.txt,$(MUTANT_PROOF_DIR))
+
+# Obligations still undecided, each with its own budget of 20 minutes. The
+# target fails until every one of them is proven.
+.PHONY: mutant-proof-open
+mutant-proof-open:
+	$(call MUTANT_PROOF,tools/mutant_proofs_open.txt,$(MUTANT_PROOF_DIR)_open) --budget 1200
 
 # Every output in every cycle of the bench's runs, each listed mutant
 # against the original, in the four-state simulator

@@ -112,7 +112,9 @@ def synthesize(args, sources, folder):
 # As in the project's equivalence check: both clocks, clock gates as enables
 # with the synthesis hints, and registers free, so that only the outputs and
 # the macro pins are claimed equal. The claim is for functional mode, with
-# scan_en held low as sign-off holds it.
+# scan_en held low as sign-off holds it, and starts after both resets held for
+# their minimum length, because a mutant may differ from a power-up state that
+# no reset leaves.
 def job_text(args, x_in_golden):
     libs = ", ".join("'%s'" % lib for lib in args.lib)
     return "\n".join([
@@ -128,6 +130,9 @@ def job_text(args, x_in_golden):
         "control_rule: off",
         "clock_gates: as_enables",
         "constants: {scan_en: 0}",
+        "reset: {rst_n: 0, ring_rst_n: 0}",
+        "reset_cycles: 8",
+        "settle_on: each_clock",
         "golden_x: %s" % ("dont_care" if x_in_golden else "free"),
         "hints: ['in/hints']",
         "threads: %d" % args.threads,
@@ -202,7 +207,7 @@ def main():
         if not sources:
             raise ProofError("no sources in %s" % args.rtl)
         edits, proofs = read_obligations(args.obligations)
-    except ProofError as error:
+    except (ProofError, OSError, ValueError) as error:
         print("mutant-proof: FAIL %s" % error)
         return 1
     if args.only:
@@ -223,7 +228,7 @@ def main():
             seconds, cpu = prove(args, sources, edits, proof)
             print("%-26s %-7s %-12s %8.0f %8.0f" % (proof["name"], proof["mutant"], "EQUIVALENT",
                                                    seconds, cpu or 0))
-        except ProofError as error:
+        except (ProofError, OSError, ValueError) as error:
             failed += 1
             print("%-26s %-7s %-12s %s" % (proof["name"], proof["mutant"], "FAIL", error))
         sys.stdout.flush()
