@@ -96,5 +96,7 @@ this build.
 - The hold and port figures of the views' Liberty are not compared with a flat
   SoC timing run, and the views' SPEF is not compared with sign-off's own
   extraction.
-- Continuous integration was run on a clean clone of commit 487653e, which adds
-  only documents to the release commit: 6 steps passed, 0 failed, in 447 s.
+- Continuous integration was run on clean clones of commit 487653e, which adds
+  only documents to the release commit, and of f5a0d2c, whose mutant proofs
+  also hold the resets first: 6 steps passed and none failed in each, in 447 s
+  and 458 s.
