@@ -112,8 +112,8 @@ The mutants item stays open at 25 of 30. Its pending row now starts with
 patience, cannot decide mutants 9, 25 and 26, which no port sequence shows.
 Two own checks stand in. ``make mutant-proof`` proves in 24 s that a history
 SRAM is selected only while the history clock gate is open, which covers the
-SRAM side of mutant 26. Proofs of the whole mutants ended INCONCLUSIVE, after
-590 s for 26 and about 905 s each for 9 and 25. ``make mutant-trace`` runs the bench's twelve runs on each of mutants 9,
+SRAM side of mutant 26. Proofs of the whole mutants 26, 9 and 25 ended
+INCONCLUSIVE after about 900 s each. ``make mutant-trace`` runs the bench's twelve runs on each of mutants 9,
 25 and 26 and on the original, and finds equal outputs in every cycle, valid or
 not (3,335,740 samples a design), while it finds mutant 0 in 11 of the 12
 runs. A trace covers only the bench's sequences, so the claim that no port
