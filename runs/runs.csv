@@ -13,3 +13,4 @@ signoff5,2026-12-23,cb27315,sign-off,32.0,0,11.5,,0,8280,FAIL on mutants only (2
 mutants12,2026-12-23,2a84d82,sign-off,,,,,,,"mutants check alone at patience 12: 25 of 30 caught; the survivors' proofs stop at their fixed 20 s CPU limit"
 signoff6,2026-12-23,e192c4d,sign-off,32.0,0,11.5,,0,8280,"OPEN on mutants only (25 of 30, pending); clean-checkout make signoff in 2,029 s, every own check passes"
 release1,2026-12-23,d333e04,sign-off,32.0,0,11.5,,0,8280,"release 1.0: make signoff OPEN (mutants only), make views passes, --release FAIL on mutants; 4,632 s"
+mutants13,2026-12-23,bae10cb,sign-off,,,,,,,"mutants check alone tried again (1.6d, patience 12, idle machine, -j 4): 25 of 30, survivors and proof stops as in mutants12"
