@@ -209,6 +209,8 @@ Counters are 16 bits, saturate at 0xFFFF and clear only at reset of the domain
 that counts them. ``DROP_SHADOW`` and ``DROP_BSEQ_BUSY`` count in the ring
 domain. The others count in the compute domain and are read through the
 snapshot (section 5.3), so they show the values of the last completed snapshot.
+A compute counter includes an event from the second clk cycle after it, so a
+snapshot includes every event that came at least two cycles before it.
 
 The base sequence of comb k is held at addresses a = 64 k + m, m = 0 to 59, as
 a word with I in bits 15:0 and Q in bits 31:16. Addresses with m = 60 to 63 are

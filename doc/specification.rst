@@ -730,7 +730,9 @@ Each reset run places its reset against the three handshakes of the interface
 document, sections 5.2 to 5.4. Ring edges are counted from the ``ring_clk``
 edge that samples the write starting the handshake (edge 0), and clk edges
 from the first ``clk`` edge after it. The table gives the edges at which the
-RTL moves with an idle datapath, as seen in runs reset_ring and reset_compute.
+RTL moves with an idle datapath, and for a base-sequence write that waits
+behind the LS estimate's reads, as seen in runs reset_ring, reset_compute and
+reset_both.
 
 ==================== ========= ============= ========= ============= ==========
 Handshake            Request   Acknowledge   Request   Acknowledge   Done set,
@@ -740,10 +742,22 @@ Handshake            Request   Acknowledge   Request   Acknowledge   Done set,
 commit               0         52            7         77            10
 snapshot             0         2             3         34            6
 base-sequence write  0         5             3         33 to 34      6
+base-sequence write  0         49 to 51      7         76 to 78      10
+behind LS reads
 ==================== ========= ============= ========= ============= ==========
 
 The acknowledge falls after the ring edge that drops the request, so its clk
 edge moves by one with the phase between the clocks.
+
+For the last row a busy region is read with one comb mapped. It has hop index
+1, which no port of the run's configurations takes, so it yields no reports.
+Its first beat goes in at a ``ring_clk`` edge, and the write that starts the
+handshake is sampled 110 ring edges later, about 210 clk edges after the
+region's last beat. The request then arrives while the LS estimate reads frame
+3, and the word is written in the frame's pad cycles at clk edge 47 to 49. A
+commit sampled at the same point waits for the end of the region (interface
+document, section 5.5) and is copied 708 clk edges after the region's last
+beat, 8.6 to 9.6 ns after ring edge 46.
 
 13.2 Reset sweeps
 -----------------
@@ -782,6 +796,14 @@ else.
 | reset_ring      | base-sequence write   | ring edges -1 to  | -1 to 2, 3 to 7   | As for the commit. The word is the old one at edge |
 |                 |                       | 7                 |                   | -1, either from 0 to 5, and the new one from 6 on. |
 +-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_ring      | base-sequence write   | ring edges -1 to  | -1 to 6, 7 to 11  | As for the commit. The word is the old one at edge |
+|                 | behind LS reads       | 11                |                   | -1, either from 0 to 9, and the new one from 10    |
+|                 |                       |                   |                   | on.                                                |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_ring      | commit behind a       | ring edge 46, the | fall, at 47       | As for the commit. The active configuration is the |
+|                 | region                | region shifted by |                   | old or the new one.                                |
+|                 |                       | 0 to 12 clk edges |                   |                                                    |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
 | reset_compute   | commit                | clk edges -1 to   | -1 to 73, 74 to   | Commit done sets and the shadow is kept. The new   |
 |                 |                       | 108               | 108               | configuration is served after the reset below edge |
 |                 |                       |                   |                   | 52. From 52 to 106 it is served again or cleared,  |
@@ -793,8 +815,18 @@ else.
 |                 |                       |                   |                   | counters from 64 on. Each counter is above 0       |
 |                 |                       |                   |                   | before the reset.                                  |
 +-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_compute   | snapshot, a region    | clk edges -1 to   | -1 to 31, 32 to   | As for the snapshot, but a one-beat region is      |
+|                 | dropped after the     | 65                | 65                | offered in the first cycle after the reset. The    |
+|                 | reset                 |                   |                   | copies all read the counters counted since the     |
+|                 |                       |                   |                   | reset (``DROP_REGIONS`` 1, the others 0) below     |
+|                 |                       |                   |                   | edge 2, those or all the counters from before the  |
+|                 |                       |                   |                   | reset from 2 to 63, and the counters from 64 on.   |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
 | reset_compute   | base-sequence write   | clk edges -1 to   | -1 to 31, 32 to   | The write is performed at every offset.            |
 |                 |                       | 65                | 65                |                                                    |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_compute   | base-sequence write   | clk edges -1 to   | -1 to 73, 74 to   | The write is performed at every offset.            |
+|                 | behind LS reads       | 108               | 108               |                                                    |
 +-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
 | reset_compute   | none (datapath)       | clk edges 71 to   |                   | The reports sent before the reset are a prefix of  |
 |                 |                       | 75, 519 to 523    |                   | the region's expected reports. The last samples of |
@@ -816,7 +848,38 @@ else.
 |                 |                       | 7, then clk edges | then -1 to 31, 32 | at ring edge -1, either from 0 to 5 and over the   |
 |                 |                       | -1 to 35          | to 35             | clk edges, and the new one from 6 on.              |
 +-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
+| reset_both      | base-sequence write   | ring edges -1 to  | -1 to 6, 7 to 11, | The ring registers read 0. The word is the old one |
+|                 | behind LS reads       | 11, then clk      | then -1 to 73, 74 | at ring edge -1, either from 0 to 9 and over the   |
+|                 |                       | edges -1 to 79    | to 79             | clk edges, and the new one from 10 on.             |
++-----------------+-----------------------+-------------------+-------------------+----------------------------------------------------+
 
 The outcome of a region is judged from its reports, and the base-sequence word
 from the reports of a region read with its comb mapped. A word that was left
-open is written again before its comb is mapped a second time.
+open is written again before its comb is mapped a second time. Behind LS reads
+the same word (m = 37 of the unmapped comb) is changed between the same two
+values every time, and the case generator checks that the old and the new word
+give different reports.
+
+The busy region of section 13.1 places the write behind LS reads, and also the
+commit behind a region. For the commit the reset stays at ring edge 46, and the
+busy region is moved instead, behind 0 to 12 one-beat regions that are dropped,
+so by one clk edge for each step. Its copy then lands at every clk edge from
+just before ring edge 47, where the request falls, to just after the ring cycle
+that follows it, whatever the phase between the clocks. At the first two of
+these edges the compute side has not yet seen the request fall and copies the
+shadow, which the ring reset keeps for two more ring cycles (interface
+document, section 6.2), so the active configuration must be the old or the new
+one and never an empty one.
+
+In the second snapshot sweep of reset_compute the one-beat region is dropped at
+its only beat, in the first cycle after the reset. The drop is counted two
+cycles later (interface document, section 4.2), and a snapshot is taken no
+earlier than 16 cycles after the reset (section 6.1), so a copy of counters
+that are all still 0 is not an allowed outcome there. The first snapshot
+sweep, whose counters stay 0 for the whole first region after the reset,
+cannot tell a copy taken in the first cycle after the reset from one taken
+later.
+
+The runs are zero-delay RTL simulations, so every synchronizer samples a
+settled value. A crossing that changes while it is sampled is covered by
+sign-off's crossing check, not by these sweeps.

@@ -933,6 +933,28 @@ BSEQ_DONE_RING     = 6
 PROBE_QUIET = 900
 BSEQ_COMBS  = (1, 2)
 
+# Handshakes behind a busy read side. The busy region (hop 1, which no port
+# takes) starts at a ring edge, and the write that starts the handshake is
+# sampled BUSY_RING ring edges later (RESET_LEAD of them held back as in the
+# bench), about 210 clk edges after the region's last beat. The LS estimate is
+# then reading frame 3, so a base-sequence write waits for the frame's pad
+# samples and is written at clk edge 47 to 49. Its request falls at ring edge
+# 7, its acknowledge at clk edge 76 to 78, and done sets at ring edge 10. A
+# commit waits for the end of the region and is copied 708 clk edges after its
+# last beat, 8.6 to 9.6 ns after ring edge 46, and with no reset its done sets
+# at ring edge 52 or 53. A ring reset from edge 46 drops the request at edge
+# 47, and 13 shifts of the region by one clk edge move the copy from before
+# that edge to past the ring cycle after it, whatever the phase of the clocks.
+BUSY_RING                = 110
+RESET_LEAD               = 4
+BEHIND_BSEQ_DONE_RING    = 10
+BEHIND_BSEQ_SIDE_CLK     = 78
+BEHIND_COMMIT_RESET_RING = 46
+BEHIND_COMMIT_DONE_RING  = 52
+BEHIND_COMMIT_SHIFTS     = 13
+BEHIND_WORD              = 37
+BEHIND_VALUES            = ((-21000, 17000), (9000, -26000))
+
 
 def clk_after(ring_edges):
     """First clk edge that is sure to come after the given ring edge."""
@@ -959,6 +981,8 @@ class Sweep:
         self.probes = probes
         self.bseq_configs = bseq_configs
         self.open_words = {}
+        self.busy = None
+        self.stub = malformed(probe, beats=1)
 
     @property
     def ring_known(self):
@@ -980,6 +1004,23 @@ class Sweep:
         s.write(address, data, lost=lost, echo=echo)
         s.op(OP_RESET_WAIT)
         return lost
+
+    def busy_read_side(self, shift=0):
+        """Sends the busy region at a ring edge, behind `shift` one-beat
+        regions that are dropped, so that it starts `shift` clk edges later,
+        and waits until the next write is sampled BUSY_RING ring edges after
+        that edge. A ring reset alone leaves the region to be read whole."""
+        s = self.s
+        if self.busy is None:
+            self.busy = channel_region(s.rng, s.block.base_sequence, 1)
+        s.sync()
+        s.wait_ring(1)
+        for _ in range(shift):
+            s.send(self.stub)
+        s.send(self.busy, read=False)
+        s.wait_ring(BUSY_RING - RESET_LEAD - 1)
+        if not self.kind & RESET_COMPUTE:
+            assert not s.block.read_region(self.busy)
 
     def cleared_registers(self):
         """After a ring reset: status, shadow, counters and snapshot copies read 0."""
@@ -1019,11 +1060,16 @@ class Sweep:
     # Commit
     # -------------------------------------------------------------------------
 
-    def commit(self, first):
+    def commit(self, first, shift=None):
+        """shift: the commit waits behind the busy region, started `shift`
+        clk edges after a ring edge."""
         s = self.s
         target = self.other_probe()
         s.load_shadow(target)
+        if shift is not None:
+            self.busy_read_side(shift)
         lost = self.start(first, REG_CONTROL, 1)
+        done = COMMIT_DONE_RING if shift is None else BEHIND_COMMIT_DONE_RING
 
         # before: abandoned, or served after the compute reset
         # after: applied, then kept or cleared
@@ -1048,10 +1094,10 @@ class Sweep:
             after.ring_reset()
         if self.kind == RESET_BOTH:
             # nothing kept, or the commit served between the two resets
-            ended = self.ring_known and first >= COMMIT_DONE_RING
+            ended = self.ring_known and first >= done
             allowed = [before] if lost or ended else [before, after]
         else:
-            allowed = self.verdict(first, lost, COMMIT_ACK_CLK, COMMIT_DONE_RING, before, after)
+            allowed = self.verdict(first, lost, COMMIT_ACK_CLK, done, before, after)
 
         # the region that shows the active configuration, offered in the
         # first cycle after a compute reset
@@ -1073,7 +1119,9 @@ class Sweep:
     # Snapshot
     # -------------------------------------------------------------------------
 
-    def snapshot(self, first):
+    def snapshot(self, first, dropped=False):
+        """dropped: a one-beat region, offered in the first cycle after a
+        compute reset, is dropped before the snapshot may be taken."""
         s = self.s
         config = self.other_probe()
         if self.kind == RESET_COMPUTE:
@@ -1090,14 +1138,17 @@ class Sweep:
         if self.kind & RESET_COMPUTE:
             s.block.compute_reset()
             s.counters_known = True
+            if dropped:
+                s.send(self.stub)
             s.send(self.probe, read=False)
         if self.kind & RESET_RING:
             s.block.ring_reset()
             self.cleared_registers()
             s.commit(config)
         else:
-            zeros = [0, 0, 0, 0]
-            allowed = self.verdict(first, lost, SNAPSHOT_ACK_CLK, SNAPSHOT_DONE_RING, zeros, counters)
+            since = [s.block.drop_bseq_mapped, s.block.drop_regions, s.block.regions_read,
+                     s.block.reports_sent]
+            allowed = self.verdict(first, lost, SNAPSHOT_ACK_CLK, SNAPSHOT_DONE_RING, since, counters)
             s.write(REG_CONTROL, 1)
             s.poll(REG_STATUS, 0xA, 0xF)
             s.block.apply_commit()
@@ -1118,7 +1169,8 @@ class Sweep:
     # Base-sequence write
     # -------------------------------------------------------------------------
 
-    def bseq(self, first):
+    def bseq(self, first, behind=False):
+        """behind: the write waits behind the LS reads of the busy region."""
         s = self.s
         mapped = [comb for comb in BSEQ_COMBS if s.block.active.comb_mapped(comb)]
         comb = BSEQ_COMBS[1] if BSEQ_COMBS[0] in mapped else BSEQ_COMBS[0]
@@ -1133,14 +1185,29 @@ class Sweep:
             s.poll(REG_STATUS, 0, 0x10)
             s.block.apply_bseq()
 
-        m = s.rng.randrange(60)
-        address = 64 * comb + m
-        word = (s.rng.randrange(-30000, 30000), s.rng.randrange(-30000, 30000))
-        if s.block.base_sequence[address] == word:
-            word = (word[0] ^ 0x100, word[1])
-        old = s.block.base_sequence[address]
+        if behind:
+            # The same word and change every time, so that the expected
+            # reports repeat and the run fits the bench's expected table.
+            m = BEHIND_WORD
+            address = 64 * comb + m
+            old, word = BEHIND_VALUES
+            if s.block.base_sequence[address] != old:
+                s.write(REG_BSEQ_I, old[0])
+                s.write(REG_BASE_SEQ + address, old[1])
+                s.poll(REG_STATUS, 0, 0x10)
+                s.block.apply_bseq()
+        else:
+            m = s.rng.randrange(60)
+            address = 64 * comb + m
+            word = (s.rng.randrange(-30000, 30000), s.rng.randrange(-30000, 30000))
+            if s.block.base_sequence[address] == word:
+                word = (word[0] ^ 0x100, word[1])
+            old = s.block.base_sequence[address]
         s.write(REG_BSEQ_I, word[0])
+        if behind:
+            self.busy_read_side()
         lost = self.start(first, REG_BASE_SEQ + address, word[1])
+        done = BEHIND_BSEQ_DONE_RING if behind else BSEQ_DONE_RING
         if not lost:
             s.block.apply_bseq()
         if self.kind & RESET_COMPUTE:
@@ -1150,7 +1217,7 @@ class Sweep:
         if self.kind == RESET_COMPUTE:
             words = [word]
         else:
-            words = self.verdict(first, lost, 0, BSEQ_DONE_RING, old, word)
+            words = self.verdict(first, lost, 0, done, old, word)
 
         # the comb is mapped and a region read with it, offered in the first
         # cycle after a compute reset
@@ -1172,6 +1239,8 @@ class Sweep:
             block.base_sequence[address] = value
             allowed.append(block)
         outcomes = probe_outcomes(s, self.probe, allowed)
+        beats = [[report.beats for report in reports] for reports in outcomes]
+        assert len(beats) == 1 or beats[0] != beats[1]
         s.block = allowed[0]
         s.wait_ingress()
         s.alternatives(outcomes, PROBE_QUIET)
@@ -1242,6 +1311,9 @@ def sweep(s, kind, anchor, probe, spans, note):
     s.note(note + 2)
     for first in spans[2]:
         run.bseq(first)
+    s.note(note + 3)
+    for first in spans[3]:
+        run.bseq(first, behind=True)
     run.close_words()
     s.commit(probes[0])
     return run
@@ -1286,8 +1358,15 @@ def run_reset_ring():
 
     # each ring cycle of the three handshakes
     probe = channel_region(s.rng, s.block.base_sequence, 0)
-    spans = (ring_span(COMMIT_DONE_RING), ring_span(SNAPSHOT_DONE_RING), ring_span(BSEQ_DONE_RING))
-    sweep(s, RESET_RING, ANCHOR_RING, probe, spans, 3)
+    spans = (ring_span(COMMIT_DONE_RING), ring_span(SNAPSHOT_DONE_RING), ring_span(BSEQ_DONE_RING),
+             ring_span(BEHIND_BSEQ_DONE_RING))
+    run = sweep(s, RESET_RING, ANCHOR_RING, probe, spans, 3)
+
+    # a commit behind the busy region, copied at each clk edge of one ring
+    # cycle after the edge that clears the request
+    s.note(7)
+    for shift in range(BEHIND_COMMIT_SHIFTS):
+        run.commit(BEHIND_COMMIT_RESET_RING, shift)
     return finish(s, config)
 
 
@@ -1317,12 +1396,18 @@ def run_reset_compute():
     # each clk cycle of the three handshakes
     probe = channel_region(s.rng, s.block.base_sequence, 0)
     spans = (clk_span(clk_after(COMMIT_DONE_RING)), clk_span(clk_after(SNAPSHOT_DONE_RING)),
-             clk_span(clk_after(BSEQ_DONE_RING)))
+             clk_span(clk_after(BSEQ_DONE_RING)), clk_span(clk_after(BEHIND_BSEQ_DONE_RING)))
     run = sweep(s, RESET_COMPUTE, ANCHOR_CLK, probe, spans, 2)
+
+    # the snapshot again, with a region dropped in the first cycle after the
+    # reset, so that a copy taken before the 16-cycle wait shows
+    s.note(6)
+    for first in spans[1]:
+        run.snapshot(first, dropped=True)
 
     # the last sample of the first and last frames entering the IFFT, and
     # the first three report reads
-    s.note(5)
+    s.note(7)
     for centre in (IFFT_LAST_SAMPLE, IFFT_LAST_SAMPLE + 7 * FRAME_EDGES):
         for first in range(centre - 2, centre + 3):
             run.datapath(first)
@@ -1401,10 +1486,12 @@ def run_reset_both():
 
     # each ring cycle of the three handshakes, then each clk cycle of their
     # compute-side part
-    spans = (ring_span(COMMIT_DONE_RING), ring_span(SNAPSHOT_DONE_RING), ring_span(BSEQ_DONE_RING))
+    spans = (ring_span(COMMIT_DONE_RING), ring_span(SNAPSHOT_DONE_RING), ring_span(BSEQ_DONE_RING),
+             ring_span(BEHIND_BSEQ_DONE_RING))
     sweep(s, RESET_BOTH, ANCHOR_RING, probe_region, spans, 4)
-    spans = (clk_span(COMMIT_SIDE_CLK), clk_span(SNAPSHOT_SIDE_CLK), clk_span(BSEQ_SIDE_CLK))
-    sweep(s, RESET_BOTH, ANCHOR_CLK, probe_region, spans, 7)
+    spans = (clk_span(COMMIT_SIDE_CLK), clk_span(SNAPSHOT_SIDE_CLK), clk_span(BSEQ_SIDE_CLK),
+             clk_span(BEHIND_BSEQ_SIDE_CLK))
+    sweep(s, RESET_BOTH, ANCHOR_CLK, probe_region, spans, 8)
     return finish(s, config)
 
 
