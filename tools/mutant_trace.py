@@ -26,6 +26,7 @@ BENCH = ["tb/tb_clarinet_srs.sv", "tests/trace_tb.sv"]
 def read_list(path):
     edits = {}
     mutants = []
+    catches = []
     with open(path) as source:
         for number, line in enumerate(source, 1):
             words = shlex.split(line, comments=True)
@@ -35,12 +36,14 @@ def read_list(path):
                 edits.setdefault(words[1], []).append((words[2], int(words[3]), words[4], words[5]))
             elif words[0] == "trace" and len(words) == 3:
                 mutants.append((words[1], words[2]))
+            elif words[0] == "catch" and len(words) == 3:
+                catches.append((words[1], words[2]))
             else:
                 raise ProofError("%s:%d: cannot read '%s'" % (path, number, line.strip()))
-    for name, _ in mutants:
+    for name, _ in mutants + catches:
         if name not in edits:
             raise ProofError("no edits named %s" % name)
-    return edits, mutants
+    return edits, mutants, catches
 
 
 # =============================================================================
@@ -96,18 +99,25 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     try:
-        edits, mutants = read_list(args.list)
-        if not mutants:
-            raise ProofError("no mutant listed")
+        edits, mutants, catches = read_list(args.list)
+        if not mutants and not catches:
+            raise ProofError("no mutant or fault listed")
         with open(os.path.join(ROOT, "design.json")) as handle:
             runs = json.load(handle)["bench"]["plusargs"]
+        catch_runs = {}
+        for name, test in catches:
+            found = [index for index, plusargs in enumerate(runs)
+                     if ("+test=%s" % test) in shlex.split(plusargs)]
+            if len(found) != 1:
+                raise ProofError("no single bench run +test=%s for %s" % (test, name))
+            catch_runs[name] = found[0]
         sources = sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
         models = os.path.join(work, "cells.v")
         if subprocess.run(["python3", os.path.join(ROOT, "scripts", "check_netlist.py"), models],
                           cwd=ROOT, stdout=subprocess.DEVNULL).returncode != 0:
             raise ProofError("no cell models")
         designs = {"original": os.path.join(work, "original")}
-        for name, _ in mutants:
+        for name, _ in mutants + catches:
             designs[name] = os.path.join(work, name)
         for name, folder in designs.items():
             if os.path.isdir(folder):
@@ -122,9 +132,11 @@ def main():
     results = {}
     errors = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        # A fault is run only in the run that must catch it.
         jobs = [pool.submit(simulate, folder, models, plusargs, "%s_run%02d" % (name, index), work,
                             args.timeout)
-                for name, folder in designs.items() for index, plusargs in enumerate(runs)]
+                for name, folder in designs.items() for index, plusargs in enumerate(runs)
+                if name not in catch_runs or catch_runs[name] == index]
         for job in concurrent.futures.as_completed(jobs):
             label, result, error = job.result()
             if error:
@@ -152,11 +164,19 @@ def main():
         else:
             print("mutant-trace: mutant %s (%s) gives the original's outputs in every cycle of %d runs"
                   % (number, name, len(runs)))
+    for name, test in catches:
+        verdict = results["%s_run%02d" % (name, catch_runs[name])][2]
+        if verdict == "BENCH PASS":
+            failed += 1
+            print("mutant-trace: FAIL fault %s passes run test=%s" % (name, test))
+        else:
+            print("mutant-trace: fault %s is caught by run test=%s" % (name, test))
     if failed:
-        print("mutant-trace: FAIL %d of %d designs" % (failed, len(mutants) + 1))
+        print("mutant-trace: FAIL %d of %d designs" % (failed, len(mutants) + len(catches) + 1))
         return 1
     cycles = sum(results["original_run%02d" % index][1] for index in range(len(runs)))
-    print("mutant-trace: PASS %d mutants, %d runs, %d output samples each" % (len(mutants), len(runs), cycles))
+    print("mutant-trace: PASS %d mutants, %d faults caught, %d runs, %d output samples each"
+          % (len(mutants), len(catches), len(runs), cycles))
     return 0
 
 
