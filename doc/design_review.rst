@@ -153,9 +153,16 @@ R2-3     each reset alone and both together, at minimum length, in every
          (specification, section 13)
 ======== ==================================================================
 
-The runs for R2-3 are zero-delay RTL simulations, so they show no hazard
-that depends on where a synchronizer samples. Two hand-made faults of this
-kind were tried on a copy of the RTL and caught by no run: the shadow cleared
-together with the requests, and the snapshot's 16-cycle wait after a compute
-reset removed. The fixes of R2-3 therefore rest on the reading of the
-handshakes and on sign-off's crossing check, which checks their structure.
+The runs for R2-3 are zero-delay RTL simulations. Two hand-made faults were
+tried on a copy of the RTL: the shadow cleared together with the requests, and
+the snapshot's 16-cycle wait after a compute reset removed. Neither was caught
+while the sweeps stepped the reset in whole edges against a handshake served at
+a fixed clk edge. The sweeps now also move a commit served at a region's end
+over every clk position of one ring cycle after the reset's edge, and take a
+snapshot after a region dropped in the first cycle after a compute reset
+(specification, section 13.2). With them, test=reset_ring fails on the first
+fault, where the copied shadow is empty, and test=reset_compute fails on the
+second at 31 of its 67 offsets, where the snapshot copies counters that are
+still 0. A value that changes while a synchronizer samples it cannot appear in
+these runs, and is left to sign-off's crossing check, which checks the
+structure of each crossing.
