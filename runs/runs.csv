@@ -14,3 +14,6 @@ mutants12,2026-12-23,2a84d82,sign-off,,,,,,,"mutants check alone at patience 12:
 signoff6,2026-12-23,e192c4d,sign-off,32.0,0,11.5,,0,8280,"OPEN on mutants only (25 of 30, pending); clean-checkout make signoff in 2,029 s, every own check passes"
 release1,2026-12-23,d333e04,sign-off,32.0,0,11.5,,0,8280,"release 1.0: make signoff OPEN (mutants only), make views passes, --release FAIL on mutants; 4,632 s"
 mutants13,2026-12-23,bae10cb,sign-off,,,,,,,"mutants check alone tried again (1.6d, patience 12, idle machine, -j 4): 25 of 30, survivors and proof stops as in mutants12"
+whole2,2026-12-23,fad2f54,sign-off,32.0,0,11.5,,0,8280,"clean-checkout make signoff on the release 1.0 design and bench: OPEN on mutants only, same layout (DEF 5fd8ae98710f8df5), 2,158 s"
+function7,2026-12-23,be1ceff,sign-off,,,,,,,"function checks alone with the extended reset sweeps: bench, coverage 97.1/93.4 pass, mutants 25 of 30 as before"
+signoff7,2026-12-23,9e35b1d,sign-off,32.0,0,11.5,,0,8280,"whole run with the extended reset sweeps: OPEN on mutants only, every own check and make views pass; 3,962 s"
