@@ -86,6 +86,9 @@ corner loaded, and its latest clock-to-output falls from SS to TT to FF.
 
 - mutants: 25 of 30, the only failing check, in the pending list (run records
   mutants12 and mutants13).
+- Continuous integration (``HOME= bash .ci/run``) passed on a clean clone of
+  commit b324318, which adds this record to the run's commit: 6 steps passed
+  and none failed, in 604 s.
 - The release run (``--release``) was not repeated on this build. Release 1.0
   stays the release.
 - A value that changes while a synchronizer samples it is not simulated by
