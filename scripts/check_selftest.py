@@ -16,6 +16,7 @@ from check_netlist import (CheckError, Connectivity, cell_libraries, read_libert
 import check_scan
 
 PYTHON = sys.executable
+GROUPS = ["fourstate", "scan", "gating", "vt", "clock", "power", "gate-hold"]
 
 
 # =============================================================================
@@ -102,7 +103,7 @@ def run_case(name, command, expected, work, environment=None):
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env).returncode
     with open(log_path) as log:
         text = log.read()
-    verdicts = [line for line in text.splitlines() if re.match(r"check-\w+: (PASS|FAIL)", line)]
+    verdicts = [line for line in text.splitlines() if re.match(r"check-[\w-]+: (PASS|FAIL)", line)]
     shown = status != 0 and any("FAIL" in line for line in verdicts) and re.search(expected, text)
     setting = " ".join("%s=%s" % item for item in (environment or {}).items())
     print("selftest %-22s %s%s" % (name, "failed as it must" if shown else "NOT SHOWN",
@@ -116,8 +117,8 @@ def run_case(name, command, expected, work, environment=None):
 
 def main():
     parser = argparse.ArgumentParser(description="project checks on bad inputs")
-    parser.add_argument("--simulator", required=True)
-    parser.add_argument("--timer", required=True)
+    parser.add_argument("--simulator", help="needed by the fourstate and scan groups")
+    parser.add_argument("--timer", help="needed by the clock group")
     parser.add_argument("--synth", default="build/synth/clarinet_srs.v")
     parser.add_argument("--netlist", default="build/flow/6_final.v")
     parser.add_argument("--def", dest="def_file", default="build/flow/6_final.def")
@@ -125,7 +126,14 @@ def main():
     parser.add_argument("--power-work", default="build/checks/power",
                         help="folder of the last power run, whose log is judged again")
     parser.add_argument("--work", default="build/checks/selftest")
+    parser.add_argument("--only", action="append", choices=GROUPS,
+                        help="run this group of bad inputs alone (repeatable)")
     args = parser.parse_args()
+    groups = args.only or GROUPS
+    if args.simulator is None and {"fourstate", "scan"} & set(groups):
+        parser.error("the fourstate and scan groups need --simulator")
+    if args.timer is None and "clock" in groups:
+        parser.error("the clock group needs --timer")
     os.makedirs(args.work, exist_ok=True)
     scripts = os.path.dirname(os.path.abspath(__file__))
     shown = []
@@ -139,52 +147,85 @@ def main():
             return None
 
     # Four-state: an unknown driver on ring_out_valid
-    unknown = os.path.join(args.work, "unknown_driver.v")
-    model = os.path.join(args.work, "unknown_cell.v")
-    if prepared("fourstate-unknown", unknown_driver_netlist, args.synth, unknown, model):
-        shown.append(run_case("fourstate-unknown",
-                              [PYTHON, os.path.join(scripts, "check_fourstate.py"),
-                               "--simulator", args.simulator, "--netlist", "bad=" + unknown,
-                               "--model", model, "--work", os.path.join(args.work, "fourstate")],
-                              r"[1-9]\d* of \d+ ring_clk cycles", args.work))
+    if "fourstate" in groups:
+        unknown = os.path.join(args.work, "unknown_driver.v")
+        model = os.path.join(args.work, "unknown_cell.v")
+        if prepared("fourstate-unknown", unknown_driver_netlist, args.synth, unknown, model):
+            shown.append(run_case("fourstate-unknown",
+                                  [PYTHON, os.path.join(scripts, "check_fourstate.py"),
+                                   "--simulator", args.simulator, "--netlist", "bad=" + unknown,
+                                   "--model", model, "--work", os.path.join(args.work, "fourstate")],
+                                  r"[1-9]\d* of \d+ ring_clk cycles", args.work))
 
     # Scan: a chain cut in the middle
-    cut = os.path.join(args.work, "cut_chain.v")
-    if prepared("scan-cut", cut_chain_netlist, args.netlist, cut):
-        shown.append(run_case("scan-cut",
-                              [PYTHON, os.path.join(scripts, "check_scan.py"),
-                               "--simulator", args.simulator, "--netlist", cut,
-                               "--work", os.path.join(args.work, "scan")],
-                              r"chain 3 is cut", args.work))
+    if "scan" in groups:
+        cut = os.path.join(args.work, "cut_chain.v")
+        if prepared("scan-cut", cut_chain_netlist, args.netlist, cut):
+            shown.append(run_case("scan-cut",
+                                  [PYTHON, os.path.join(scripts, "check_scan.py"),
+                                   "--simulator", args.simulator, "--netlist", cut,
+                                   "--work", os.path.join(args.work, "scan")],
+                                  r"chain 3 is cut", args.work))
 
     # Clock gating: a tightened limit, and a looser one refused
-    shown.append(run_case("gating-tightened",
-                          [PYTHON, os.path.join(scripts, "check_gating.py"), args.netlist],
-                          r"limit 99\.9%", args.work, {"CHECK_GATING_MIN_PCT": "99.9"}))
-    shown.append(run_case("gating-loosened",
-                          [PYTHON, os.path.join(scripts, "check_gating.py"), args.netlist],
-                          r"looser than the specification", args.work, {"CHECK_GATING_MIN_PCT": "50"}))
+    if "gating" in groups:
+        shown.append(run_case("gating-tightened",
+                              [PYTHON, os.path.join(scripts, "check_gating.py"), args.netlist],
+                              r"limit 99\.9%", args.work, {"CHECK_GATING_MIN_PCT": "99.9"}))
+        shown.append(run_case("gating-loosened",
+                              [PYTHON, os.path.join(scripts, "check_gating.py"), args.netlist],
+                              r"looser than the specification", args.work, {"CHECK_GATING_MIN_PCT": "50"}))
 
     # Threshold flavours: every cell made SLVT
-    slvt = os.path.join(args.work, "all_slvt.v")
-    if prepared("vt-all-slvt", all_slvt_netlist, args.netlist, slvt):
-        shown.append(run_case("vt-all-slvt", [PYTHON, os.path.join(scripts, "check_vt.py"), slvt],
-                              r"SLVT 100\.0%", args.work))
+    if "vt" in groups:
+        slvt = os.path.join(args.work, "all_slvt.v")
+        if prepared("vt-all-slvt", all_slvt_netlist, args.netlist, slvt):
+            shown.append(run_case("vt-all-slvt", [PYTHON, os.path.join(scripts, "check_vt.py"), slvt],
+                                  r"SLVT 100\.0%", args.work))
 
     # Insertion delay: a tightened limit
-    shown.append(run_case("clock-tightened",
-                          args.timer.split() + [os.path.join(scripts, "check_clock.tcl")],
-                          r"pins over the limit", args.work,
-                          {"CHECK_DEF": args.def_file, "CHECK_SPEF": args.spef,
-                           "CHECK_CLOCK_MAX_PS": "100"}))
+    if "clock" in groups:
+        shown.append(run_case("clock-tightened",
+                              args.timer.split() + [os.path.join(scripts, "check_clock.tcl")],
+                              r"pins over the limit", args.work,
+                              {"CHECK_DEF": args.def_file, "CHECK_SPEF": args.spef,
+                               "CHECK_CLOCK_MAX_PS": "100"}))
 
     # Power: the last run's figures against tightened limits
-    shown.append(run_case("power-tightened",
-                          [PYTHON, os.path.join(scripts, "check_power.py"), "--simulator", "unused",
-                           "--timer", "unused", "--reuse", "--keep", "--work", args.power_work,
-                           "--netlist", args.netlist, "--def", args.def_file],
-                          r"idle over its limit; quarter load over its limit", args.work,
-                          {"CHECK_POWER_IDLE_MAX_PCT": "0.1", "CHECK_POWER_QUARTER_MAX_PCT": "0.1"}))
+    if "power" in groups:
+        shown.append(run_case("power-tightened",
+                              [PYTHON, os.path.join(scripts, "check_power.py"), "--simulator", "unused",
+                               "--timer", "unused", "--reuse", "--keep", "--work", args.power_work,
+                               "--netlist", args.netlist, "--def", args.def_file],
+                              r"idle over its limit; quarter load over its limit", args.work,
+                              {"CHECK_POWER_IDLE_MAX_PCT": "0.1", "CHECK_POWER_QUARTER_MAX_PCT": "0.1"}))
+
+    # Gate hold: a self-clearing register left out of the report's busy, the
+    # report's busy left out of the history gate's enable, a signal that
+    # reaches registers named as one that reaches enables only, and a history
+    # bank's read guard that selects another bank
+    if "gate-hold" in groups:
+        check = [PYTHON, os.path.join(scripts, "check_gate_hold.py")]
+        shown.append(run_case("gate-hold-register",
+                              check + ["--edit", "rtl/srs_report.sv", "384", "|| report_sent;", ";",
+                                       "--work", os.path.join(args.work, "gate_hold_register")],
+                              r"FAIL register u_report\.report_sent changes while u_report_clock_gate is closed",
+                              args.work))
+        shown.append(run_case("gate-hold-sram",
+                              check + ["--edit", "rtl/srs_back_end.sv", "129", " || report_busy;", ";",
+                                       "--work", os.path.join(args.work, "gate_hold_sram")],
+                              r"FAIL SRAM u_history\.g_bank\[0\]\.u_sram\.u_macro is selected while "
+                              r"u_history_clock_gate is closed", args.work))
+        shown.append(run_case("gate-hold-fanout",
+                              check + ["--only-enables", "report_busy", "--only-enables", "push_valid",
+                                       "--work", os.path.join(args.work, "gate_hold_fanout")],
+                              r"FAIL push_valid reaches u_report\.g_queue\[0\]\.entry pin D", args.work))
+        shown.append(run_case("gate-hold-read",
+                              check + ["--read-guard", "u_history.g_bank[1].u_sram.u_macro", "u_report.read_pending",
+                                       "u_history.read_bank_last", "2",
+                                       "--work", os.path.join(args.work, "gate_hold_read")],
+                              r"FAIL read data reach u_report\.\S+ pin D while u_report\.read_pending && "
+                              r"u_history\.read_bank_last in \{2\} is low", args.work))
 
     missing = shown.count(False)
     if missing:

@@ -16,9 +16,10 @@ CHECK_SPEF    ?= $(wildcard build/flow/6_final.spef)
 CHECK_TIMER   := openroad -no_init -exit -threads $(CHECK_THREADS)
 
 .PHONY: checks check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
-        check-selftest
+        check-gate-hold check-gate-hold-bad check-selftest
 
-checks: check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace
+checks: check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
+        check-gate-hold check-gate-hold-bad
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -32,6 +33,27 @@ check-fourstate:
 check-scan:
 	python3 scripts/check_scan.py --simulator '$(CHECK_SIMULATOR)' \
 	  --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
+
+# ------------------------------------------------------------------------------
+# RTL
+# ------------------------------------------------------------------------------
+
+# Registers and SRAMs behind the history and report clock gates hold while
+# their gate is closed, in every state, and the report's busy reaches nothing
+# but the two gates' enables; the second target sees the check fail on three
+# bad inputs
+check-gate-hold:
+	python3 scripts/check_gate_hold.py --work $(CHECK_DIR)/gate_hold
+
+check-gate-hold-bad:
+	python3 scripts/check_selftest.py --only gate-hold --work $(CHECK_DIR)/selftest_gate_hold
+
+# The same with the read guards of the history banks, for the kit's SRAM
+# models. It fails until an invariant shows that no read selects bank 3, so
+# make checks leaves it out.
+.PHONY: check-gate-hold-kit
+check-gate-hold-kit:
+	python3 scripts/check_gate_hold.py --kit-reads --work $(CHECK_DIR)/gate_hold_kit
 
 # ------------------------------------------------------------------------------
 # Layout and netlist

@@ -32,6 +32,7 @@ step flow-check make flow-check
 step equiv      make equiv-place
 step early      make early-place
 step mutants    make mutant-trace
+step gate-hold  make check-gate-hold check-gate-hold-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
