@@ -311,6 +311,16 @@ Every gate's enable includes the domain's synchronized reset, so the reset
 reaches gated registers. Multipliers and squarers hold their operands when their
 result is not used.
 
+The history gate opens for stream writes, commits, report reads and the
+pending scan, and the report gate for pushes and while the report is busy (a
+queued port, a read in flight, a held word, a beat or the sent pulse). In any
+cycle in which one of these gates is closed, every register behind it would
+load its own value if clocked, whatever the state, and no history SRAM is
+selected. Opening the two gates in more cycles, as a busy signal held at 1
+would, therefore changes power alone, given SRAMs that ignore an edge with
+their chip enable low. ``make check-gate-hold`` proves both statements on the
+RTL.
+
 Standard-cell power with no SRS traffic is at most 15% of full load, and with
 one comb of four occupied at most 40%. Each ratio is taken from simulated
 activity, with regions offered at one per 2,048 cycles at the ingress in all

@@ -1,0 +1,125 @@
+.. =============================================================================
+.. mutants14.rst
+.. Mutants check tried again, and an own proof of survivor 26
+.. =============================================================================
+
+==============================================================
+mutants14: the mutants check tried again, and survivor 26 proved
+==============================================================
+
+1. The mutants check alone
+==========================
+
+The pending row of the mutants check starts with 'tool:', so the check was
+run again at the start of a new session. The sign-off command was still 1.6d,
+and its mutant module was byte for byte the one of runs mutants12 and mutants13
+(sha256 of ``mutate.py`` 9d3e1fbb3a9d76bc...). ``signoff run
+signoff/clarinet_srs.toml -j 4 --only mutants --out build/signoff_mutants14``
+ran on commit e25edd5 (the RTL, bench and draw of run signoff7, ``patience =
+12``). Only short single-thread Yosys jobs ran beside it. It took 498 s of wall
+time and 1,474 s of CPU.
+
+The outcome is the same as in runs mutants12 and mutants13::
+
+  OPEN  mutants      1 of 2 items passed, 497 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivor 2 (all): rtl/srs_ifft_stage.sv:42: ... u_ifft.u_stage5.difference_i
+        note: survivor 4 (all): rtl/srs_report.sv:324: ... u_back_end.u_report.read_pending
+        note: survivor 9 (all): rtl/srs_shift_sep.sv:37: ... u_back_end.u_shift_sep.delay_i
+        note: survivor 25 (all): rtl/srs_regfile_32x46.sv:16: u_ifft.u_stage1.u_delay.wen stuck at 1
+        note: survivor 26 (all): rtl/srs_report.sv:378: ... u_back_end.u_report.busy
+        note: control: set aside by rule, without proof, and redrawn: 111, 112.
+        note: survivor 110 (control): rtl/srs_ifft_twiddle.sv:111: ... u_twiddle4.partial_valid
+
+Every proof log of the six survivors is empty: the solver was stopped at its
+20 s CPU limit before it printed. The spread analysis of each stopped at its
+limit, except that of 25. The last frame that each printed is given below.
+
+========= ======================== ============================================
+Mutant    Proof (20 s CPU)         Spread analysis, mutants13 / mutants14
+========= ======================== ============================================
+2         stopped, no output       frame 26 / frame 16
+4         stopped, no output       frame 22 / frame 15
+9         stopped, no output       frame 23 / frame 20
+25        stopped, no output       output asserted in frame 0, both runs
+26        stopped, no output       frame 13 / frame 13
+110       stopped, no output       frame 22 / frame 17
+========= ======================== ============================================
+
+The spread analysis models a macro as a RAM only when its pins are among the
+RAM pin sets that it knows, and ``fakeregfile_32x46`` (``rclk``, ``wclk``,
+``ren_in``, ``wen_in`` and their kin) is not. Its inputs then count as
+outputs, so mutant 25, which changes the write enable, "may show" in the first
+frame whatever the patience. The row keeps its reason.
+
+2. An own proof of survivor 26
+==============================
+
+Mutant 26 holds the report's ``busy`` at 1, which keeps the history and report
+clock gates open in every cycle. ``make check-gate-hold``
+(``scripts/check_gate_hold.py``, commit c3d7e16) elaborates ``srs_back_end``
+in Yosys, cuts every register and macro, and proves with Yosys's SAT solver,
+for every state and input:
+
+- each of the 287 registers behind the history gate and the 91 behind the
+  report gate (words, as the RTL declares them) has a next value equal to its
+  present one whenever its gate's enable and test enable are low;
+- each of the three history SRAMs has its chip enable low then.
+
+It also follows ``report_busy`` through the logic and finds that it reaches
+only the ``ENA`` pins of the two gate cells. The output was::
+
+  report_busy: reaches only u_history_clock_gate.u_cell pin ENA, u_report_clock_gate.u_cell pin ENA
+  u_history_clock_gate: 287 registers held while closed
+  u_history_clock_gate: 3 SRAMs unselected while closed
+  u_report_clock_gate: 91 registers held while closed
+  check-gate-hold: PASS 381 obligations of u_history_clock_gate and u_report_clock_gate and 0 read guards, in every state
+
+Each of the two SAT queries took under 5 s, the whole target 6 s. The
+consequence is that mutant 26 and the original keep equal registers, SRAM
+contents and outputs in every cycle from any common start state, with the
+bench's SRAM models, which keep their read data through an edge with chip
+enable low: a register that the original's gate holds is clocked in the mutant
+and loads its own value, and an SRAM's extra edge finds its chip enable low.
+The proof is combinational, so it rests on no invariant and on no reset.
+
+``make check-gate-hold-bad`` sees the check fail on four bad inputs, each an
+edit of a copy of the RTL or a wrong claim:
+
+============================= =================================================
+Bad input                     Message
+============================= =================================================
+``report_sent`` left out of   register u_report.report_sent changes while
+the report's busy             u_report_clock_gate is closed
+``report_busy`` left out of   SRAM u_history.g_bank[0].u_sram.u_macro is
+the history gate's enable     selected while u_history_clock_gate is closed
+                              (and two more banks and one register)
+``push_valid`` claimed to     push_valid reaches u_report.g_queue[0].entry pin D
+reach only gate enables       (and 66 more places)
+bank 1's read guard on        read data reach u_report.g_word[0].held pin D
+``read_bank_last`` = 2        while ... read_bank_last in {2} is low
+============================= =================================================
+
+The kit's own SRAM models make the read data unknown after an edge with chip
+enable low. For them, ``make check-gate-hold-kit`` adds two obligations for
+each history bank: its read data reach no register, macro pin or output unless
+``read_pending`` is set and ``read_bank_last`` selects the bank, and that pair
+can be set at the next edge only by a read of the bank. Banks 1 and 2 pass.
+Bank 0 fails: the read data mux takes bank 0 also for ``read_bank_last`` = 3,
+and a read with bank number 3 (hops 12 to 15) is possible in an unreachable
+state. By the interface (section 3.2) no hop of a port with a hop count of 0
+or above 12 is written, so no reachable read has a hop number above 11, but
+showing that takes an invariant over the history and the report queue, which
+this combinational proof does not give.
+That target therefore stays out of ``make checks``.
+
+3. Outcome
+==========
+
+The mutants item stays open at 25 of 30 with its 'tool:' reason. Survivor 26
+is now proved harmless by an own check for the SRAM models that the bench and
+sign-off simulate. Survivors 9 and 25 keep the stand-ins of run record
+mutants12 (bench traces), and 2 and 4 stay as before.
+
+Not run: a sequential proof for survivors 9 and 25 and for the bank-0 read
+guard, and a whole sign-off run, since neither the RTL nor the bench changed.
