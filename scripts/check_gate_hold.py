@@ -394,7 +394,7 @@ def main():
     parser.add_argument("--top", default=TOP)
     parser.add_argument("--gate", action="append", help="a clock gate wrapper instance (default: %s)" % " ".join(GATES))
     parser.add_argument("--only-enables", action="append",
-                        help="a signal that may reach nothing but the named gates' enables (default: %s)"
+                        help="a signal that may reach nothing but the named gates' enables (default, without --gate: %s)"
                         % " ".join(ENABLES_ONLY))
     parser.add_argument("--read-guard", action="append", nargs=4, metavar=("SRAM", "VALID", "SELECT", "VALUES"),
                         help="the registers that mark the cycle after a read of SRAM: VALID && SELECT in VALUES "
@@ -407,8 +407,10 @@ def main():
     parser.add_argument("--budget", type=int, default=600, help="seconds for each solver query")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
-    args.gate = args.gate or GATES
-    args.only_enables = args.only_enables or ENABLES_ONLY
+    if not args.gate:
+        args.gate = GATES
+        args.only_enables = args.only_enables or ENABLES_ONLY
+    args.only_enables = args.only_enables or []
     guards = [(sram, valid, select, [int(word) for word in values.split(",")])
               for sram, valid, select, values in (args.read_guard or []) + (READ_GUARDS if args.kit_reads else [])]
 

@@ -16,7 +16,7 @@ from check_netlist import (CheckError, Connectivity, cell_libraries, read_libert
 import check_scan
 
 PYTHON = sys.executable
-GROUPS = ["fourstate", "scan", "gating", "vt", "clock", "power", "gate-hold"]
+GROUPS = ["fourstate", "scan", "gating", "vt", "clock", "power", "gate-hold", "window-taps"]
 
 
 # =============================================================================
@@ -226,6 +226,27 @@ def main():
                                        "--work", os.path.join(args.work, "gate_hold_read")],
                               r"FAIL read data reach u_report\.\S+ pin D while u_report\.read_pending && "
                               r"u_history\.read_bank_last in \{2\} is low", args.work))
+
+    # Window taps: the reorder buffer's valid changed at index 1 instead of 0,
+    # a window latch that loads without a valid sample, and the LS gate's
+    # enable without run
+    if "window-taps" in groups:
+        check = [PYTHON, os.path.join(scripts, "check_window_taps.py"), "--seconds", "300"]
+        shown.append(run_case("window-taps-stream",
+                              check + ["--edit", "rtl/srs_reorder.sv", "112", "6'd0", "6'd1",
+                                       "--work", os.path.join(args.work, "window_taps_stream")],
+                              r"FAIL a window is latched without 3 valid stream cycles before it", args.work))
+        shown.append(run_case("window-taps-latch",
+                              check + ["--edit", "rtl/srs_shift_sep.sv", "90", "if (window_load)",
+                                       "if (run && window_end)",
+                                       "--work", os.path.join(args.work, "window_taps_latch")],
+                              r"FAIL register or pin u_back_end\.u_shift_sep\.\w+ takes the taps in a cycle "
+                              r"that latches no window", args.work))
+        shown.append(run_case("window-taps-enable",
+                              check + ["--edit", "rtl/clarinet_srs.sv", "156", "reset || run ||", "reset ||",
+                                       "--work", os.path.join(args.work, "window_taps_enable")],
+                              r"FAIL the enable of u_ls_clock_gate\.u_cell can be low while run or reset is high",
+                              args.work))
 
     missing = shown.count(False)
     if missing:

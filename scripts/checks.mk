@@ -16,10 +16,10 @@ CHECK_SPEF    ?= $(wildcard build/flow/6_final.spef)
 CHECK_TIMER   := openroad -no_init -exit -threads $(CHECK_THREADS)
 
 .PHONY: checks check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
-        check-gate-hold check-gate-hold-bad check-selftest
+        check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad check-selftest
 
 checks: check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
-        check-gate-hold check-gate-hold-bad
+        check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -48,9 +48,18 @@ check-gate-hold:
 check-gate-hold-bad:
 	python3 scripts/check_selftest.py --only gate-hold --work $(CHECK_DIR)/selftest_gate_hold
 
-# The same with the read guards of the history banks, for the kit's SRAM
-# models. It fails until an invariant shows that no read selects bank 3, so
-# make checks leaves it out.
+# Every shift-separation window takes three valid stream cycles before its
+# last tap, and the tap registers are seen only when a window is latched; the
+# second target sees the check fail on three bad inputs
+check-window-taps:
+	python3 scripts/check_window_taps.py --work $(CHECK_DIR)/window_taps
+
+check-window-taps-bad:
+	python3 scripts/check_selftest.py --only window-taps --work $(CHECK_DIR)/selftest_window_taps
+
+# The gate-hold proof with the read guards of the history banks, for the
+# kit's SRAM models. It fails until an invariant shows that no read selects
+# bank 3, so make checks leaves it out.
 .PHONY: check-gate-hold-kit
 check-gate-hold-kit:
 	python3 scripts/check_gate_hold.py --kit-reads --work $(CHECK_DIR)/gate_hold_kit

@@ -33,6 +33,7 @@ step equiv      make equiv-place
 step early      make early-place
 step mutants    make mutant-trace
 step gate-hold  make check-gate-hold check-gate-hold-bad
+step taps       make check-window-taps check-window-taps-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
