@@ -192,6 +192,13 @@ Window w (0 to 11) covers taps s\ :sub:`w` to s\ :sub:`w` + 3, with
 s\ :sub:`w` = floor(16 w / 3): 0, 5, 10, 16, 21, 26, 32, 37, 42, 48, 53, 58.
 The other sixteen taps belong to no window.
 
+The reorder buffer sends a frame's taps in consecutive stream cycles, and its
+valid changes only at tap 0, so a window's four taps always come from one
+frame. After a reset, every cycle that latches a window follows three stream
+cycles with valid samples, and the three earlier taps held for the window are
+read only in that cycle. ``make check-window-taps`` proves both statements on
+the RTL, for any sequence of run and reset.
+
 3.4 Window DFT and power
 ------------------------
 

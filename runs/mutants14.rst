@@ -1,11 +1,11 @@
 .. =============================================================================
 .. mutants14.rst
-.. Mutants check tried again, and an own proof of survivor 26
+.. Mutants check tried again, and own proofs of survivors 26 and 9
 .. =============================================================================
 
-==============================================================
-mutants14: the mutants check tried again, and survivor 26 proved
-==============================================================
+=======================================================================
+mutants14: the mutants check tried again, and survivors 26 and 9 proved
+=======================================================================
 
 1. The mutants check alone
 ==========================
@@ -113,13 +113,68 @@ showing that takes an invariant over the history and the report queue, which
 this combinational proof does not give.
 That target therefore stays out of ``make checks``.
 
-3. Outcome
+3. An own proof of survivor 9
+=============================
+
+Mutant 9 shifts the shift separation's tap delay line in every stream cycle,
+where the original shifts it only on valid samples. ``make check-window-taps``
+(``scripts/check_window_taps.py``, commit e2307cb) proves three statements on
+the elaborated ``clarinet_srs``:
+
+- Stream: after a reset, every cycle that latches a window (``window_load``)
+  follows three stream cycles (cycles with ``run`` high) whose ``ro_valid``
+  was high. ABC's property-directed reachability proves it on a model of the
+  clk domain in which ``run``, the internal reset and the IFFT's output valid
+  are free inputs, every register powers up at any value, a register of the
+  ring clock that the statement reaches would be free (none is), and a
+  register behind a clock gate loads when ``run``, reset or a free input is
+  high. Three monitor registers, cleared by reset, hold ``ro_valid`` of the
+  last three stream cycles.
+- Enables: each of the three gates that the statement reaches (LS, IFFT and
+  reorder) is open whenever ``run`` or reset is high, in every state, which
+  makes the free enable of the model sound.
+- Taps: the tap registers reach only the eight window-latch registers, and
+  only in a cycle that latches a window, in every state.
+
+The output was::
+
+  taps: 8 places take the tap registers
+  stream: 120 register bits in the cone, 18 registers behind u_ifft_clock_gate.u_cell, u_ls_clock_gate.u_cell, u_reorder_clock_gate.u_cell with run or reset as enable, 0 macro outputs and 0 registers of the other clock free
+  enables: 3 clock gates open whenever run or reset is high
+  check-window-taps: PASS every window takes 3 valid stream cycles before its last tap, and the taps are seen only when a window is latched
+
+The reachability proof took 1.3 s and the target 8 s. Since the stream
+cycles before a window shifted the same three valid samples into both delay
+lines, and the taps are seen only in that cycle, mutant 9 and the original
+latch equal windows and keep equal registers and outputs after the first
+reset, from any common start state. Before a reset the statement is not
+claimed.
+
+``make check-window-taps-bad`` sees the check fail on three edits of a copy
+of the RTL:
+
+============================= =================================================
+Bad input                     Message
+============================= =================================================
+the reorder buffer's valid    a window is latched without 3 valid stream cycles
+set at tap 1, not tap 0       before it, 21 cycles after power-up
+a window latch that loads on  register or pin u_back_end.u_shift_sep.even_sum_i
+``run && window_end``         takes the taps in a cycle that latches no window
+                              (and three more registers)
+the LS gate's enable without  the enable of u_ls_clock_gate.u_cell can be low
+``run``                       while run or reset is high
+============================= =================================================
+
+4. Outcome
 ==========
 
 The mutants item stays open at 25 of 30 with its 'tool:' reason. Survivor 26
 is now proved harmless by an own check for the SRAM models that the bench and
-sign-off simulate. Survivors 9 and 25 keep the stand-ins of run record
-mutants12 (bench traces), and 2 and 4 stay as before.
+sign-off simulate, and survivor 9 after the first reset. Survivor 25 keeps
+the stand-in of run record mutants12 (bench traces), and 2 and 4 stay as
+before.
 
-Not run: a sequential proof for survivors 9 and 25 and for the bank-0 read
-guard, and a whole sign-off run, since neither the RTL nor the bench changed.
+Not run: a proof for survivor 25, which needs the IFFT delay memory's
+contents in both designs and a relation between them, a sequential proof of
+the bank-0 read guard, and a whole sign-off run, since neither the RTL nor the
+bench changed.
