@@ -16,7 +16,7 @@ from check_netlist import (CheckError, Connectivity, cell_libraries, read_libert
 import check_scan
 
 PYTHON = sys.executable
-GROUPS = ["fourstate", "scan", "gating", "vt", "clock", "power", "gate-hold", "window-taps"]
+GROUPS = ["fourstate", "scan", "gating", "vt", "clock", "power", "gate-hold", "window-taps", "delay-writes"]
 
 
 # =============================================================================
@@ -247,6 +247,25 @@ def main():
                                        "--work", os.path.join(args.work, "window_taps_enable")],
                               r"FAIL the enable of u_ls_clock_gate\.u_cell can be low while run or reset is high",
                               args.work))
+
+    # Delay writes: the first IFFT stage without the words that clear the
+    # valid bits after a valid frame, an output valid taken from the memory in
+    # the second half, and an output load in every lower-half cycle
+    if "delay-writes" in groups:
+        check = [PYTHON, os.path.join(scripts, "check_delay_writes.py"), "--seconds", "900"]
+        stage = "rtl/srs_ifft_first_stage.sv"
+        shown.append(run_case("delay-writes-clear",
+                              check + ["--edit", stage, "103", " || (write_index[5] && write_previous_valid)", "",
+                                       "--work", os.path.join(args.work, "delay_writes_clear")],
+                              r"FAIL the output valid differs", args.work))
+        shown.append(run_case("delay-writes-valid",
+                              check + ["--edit", stage, "232", "sample_index[5] ? sample_valid : delayed_valid",
+                                       "delayed_valid", "--work", os.path.join(args.work, "delay_writes_valid")],
+                              r"FAIL the memory's valid bit reaches u_ifft\.u_stage1\.out_valid outside", args.work))
+        shown.append(run_case("delay-writes-load",
+                              check + ["--edit", stage, "241", "sample_previous_valid)", "1'b1)",
+                                       "--work", os.path.join(args.work, "delay_writes_load")],
+                              r"FAIL an output load takes a dirty word", args.work))
 
     missing = shown.count(False)
     if missing:

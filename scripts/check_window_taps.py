@@ -38,8 +38,10 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_gate_hold import (Builder, CheckError, FLOP_TYPES, Netlist, OTHER_STATE, bits_of, edited_copy,
-                             elaborate, shown_name, yosys)
+from check_gate_hold import (Builder, CheckError, FLOP_TYPES, Netlist, OTHER_STATE, bits_of, constant,
+                             edited_copy, elaborate, shown_name, yosys)
+
+constant_bits = constant
 
 TOP = "clarinet_srs"
 CLOCK = "clk"
@@ -73,6 +75,37 @@ class Model(Builder):
     def gate(self, kind, a, b=None):
         """One output bit of a one-bit-result cell."""
         return self.add(kind, a, b)
+
+    def all_of(self, bits):
+        return self.gate("$reduce_and", bits)
+
+    def drive(self, bit, kind, a, b):
+        """A one-bit-result cell whose output is the given bit, which nothing else drives."""
+        name = self.cell(kind, {"A": list(a), "B": list(b), "Y": [bit]}, {"A": "input", "B": "input", "Y": "output"},
+                         {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": len(a), "B_WIDTH": len(b), "Y_WIDTH": 1})
+        return name
+
+    def increment(self, bits):
+        y = [self.bit() for _ in bits]
+        self.cell("$add", {"A": list(bits), "B": ["1"], "Y": y}, {"A": "input", "B": "input", "Y": "output"},
+                  {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": len(bits), "B_WIDTH": 1, "Y_WIDTH": len(bits)})
+        return y
+
+    def register_to(self, clock, d, q):
+        """A register with the given input and output bits."""
+        self.cell("$dff", {"CLK": [clock], "D": list(d), "Q": list(q)},
+                  {"CLK": "input", "D": "input", "Q": "output"}, {"CLK_POLARITY": 1, "WIDTH": len(d)})
+        return list(q)
+
+    def register_with(self, clock, d):
+        return self.register_to(clock, d, [self.bit() for _ in d])
+
+    def copy(self):
+        other = Model.__new__(Model)
+        other.netlist, other.fresh = self.netlist, self.fresh
+        other.cells = {name: dict(cell, connections={port: list(bits) for port, bits in cell["connections"].items()})
+                       for name, cell in self.cells.items()}
+        return other
 
     def mux(self, select, low, high):
         y = [self.bit() for _ in low]
@@ -158,19 +191,22 @@ def gate_cells(model):
 def gates_as_enables(model, run, reset):
     """Each register on a gated clock takes the gate's clock and an enable.
 
-    The enable is run or reset or a free input, which takes in every cycle
-    the gate's own enable among its values, as long as that enable is high
-    whenever run or reset is (see enables_cover_run).
+    The enable is run or reset or a free input, one for each gate, which
+    takes in every cycle the gate's own enable among its values, as long as
+    that enable is high whenever run or reset is (see enables_cover_run).
     """
     gates = gate_cells(model)
-    behind = {}
+    behind, free = {}, {}
     for name, cell in list(model.cells.items()):
         if cell["type"] in FLOP_TYPES and cell["connections"]["CLK"][0] in gates:
             _, clock, _, _ = gates[cell["connections"]["CLK"][0]]
             if clock in gates:
                 raise CheckError("%s sits behind two clock gates in a row" % name)
-            open_now = model.gate("$or", [model.gate("$or", [run], [reset])], [model.bit()])
-            behind[name] = gates[cell["connections"]["CLK"][0]][0]
+            gate = gates[cell["connections"]["CLK"][0]][0]
+            if gate not in free:
+                free[gate] = model.gate("$or", [model.gate("$or", [run], [reset])], [model.bit()])
+            open_now = free[gate]
+            behind[name] = gate
             cell["connections"]["D"] = model.mux(open_now, cell["connections"]["Q"], cell["connections"]["D"])
             cell["connections"]["CLK"] = [clock]
     return behind
@@ -226,8 +262,22 @@ def stream_statement(netlist, work, seconds):
     seen_reset = q[0]
     all_valid = model.gate("$reduce_and", history)
     bad = model.gate("$and", [seen_reset], [model.gate("$and", [load], [model.gate("$not", [all_valid])])])
-    # Registers of the other clock become free inputs where the cone reaches
-    # them: a value that crosses may then take any value in any cycle.
+    frame, used_gates = unreachable(model, netlist, behind, bad, history + [seen_reset], "stream", work, seconds)
+    if frame is None:
+        return None, used_gates
+    return ("a window is latched without %d valid stream cycles before it, %d cycles after power-up"
+            % (DEPTH, frame)), used_gates
+
+
+def unreachable(model, netlist, behind, bad, zero_start, stem, work, seconds):
+    """None if the bad bit can never rise, else the first frame in which it can; and the gates in its cone.
+
+    Registers of the other clock become free inputs where the cone reaches
+    them, so that a value that crosses may take any value in any cycle. Macros
+    and gate cells leave the model, so that their outputs are free. Every
+    register but those of zero_start powers up at any value.
+    """
+    clock = netlist.net(CLOCK)[0]
     needed = cone(model, [bad])
     crossing = [name for name in needed if model.cells[name]["type"] in FLOP_TYPES
                 and model.cells[name]["connections"]["CLK"][0] != clock]
@@ -236,61 +286,62 @@ def stream_statement(netlist, work, seconds):
     for name in needed:
         cell = model.cells[name]
         if cell["type"] in FLOP_TYPES and cell["connections"]["CLK"][0] != clock:
-            raise CheckError("%s, on another clock, is still in the statement's cone" % shown_name(name))
-        if not cell["type"].startswith("$"):
-            continue
-        if OTHER_STATE.match(cell["type"]) and cell["type"] not in FLOP_TYPES:
+            raise CheckError("%s, on another clock, is still in the cone of the %s statement" % (shown_name(name), stem))
+        if cell["type"].startswith("$") and OTHER_STATE.match(cell["type"]) and cell["type"] not in FLOP_TYPES:
             raise CheckError("%s is a %s, which the check has no rule for" % (name, cell["type"]))
-    # Macros and gate cells leave the model: their outputs become free inputs.
     model.cells = {name: model.cells[name] for name in needed if model.cells[name]["type"].startswith("$")}
     flops = sum(len(cell["connections"]["Q"]) for cell in model.cells.values() if cell["type"] in FLOP_TYPES)
     used_gates = sorted({behind[name] for name in needed if name in behind})
     gated = sum(name in behind for name in needed)
     boxes = sum(not netlist.cells[name]["type"].startswith("$") for name in needed if name in netlist.cells)
-    with open(os.path.join(work, "stream.json"), "w") as stream:
-        json.dump({"modules": {"stream": module_with_output(model, "bad", [bad], history + [seen_reset])}}, stream)
-    script = os.path.join(work, "stream.ys")
+    for old in (stem + ".aig", stem + "_pdr.log"):
+        if os.path.exists(os.path.join(work, old)):
+            os.remove(os.path.join(work, old))
+    with open(os.path.join(work, stem + ".json"), "w") as stream:
+        json.dump({"modules": {stem: module_with_output(model, "bad", [bad], zero_start)}}, stream)
+    script = os.path.join(work, stem + ".ys")
     with open(script, "w") as stream:
-        stream.write("read_json stream.json\nhierarchy -top stream\ntechmap\nopt_clean\ndffunmap\naigmap\n"
-                     "opt_clean\nwrite_aiger -zinit -map stream.map stream.aig\n")
-    status, _ = yosys(script, "stream.log", work)
-    if status != 0 or not os.path.isfile(os.path.join(work, "stream.aig")):
-        raise CheckError("Yosys cannot write the stream model (exit %d); see %s/stream.log" % (status, work))
-    log = os.path.join(work, "stream_pdr.log")
+        stream.write("read_json %s.json\nhierarchy -top %s\ntechmap\nopt_clean\ndffunmap\naigmap\n"
+                     "opt_clean\nwrite_aiger -zinit -map %s.map %s.aig\n" % (stem, stem, stem, stem))
+    status, _ = yosys(script, stem + ".log", work)
+    if status != 0 or not os.path.isfile(os.path.join(work, stem + ".aig")):
+        raise CheckError("Yosys cannot write the %s model (exit %d); see %s/%s.log" % (stem, status, work, stem))
+    log = os.path.join(work, stem + "_pdr.log")
     with open(log, "w") as stream:
-        done = subprocess.run(["yosys-abc", "-c", "read_aiger stream.aig; strash; pdr -v -T %d" % seconds],
+        done = subprocess.run(["yosys-abc", "-c", "read_aiger %s.aig; strash; pdr -v -T %d" % (stem, seconds)],
                               cwd=work, stdout=stream, stderr=subprocess.STDOUT)
     text = open(log).read()
-    print("stream: %d register bits in the cone, %d registers behind %s with run or reset as enable, "
+    print("%s: %d register bits in the cone, %d registers behind %s with run or reset as enable, "
           "%d macro outputs and %d registers of the other clock free"
-          % (flops, gated, ", ".join(shown_name(gate) for gate in used_gates) or "no gate", boxes, len(crossing)))
+          % (stem, flops, gated, ", ".join(shown_name(gate) for gate in used_gates) or "no gate", boxes, len(crossing)))
     if done.returncode == 0 and re.search(r"^Property proved", text, re.M):
         return None, used_gates
     found = re.search(r"^Output 0 of miter .* was asserted in frame (\d+)", text, re.M)
     if done.returncode == 0 and found:
-        return ("a window is latched without %d valid stream cycles before it, %s cycles after power-up"
-                % (DEPTH, found[1])), used_gates
-    raise CheckError("the reachability proof gave no answer within %d s (exit %d); see %s"
-                     % (seconds, done.returncode, log))
+        return int(found[1]), used_gates
+    raise CheckError("the reachability proof of the %s statement gave no answer within %d s (exit %d); see %s"
+                     % (stem, seconds, done.returncode, log))
 
 
 # =============================================================================
 # Statement 2: the taps
 # =============================================================================
 
-def tap_statement(netlist, work, budget):
-    """Places that take the tap registers in a cycle that latches no window."""
+def reach(netlist, work, budget, sources, guard, stem, own=()):
+    """Registers, macro pins and outputs that the source bits reach in a cycle in which guard(model) is low.
+
+    The logic ahead of the sources is copied with other source values, and
+    each reader's value in the copy is compared with its own, over cut
+    registers and macros. Registers whose outputs are all in own may take the
+    sources, as a shift register takes its own stages.
+    """
     model = Model(netlist)
-    tap_flops = [name for name, cell in netlist.cells.items() if cell["type"] in FLOP_TYPES and TAPS.search(name)]
-    if len(tap_flops) != 2:
-        raise CheckError("found %d tap registers, not the two of delay_i and delay_q" % len(tap_flops))
-    taps = [bit for name in tap_flops for bit in netlist.cells[name]["connections"]["Q"] if isinstance(bit, int)]
-    load = netlist.net(WINDOW_LOAD)[0]
     readers = []
     logic = {}
     for name, cell in model.cells.items():
         if cell["type"] in FLOP_TYPES:
-            readers.append((name, cell["connections"]["D"]))
+            if not set(cell["connections"]["Q"]) <= set(own):
+                readers.append((name, cell["connections"]["D"]))
         elif not cell["type"].startswith("$"):
             readers += [("%s pin %s" % (name, port), bits) for port, bits in cell["connections"].items()
                         if cell["port_directions"].get(port) == "input"]
@@ -300,8 +351,7 @@ def tap_statement(netlist, work, budget):
             logic[name] = cell
     readers += [("output %s" % port, info["bits"]) for port, info in netlist.module["ports"].items()
                 if info["direction"] == "output"]
-    # A copy of the logic ahead of the taps, with other tap values
-    renamed = {bit: model.bit() for bit in taps}
+    renamed = {bit: model.bit() for bit in sources}
     copied, changed = set(), True
     while changed:
         changed = False
@@ -318,62 +368,84 @@ def tap_statement(netlist, work, budget):
             port: [renamed.get(bit, bit) if isinstance(bit, int) else bit for bit in bits]
             for port, bits in cell["connections"].items()})
     model.cells = cells
-    not_load = model.gate("$not", [load])
+    off = model.gate("$not", [guard(model)])
     bad, rows = [], []
-    own = set(taps)
     for name, bits in readers:
         if not any(isinstance(bit, int) and bit in renamed for bit in bits):
             continue
-        # The tap registers' own next values may take the taps: that is the shift.
-        drives = [cell for cell in netlist.cells.values() if cell["type"] in FLOP_TYPES and cell["connections"]["D"] == bits]
-        if drives and set(drives[0]["connections"]["Q"]) <= own:
-            continue
         other = [renamed.get(bit, bit) if isinstance(bit, int) else bit for bit in bits]
-        bad.append(model.gate("$and", [not_load], [model.gate("$ne", bits, other)]))
+        bad.append(model.gate("$and", [off], [model.gate("$ne", bits, other)]))
         rows.append(name)
     if not rows:
-        raise CheckError("the tap registers reach nothing but themselves")
-    broken = sat_broken(model, bad, "taps", work, budget)
+        raise CheckError("the %s reach nothing" % stem)
+    broken = sat_broken(model, bad, stem, work, budget)
+    return rows, [rows[index] for index in broken]
+
+
+def tap_statement(netlist, work, budget):
+    """Places that take the tap registers in a cycle that latches no window."""
+    tap_flops = [name for name, cell in netlist.cells.items() if cell["type"] in FLOP_TYPES and TAPS.search(name)]
+    if len(tap_flops) != 2:
+        raise CheckError("found %d tap registers, not the two of delay_i and delay_q" % len(tap_flops))
+    taps = [bit for name in tap_flops for bit in netlist.cells[name]["connections"]["Q"] if isinstance(bit, int)]
+    load = netlist.net(WINDOW_LOAD)[0]
+    rows, broken = reach(netlist, work, budget, taps, lambda model: load, "taps", own=taps)
     print("taps: %d places take the tap registers" % len(rows))
-    return [rows[index] for index in broken]
+    return broken
 
 
 # =============================================================================
 # Main
 # =============================================================================
 
-def main():
-    parser = argparse.ArgumentParser(description="shift-separation windows take valid taps only")
+def arguments(description):
+    """The options of a proof on the whole RTL."""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--edit", action="append", nargs=4, default=[], metavar=("FILE", "LINE", "OLD", "NEW"),
                         help="a change to the RTL, for a test of the check: OLD stands once on LINE of FILE")
-    parser.add_argument("--seconds", type=int, default=1200, help="time limit of the reachability proof")
+    parser.add_argument("--seconds", type=int, default=1200, help="time limit of each reachability proof")
     parser.add_argument("--work", required=True)
-    args = parser.parse_args()
+    return parser.parse_args()
 
+
+def elaborated(args):
+    """The work folder and the elaborated top of the RTL, with the edits made."""
+    work = os.path.abspath(args.work)
+    edits = [(file, int(line), old, new) for file, line, old, new in args.edit]
+    sources = edited_copy(args.rtl, edits, os.path.join(work, "rtl"))
+    return work, Netlist(elaborate(sources, TOP, work))
+
+
+def verdict(name, misses, error, passed):
+    """Prints each miss, the error that stopped the check, or the pass; the exit status."""
+    for miss in misses:
+        print("%s: FAIL %s" % (name, miss))
+    if error is not None:
+        print("%s: FAIL %s" % (name, error))
+    if misses or error is not None:
+        return 1
+    print("%s: PASS %s" % (name, passed))
+    return 0
+
+
+def main():
+    args = arguments("shift-separation windows take valid taps only")
     name = "check-window-taps"
+    misses, error = [], None
     try:
-        work = os.path.abspath(args.work)
-        edits = [(file, int(line), old, new) for file, line, old, new in args.edit]
-        sources = edited_copy(args.rtl, edits, os.path.join(work, "rtl"))
-        netlist = Netlist(elaborate(sources, TOP, work))
-        misses = ["register or pin %s takes the taps in a cycle that latches no window" % shown_name(place)
-                  for place in tap_statement(netlist, work, 600)]
+        work, netlist = elaborated(args)
+        misses += ["register or pin %s takes the taps in a cycle that latches no window" % shown_name(place)
+                   for place in tap_statement(netlist, work, 600)]
         miss, used_gates = stream_statement(netlist, work, args.seconds)
         if miss:
             misses.append(miss)
         misses += ["the enable of %s can be low while run or reset is high" % shown_name(gate)
                    for gate in enables_cover_run(netlist, work, 600, used_gates)]
-    except CheckError as error:
-        print("%s: FAIL %s" % (name, error))
-        return 1
-    for miss in misses:
-        print("%s: FAIL %s" % (name, miss))
-    if misses:
-        return 1
-    print("%s: PASS every window takes %d valid stream cycles before its last tap, and the taps are seen "
-          "only when a window is latched" % (name, DEPTH))
-    return 0
+    except CheckError as stop:
+        error = stop
+    return verdict(name, misses, error, "every window takes %d valid stream cycles before its last tap, and the "
+                   "taps are seen only when a window is latched" % DEPTH)
 
 
 if __name__ == "__main__":

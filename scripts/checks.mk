@@ -16,10 +16,12 @@ CHECK_SPEF    ?= $(wildcard build/flow/6_final.spef)
 CHECK_TIMER   := openroad -no_init -exit -threads $(CHECK_THREADS)
 
 .PHONY: checks check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
-        check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad check-selftest
+        check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad check-delay-writes \
+        check-delay-writes-bad check-selftest
 
 checks: check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
-        check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad
+        check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad check-delay-writes \
+        check-delay-writes-bad
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -56,6 +58,15 @@ check-window-taps:
 
 check-window-taps-bad:
 	python3 scripts/check_selftest.py --only window-taps --work $(CHECK_DIR)/selftest_window_taps
+
+# Words that a delay memory written in every edge would add to the first
+# IFFT stage's are never seen (about 2 minutes); the second target sees the
+# check fail on three bad inputs (about 5 minutes)
+check-delay-writes:
+	python3 scripts/check_delay_writes.py --work $(CHECK_DIR)/delay_writes
+
+check-delay-writes-bad:
+	python3 scripts/check_selftest.py --only delay-writes --work $(CHECK_DIR)/selftest_delay_writes
 
 # The gate-hold proof with the read guards of the history banks, for the
 # kit's SRAM models. It fails until an invariant shows that no read selects

@@ -34,6 +34,7 @@ step early      make early-place
 step mutants    make mutant-trace
 step gate-hold  make check-gate-hold check-gate-hold-bad
 step taps       make check-window-taps check-window-taps-bad
+step delay      make check-delay-writes
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
