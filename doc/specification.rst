@@ -184,6 +184,14 @@ The largest differences come from block 0, with a = 122,872 and b = -122,868
 for I, and a = 122,871 and b = -122,870 for Q. The model self-test runs the
 same check on these frames.
 
+The first stage keeps its span-32 delay in a 32x46 register file and writes
+it only for the words that a later read takes: the words of valid frames, and
+the second-half words of the frame after a valid one, which clear the valid
+bits that the next frame reads. A word that a bubble would write is never
+read as valid, and a stall writes nothing. ``make check-delay-writes`` proves
+that a register file written in every edge instead would change no register
+or output from the end of a reset on, so the write enable saves power alone.
+
 3.3 Reorder and windows
 -----------------------
 

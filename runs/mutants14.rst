@@ -1,11 +1,11 @@
 .. =============================================================================
 .. mutants14.rst
-.. Mutants check tried again, and own proofs of survivors 26 and 9
+.. Mutants check tried again, and own proofs of survivors 26, 9 and 25
 .. =============================================================================
 
-=======================================================================
-mutants14: the mutants check tried again, and survivors 26 and 9 proved
-=======================================================================
+===========================================================================
+mutants14: the mutants check tried again, and survivors 26, 9 and 25 proved
+===========================================================================
 
 1. The mutants check alone
 ==========================
@@ -165,16 +165,81 @@ the LS gate's enable without  the enable of u_ls_clock_gate.u_cell can be low
 ``run``                       while run or reset is high
 ============================= =================================================
 
-4. Outcome
+4. An own proof of survivor 25
+==============================
+
+Mutant 25 holds the write enable of the first IFFT stage's delay memory
+(``fakeregfile_32x46``) at 1, so the memory is written in every edge of its
+gated clock. ``make check-delay-writes`` (``scripts/check_delay_writes.py``,
+commit cf1c107) proves on the elaborated ``clarinet_srs``, for the project's
+model of the macro (a write replaces the word, and a read at the edge of a
+write returns the old word):
+
+- the memory's data bits reach registers only in a cycle with a valid
+  second-half butterfly or an output load, and its valid bit reaches only the
+  stage's output valid, in a running first-half cycle (combinational, in every
+  state);
+- from the third cycle on, after a reset held in the first two, none of the
+  following happens: the output valid differs between the two designs, a valid
+  butterfly takes a word that only the mutant has written since the original
+  last wrote it (a dirty word), or the output registers load a dirty word.
+
+For the second part the memory leaves the model, and three columns of 32
+monitor registers stand in at the memory's own edges: the valid bit that the
+original stores, whether the word is dirty, and the valid bit that the mutant
+wrote then. Their power-up values are free, so the two memories may differ
+anywhere at the start. The model is that of section 3, except that ``run`` is
+the corner turn's own, with its configuration and ingress inputs free, since
+a free ``run`` lets a frame's valid start in mid-frame, which the corner turn
+cannot do (a first attempt with ``run`` free gave such a trace at frame 46).
+Each statement went to ABC's reachability prover in a process of its own, and
+each was proved (106 s, 17 s and 25 s). The output was::
+
+  memory data: reach 7 places
+  memory valid: reaches $driver$u_ifft.u_stage1.out_valid
+  memory1: 118 register bits in the cone, 16 registers behind u_ifft_clock_gate.u_cell, u_ls_clock_gate.u_cell with run or reset as enable, 0 macro outputs and 0 registers of the other clock free
+  memory2: 118 register bits in the cone, 16 registers behind u_ifft_clock_gate.u_cell, u_ls_clock_gate.u_cell with run or reset as enable, 0 macro outputs and 0 registers of the other clock free
+  memory0: 191 register bits in the cone, 22 registers behind u_ifft_clock_gate.u_cell, u_ls_clock_gate.u_cell with run or reset as enable, 0 macro outputs and 0 registers of the other clock free
+  enables: 2 clock gates open whenever run or reset is high
+  check-delay-writes: PASS the words that only the other design writes are never seen, from the third cycle of a reset on
+
+With these, the two designs started in one state at the end of a reset keep
+equal registers and outputs, and their memories differ only in dirty words,
+which nothing takes. The claim is for a common state at the end of a reset
+of at least two cycles; before it, and for the kit's own macro model, nothing
+is claimed.
+
+An earlier form of the third statement took only loads for a valid output,
+together with a statement that the stage's output data are seen only while
+its output valid is high. That combinational statement failed: the IFFT's
+stage 2 takes the stage-1 tag into ``saved_tag`` at tap 63 whatever the
+valid, so output data that differ while invalid would travel on. The final
+statement covers every output load, which removes the need for it.
+
+``make check-delay-writes-bad`` sees the check fail on three edits of a copy
+of the RTL (6 minutes for all three):
+
+============================== ================================================
+Bad input                      Message
+============================== ================================================
+write enable without the words the output valid differs, 530 cycles after
+that clear the valid bits      power-up
+output valid taken from the    the memory's valid bit reaches
+memory in the second half too  u_ifft.u_stage1.out_valid outside a running
+                               lower-half cycle
+output load in every           an output load takes a dirty word, 4 cycles
+first-half cycle               after power-up
+============================== ================================================
+
+5. Outcome
 ==========
 
-The mutants item stays open at 25 of 30 with its 'tool:' reason. Survivor 26
-is now proved harmless by an own check for the SRAM models that the bench and
-sign-off simulate, and survivor 9 after the first reset. Survivor 25 keeps
-the stand-in of run record mutants12 (bench traces), and 2 and 4 stay as
+The mutants item stays open at 25 of 30 with its 'tool:' reason, since only
+the sign-off command's own proof can replace a survivor. Each of the three
+power-saving survivors is now proved harmless by an own check: 26 for the
+SRAM models that the bench and sign-off simulate, 9 after the first reset,
+and 25 from a common state at the end of a reset. Survivors 2 and 4 stay as
 before.
 
-Not run: a proof for survivor 25, which needs the IFFT delay memory's
-contents in both designs and a relation between them, a sequential proof of
-the bank-0 read guard, and a whole sign-off run, since neither the RTL nor the
-bench changed.
+Not run: a sequential proof of the bank-0 read guard of section 2, and a whole
+sign-off run, since neither the RTL nor the bench changed.

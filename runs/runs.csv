@@ -17,4 +17,4 @@ mutants13,2026-12-23,bae10cb,sign-off,,,,,,,"mutants check alone tried again (1.
 whole2,2026-12-23,fad2f54,sign-off,32.0,0,11.5,,0,8280,"clean-checkout make signoff on the release 1.0 design and bench: OPEN on mutants only, same layout (DEF 5fd8ae98710f8df5), 2,158 s"
 function7,2026-12-23,be1ceff,sign-off,,,,,,,"function checks alone with the extended reset sweeps: bench, coverage 97.1/93.4 pass, mutants 25 of 30 as before"
 signoff7,2026-12-23,9e35b1d,sign-off,32.0,0,11.5,,0,8280,"whole run with the extended reset sweeps: OPEN on mutants only, every own check and make views pass; 3,962 s"
-mutants14,2026-12-23,e25edd5,sign-off,,,,,,,"mutants check alone tried again (1.6d unchanged, patience 12, -j 4): 25 of 30 as before; make check-gate-hold (c3d7e16) proves survivor 26 harmless in 6 s and make check-window-taps (e2307cb) survivor 9 in 8 s"
+mutants14,2026-12-23,e25edd5,sign-off,,,,,,,"mutants check alone tried again (1.6d unchanged, patience 12, -j 4): 25 of 30 as before; make check-gate-hold (c3d7e16) proves survivor 26 harmless in 6 s, make check-window-taps (e2307cb) survivor 9 in 8 s and make check-delay-writes (cf1c107) survivor 25 in 2 min"
