@@ -111,7 +111,11 @@ state. By the interface (section 3.2) no hop of a port with a hop count of 0
 or above 12 is written, so no reachable read has a hop number above 11, but
 showing that takes an invariant over the history and the report queue, which
 this combinational proof does not give.
-That target therefore stays out of ``make checks``.
+That target therefore stays out of ``make checks``. One exploratory attempt
+at that invariant, with the model of section 3 and the statement "after a
+reset, no read takes bank number 3", was not committed: its cone held 2,682
+register bits of the back end and the configuration, and the reachability
+prover stopped undecided at frame 43 after its limit of 1,200 s.
 
 3. An own proof of survivor 9
 =============================
@@ -241,5 +245,9 @@ SRAM models that the bench and sign-off simulate, 9 after the first reset,
 and 25 from a common state at the end of a reset. Survivors 2 and 4 stay as
 before.
 
-Not run: a sequential proof of the bank-0 read guard of section 2, and a whole
-sign-off run, since neither the RTL nor the bench changed.
+Not run: a whole sign-off run, since neither the RTL nor the bench changed.
+Not obtained: the invariant that the bank-0 read guard of section 2 needs.
+
+Continuous integration on a clean clone of commit 029a680, which runs the
+gate-hold and window-taps proofs with their bad inputs and the delay-writes
+proof, passed all 9 steps in 914 s with an empty home folder.
