@@ -145,17 +145,27 @@ export EQUIV_PLACE_JOB
 PLACE_EXTRA_LIBS := $(foreach lib,AO INVBUF OA SIMPLE, \
                       $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(lib)_RVT_SS_nldm_2*.lib*)))
 
-define run_place_equivalence
-	rm -rf $(PLACE_EQUIV_DIR) && mkdir -p $(PLACE_EQUIV_DIR)/in
+# $(1) work folder, $(2) netlist
+define run_netlist_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
 	TMPDIR=/tmp $(GATESYN) ref --top $(TOP) $(foreach lib,$(REF_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(PLACE_EQUIV_DIR)/in/findings.txt -o $(PLACE_EQUIV_DIR)/in/reference.v $(RTL_FILES) \
-	  > $(PLACE_EQUIV_DIR)/reference.log 2>&1 \
-	  || { tail -20 $(PLACE_EQUIV_DIR)/reference.log; exit 1; }
-	python3 scripts/drop_output_port.py scan_out $(FLOW_RESULTS)/3_place.v > $(PLACE_EQUIV_DIR)/in/$(TOP).v
-	cp -r $(SYNTH_DIR)/hints $(PLACE_EQUIV_DIR)/in/hints
-	printf '%s\n' "$$EQUIV_PLACE_JOB" > $(PLACE_EQUIV_DIR)/job.yaml
-	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(PLACE_EQUIV_DIR)/in/findings.txt; then \
-	  echo 'golden_x: dont_care'; else echo 'golden_x: free'; fi >> $(PLACE_EQUIV_DIR)/job.yaml
-	cd $(PLACE_EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep -h "Verdict" $(PLACE_EQUIV_DIR)/run.log; exit $$status
+	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES) \
+	  > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	python3 scripts/drop_output_port.py scan_out $(2) > $(1)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	printf '%s\n' "$$EQUIV_PLACE_JOB" > $(1)/job.yaml
+	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then \
+	  echo 'golden_x: dont_care'; else echo 'golden_x: free'; fi >> $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" $(1)/run.log; exit $$status
 endef
+
+run_place_equivalence = $(call run_netlist_equivalence,$(PLACE_EQUIV_DIR),$(FLOW_RESULTS)/3_place.v)
+
+# The ECO's netlist, before layout, against the patched RTL. The hints come
+# from synthesis of the patched RTL, since release 1.0's inner stages hold
+# the old history logic and leave the proof without a register relation.
+ECO_EQUIV_DIR := $(BUILD_REAL)/equiv_eco1
+
+run_eco1_equivalence = $(call run_netlist_equivalence,$(ECO_EQUIV_DIR),$(FLOW_RESULTS)/eco1_1_netlist.v)
