@@ -22,7 +22,7 @@ BENCH_DIR := build/signoff_bench
 SIGNOFF_CORES := 4
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-place early early-place bench function ci signoff
+.PHONY: all synth equiv equiv-place early early-place bench function ci signoff signoff-release1_0
 
 all: synth equiv
 
@@ -109,8 +109,103 @@ function:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS, then the whole sign-off run and
-# the project's own checks.
-signoff: flow-final
+# Release 1.0 alone: every level from a clean checkout to GDS, then its
+# whole sign-off run and the project's own checks.
+signoff-release1_0: flow-final
 	signoff run $(CONFIG) -j 8 --record --out build/signoff/$(TOP)
 	$(MAKE) -k checks
+
+# ------------------------------------------------------------------------------
+# Release 1.1: the history clear as an ECO on release 1.0
+# ------------------------------------------------------------------------------
+
+# Release 1.0's RTL, flow and scripts stay as they are and rebuild its
+# database in build/flow, which must be release 1.0's own. The change is a
+# pair of patches, applied to a copy of the checkout in build/eco1, where
+# the ECO stages, sign-off and the own checks run as in any checkout, with
+# build/release1_0 standing for the release 1.0 layout.
+ECO_TREE        ?= build/eco1
+ECO_PATCHES     := eco/eco1_rtl.patch eco/eco1_tests.patch
+ECO_CONFIG      := signoff/clarinet_srs_eco1.toml
+ECO_NAME        := clarinet_srs_eco1
+RELEASE1_0_DEF  := 5fd8ae98710f8df52ffc564da11cc52872da02290e7a989930de4db9e8bcf113
+ECO_SOURCES     := $(shell find . -path ./build -prune -o -path ./.git -prune -o -type f -print 2>/dev/null | sort)
+ECO_TREE_KEY    := $(call content_key,$(ECO_SOURCES),)
+ECO_TREE_STAMP  := build/eco1_tree.done.$(ECO_TREE_KEY)
+
+.PHONY: release1_0-check eco1-tree eco1 eco1-checks
+
+release1_0-check: flow-final
+	@sha=$$(sha256sum $(FLOW_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sha" = "$(RELEASE1_0_DEF)" ]; then \
+	  echo "release1_0-check: PASS 6_final.def is release 1.0's (sha256 $$sha)"; \
+	else \
+	  echo "release1_0-check: FAIL 6_final.def has sha256 $$sha, release 1.0 has $(RELEASE1_0_DEF)"; exit 1; \
+	fi
+
+eco1-tree: $(ECO_TREE_STAMP)
+
+# The bench cases are generated again by the patched generator.
+$(ECO_TREE_STAMP):
+	rm -rf $(ECO_TREE).new && mkdir -p $(ECO_TREE).new $(ECO_TREE)/build
+	tar --exclude=./build --exclude=./.git -cf - . | tar -C $(ECO_TREE).new -xf -
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_TREE).new -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	cd $(ECO_TREE).new && python3 model/gen_cases.py > /dev/null
+	rsync -rlc --delete --exclude /build $(ECO_TREE).new/ $(ECO_TREE)/
+	rm -rf $(ECO_TREE).new
+	ln -sfn $(BUILD_REAL)/flow $(ECO_TREE)/build/release1_0
+	ln -sfn $(BUILD_REAL)/synth $(ECO_TREE)/build/release1_0_synth
+	rm -f build/eco1_tree.done.* && touch $@
+
+# The ECO stages in the tree, from release 1.0's final database to GDS
+eco1: release1_0-check eco1-tree
+	$(MAKE) -C $(ECO_TREE) ECO_TREE= eco1-final
+
+# Release 1.1 from a clean checkout: release 1.0's database, the ECO, the
+# whole sign-off run on its layout and the project's own checks. The run's
+# record goes back to runs/signoff.csv beside release 1.0's.
+signoff: eco1
+	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j 8 --record --out build/signoff/$(ECO_NAME)
+	grep -h '^$(ECO_NAME),' $(ECO_TREE)/runs/signoff.csv > build/eco1_record.csv
+	{ grep -v '^$(ECO_NAME),' runs/signoff.csv; cat build/eco1_record.csv; } > build/signoff.csv.new
+	mv build/signoff.csv.new runs/signoff.csv
+	$(MAKE) eco1-checks
+
+eco1-checks: eco1
+	$(MAKE) -C $(ECO_TREE) ECO_TREE= -k checks
+
+# ------------------------------------------------------------------------------
+# ECO stages, run inside the tree
+# ------------------------------------------------------------------------------
+
+export ECO_BASE_DB := build/release1_0/6_final.odb
+
+.PHONY: eco1-netlist eco1-place eco1-route eco1-final eco1-equiv
+
+eco1-netlist:
+	$(call run_stage,eco1_1_netlist,eco1_netlist,$(ECO_BASE_DB))
+
+# Layout starts only once the patched netlist is proved equal to the RTL.
+eco1-equiv: synth eco1-netlist
+	@key=$$(cat $(FLOW_RESULTS)/eco1_1_netlist.v $(RTL_FILES) Makefile tools/tools.mk | sha256sum | cut -c1-16); \
+	if [ -f $(FLOW_RESULTS)/eco1_equiv.done.$$key ]; then \
+	  echo "eco1-equiv: unchanged ($$key)"; \
+	else \
+	  $(MAKE) --no-print-directory eco1-equiv-run || exit 1; \
+	  rm -f $(FLOW_RESULTS)/eco1_equiv.done.*; touch $(FLOW_RESULTS)/eco1_equiv.done.$$key; \
+	fi
+
+.PHONY: eco1-equiv-run
+eco1-equiv-run:
+	$(run_eco1_equivalence)
+
+eco1-place: eco1-equiv
+	$(call run_stage,eco1_2_place,eco1_place,$(FLOW_RESULTS)/eco1_1_netlist.odb $(FUNC_SDC))
+
+eco1-route: eco1-place
+	$(call run_stage,eco1_3_route,eco1_route,$(FLOW_RESULTS)/eco1_2_place.odb $(FUNC_SDC))
+
+eco1-final: eco1-route
+	$(call run_stage,6_final,finish,$(FLOW_RESULTS)/5_eco.odb $(FUNC_SDC),$(call picture,6_final) $(merge_gds))
