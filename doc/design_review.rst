@@ -166,3 +166,28 @@ second at 31 of its 67 offsets, where the snapshot copies counters that are
 still 0. A value that changes while a synchronizer samples it cannot appear in
 these runs, and is left to sign-off's crossing check, which checks the
 structure of each crossing.
+
+4. Release 1.1
+==============
+
+The fault below was found in release 1.0 (commit d333e04) and is fixed in
+release 1.1.
+
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| ID      | Severity | Failing case                               | Fix, or reason for none                  | Covered by               |
++=========+==========+============================================+==========================================+==========================+
+| 1.1-1   | serious  | A report reads the words of all its hops,  | Release 1.1 writes zero to every word of | ``test=reset_compute``,  |
+|         |          | and in release 1.0 a word not written      | the three history SRAMs in the 256       | ``test=reset_both`` and  |
+|         |          | since reset is undefined. Port 45 on comb  | cycles after each compute reset, and a   | ``test=reset_ring``,     |
+|         |          | 0, window 0, has two hops, and after both  | compute reset during this clear starts   | each with step           |
+|         |          | resets only hop 1 is sent. Its report then | it again. No history write or report     | cleared_hops, the        |
+|         |          | carries unknown data and trailer bits, and | read can meet the clear, since the first | four-state reset check,  |
+|         |          | the four-state check sees unknown data in  | history write needs a whole region and   | run eco1                 |
+|         |          | 3 of its 5 beats. The SoC's report         | comes at least 1,567 cycles after the    |                          |
+|         |          | aggregator adds trailer sums, so the       | reset. A ring reset alone keeps the      |                          |
+|         |          | unknown spreads through the SoC's          | history (specification, section 2.3, and |                          |
+|         |          | four-state simulation. A bench that judges | interface, sections 3.3 and 6).          |                          |
+|         |          | every bit fails in ``test=reset_compute``  |                                          |                          |
+|         |          | (report beat 1 read as 28e50780710586ee    |                                          |                          |
+|         |          | where 0 is due).                           |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+

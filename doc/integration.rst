@@ -15,6 +15,16 @@ edge. Behaviour at the ports is given in the Clarinet-SRS interface document,
 and the floorplan and budgets in the Clarinet-SRS specification, sections 8 to
 12.
 
+Release 1.1 changes one thing for the SoC: every bit of every report beat is
+now defined. In release 1.0 (commit d333e04) a history word that had not been
+written since reset was undefined, so the data beats and the trailer sum of a
+report could carry unknown bits in four-state simulation, and arbitrary values
+in silicon. Release 1.1 writes zero to the whole hop history in the 256 ``clk``
+cycles after each compute reset (section 4), so a hop that has not been written
+since then reads as zero. Nothing at the ports changes: the port list, the
+protocols, the register map, the reset lengths and the start-up sequence are
+those of release 1.0, and no port waits for the clear.
+
 The tables between ``begin generated table`` and ``end generated table``
 markers are written by ``make views-doc`` from the views that ``make views``
 built, and the sentence below names the layout and commit of that build. Every
@@ -329,14 +339,26 @@ Reset          Minimum length           Domain                Ports held while i
 ============== ======================== ===================== =================================
 
 A reset of the compute domain alone clears the datapath, the hop tracking, the
-report queue and the active configuration, so software must commit again. A
-region being received is lost, and a report being sent stops without its last
-beat. A request from the ring domain that waits when the reset ends is then
-served.
+hop history, the report queue and the active configuration, so software must
+commit again. A region being received is lost, and a report being sent stops
+without its last beat. A request from the ring domain that waits when the reset
+ends is then served.
+
+The hop history is cleared in the 256 ``clk`` cycles after the compute reset
+ends (about 0.24 us), and a compute reset during that time starts the clear
+again. Every port accepts transfers during the clear, and ingress, commits,
+snapshots and base-sequence writes are served as usual. The clear cannot delay
+a report, because the first history write after a compute reset comes at least
+1,567 cycles after its end (interface document, section 6.1). A report of a
+port whose hops were not all written since the last compute reset carries zero
+for the missing hops and has its incomplete flag set. After the first compute
+reset, ``m_axis_tdata`` has no unknown bit in any beat with ``m_axis_tvalid``
+high in four-state simulation.
 
 A reset of the ring domain alone clears the three requests and, two ring cycles
 later, the shadow, ``BSEQ_I``, the status bits, the ring counters and the
-snapshot copies. The active configuration and the compute counters are kept. A
+snapshot copies. The active configuration, the compute counters and the hop
+history are kept, and no clear runs. A
 commit that the compute domain has not yet applied is abandoned, and a
 base-sequence write in flight may or may not be performed. Words that reach an
 instance while its ring domain is in reset are lost, so the ring master resets a

@@ -146,10 +146,15 @@ Hop h of port p is held in history SRAM h / 4 (integer division) at address
 4 p + (h mod 4). A history word holds subbands 0 to 3 in bits 95:0, 24 bits
 each with subband 0 lowest, and the hop's wideband power in bits 127:96. Reports
 read the words of hops 0 to n - 1 whether or not they were written in the
-current sounding. A word not written since reset has undefined content, so the
-data beats that hold it and the trailer's sum are undefined too, and its report
-then carries the incomplete flag unless every hop was written in order. The
-header and ``m_axis_tlast`` are always defined.
+current sounding.
+
+A word that has not been written since the last compute reset reads as zero,
+both its subband powers and its wideband power, because the reset clears the
+history (section 6.1). A word written after that reset but before a commit that
+changed the port's hop count, or a port-map entry naming the port, is read as it
+stands. Both the reset and such a commit set the port's next-hop count to 0, so
+a report that holds either kind of word carries the incomplete flag (section
+3.2). Every bit of every report beat is defined.
 
 4. Configuration ring
 =====================
@@ -296,6 +301,10 @@ base-sequence write and commit            the write is checked against the activ
                                           cycle it arrives; its outcome is undefined only if
                                           software writes a comb before commit done
 commit arriving mid-region                takes effect at the region's end (section 5.2)
+history clear and history write or        cannot meet: the first history write after a
+report read                               compute reset comes after the clear has ended,
+                                          and a report read follows a history write
+                                          (section 6.1)
 shadow write while a commit is busy       dropped and counted
 two windows mapped to one port            handled in comb, then window order, as section 3.2
                                           states for each write
@@ -328,17 +337,35 @@ reset, and the ring domain's two-step clear (section 6.2).
 A reset of the compute domain alone clears the ingress, the corner-turn buffers'
 state, the datapath, the accumulators, all hop-tracking state, the report queue
 and the egress, the active configuration (no comb mapped, hop counts 0, shifts 0)
-and the compute counters. SRAM contents are kept but are no longer referred to. A
-region being received is lost, and a report being sent stops without its last
-beat. Samples read from the IFFT's delay memory are marked invalid until 32
-entries have been written after the reset, so old memory content never reaches
-the accumulators.
+and the compute counters. It also clears every history word, as described below.
+The base-sequence SRAM keeps its words, which later regions use. The corner-turn
+buffers and the IFFT's delay memory keep their contents, which are no longer
+referred to. A region being received is lost, and a report being sent stops
+without its last beat. Samples read from the IFFT's delay memory are marked
+invalid until 32 entries have been written after the reset, so old memory
+content never reaches the accumulators.
 
 A request from the ring domain that is waiting when the compute reset ends is
 then served. A commit copies the shadow, a base-sequence write is performed, and
 a snapshot is taken no earlier than 16 cycles after the reset. A request that the compute domain had served but the ring
 domain had not yet seen served may be served again, which has the same effect.
 After a compute reset software must commit the configuration again.
+
+The history is cleared in the 256 ``clk`` cycles that follow the reset. At each
+of the first 256 rising edges after the domain leaves reset, zero is written at
+one address of all three history SRAMs, addresses 0 to 255 in order. The clear
+has no status bit, and no port waits for it. Every port accepts transfers during
+the clear as at any other time, and ingress beats, commits, snapshots and
+base-sequence writes are served as usual, because the clear uses the history
+SRAMs alone. It cannot meet a history write or a report read. A history write
+needs a region of 960 beats received and taken through the datapath, so the
+first one comes at least 1,567 cycles after the reset ends (specification,
+section 2.3), and a report is read only after the history write of its last
+hop.
+
+A compute reset that begins while the clear runs stops it, and the clear starts
+again from address 0 when that reset ends. Every history word therefore reads as
+zero until it is written after the last compute reset.
 
 6.2 Ring reset alone
 --------------------
@@ -350,10 +377,16 @@ the compute domain has not yet applied is abandoned when the request falls. A
 base-sequence write in flight may or may not be performed. The active
 configuration and the compute counters are kept.
 
+A ring reset alone starts no history clear. The history words and the hop
+tracking are kept, so reports after it read the words written before it.
+
 6.3 Both resets
 ---------------
 
 Both resets together clear everything listed above, in any order and overlap.
+The history clear starts when the compute reset ends, whether or not the ring
+domain is still in reset, and a later compute reset starts it again as in
+section 6.1.
 
 6.4 No transfer in reset
 ------------------------

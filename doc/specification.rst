@@ -39,7 +39,7 @@ IFFT                64-point radix-2\ :sup:`2` single-path delay feedback    1 x
 reorder             bit-reversed to natural order, 64 x 36 bits              flops
 shift separation    twelve 4-tap windows, 4-point DFT, complex squarer       flops
 accumulators        48 x 40-bit saturating power accumulators                flops
-hop history         history writes, hop tracking, report reads               3 x fakeram_256x128
+hop history         history writes and clear, hop tracking, report reads     3 x fakeram_256x128
 report              report queue, AXI4-Stream master with skid buffer        flops
 ring                ring node, shadow configuration, status (ring_clk)       flops
 configuration       active configuration, crossings                          flops
@@ -86,6 +86,113 @@ data         I, Q   16 bits each into the LS estimate, 18 bits after it
 A frame is 64 consecutive samples with index 0 to 63. The stream is driven by a
 run signal from the read side. When run is low every stream register holds, so
 the timing between units is the same whether or not the stream stops.
+
+2.3 Hop history
+---------------
+
+The hop history holds one 128-bit word for each port and hop in three 256x128
+SRAMs, laid out as the interface document, section 3.3, states. For each window
+of an antenna-7 frame that is mapped to a port, the history writer takes the
+window's four sums from the accumulators and writes one word. The report reads
+the words of a queued port one at a time. A history write and a report read of
+the same SRAM in one cycle give it to the write, and the read waits a cycle.
+
+Release 1.0 left a word that had not been written since reset undefined. The
+report of a port whose hops were not all written since reset then carried
+unknown data and trailer bits, which spread through the SoC's four-state
+simulation, where the report aggregator adds the trailer sums. Release 1.1
+clears the history after every compute reset, so that every report bit is
+defined.
+
+Two registers of ``u_back_end.u_history`` run the clear: ``clear_active``
+(1 bit) and ``clear_address`` (8 bits). The compute reset sets
+``clear_active`` and holds ``clear_address`` at 0. In each cycle after the
+reset in which ``clear_active`` is set, all three SRAMs are selected and
+written with zero at ``clear_address``, and the address counts up by one.
+``clear_active`` falls after address 255, so the clear takes the 256 cycles
+after the reset. While it runs, the SRAM inputs are forced: chip enable and
+write enable high, the address from the counter, and the write data zero.
+Address 0 is also written while the reset lasts. The enable of the
+history clock gate includes the clear (``clear_busy``), so the gate is open
+for it.
+
+A compute reset during the clear sets ``clear_active`` and zeroes the address
+again, so the clear starts over from address 0 and ends 256 cycles after the
+last reset. A ring reset alone does not reach these registers. It starts no
+clear and changes no history word.
+
+The clear touches the three history SRAMs and nothing else. Ingress beats,
+commits, snapshots and base-sequence writes that arrive during it are served as
+at any other time. A commit waits, as always, for the last history write of the
+regions already read, and after a compute reset there are none.
+
+No history write or report read can come while the clear runs. A history write
+needs a window's sums, and so a whole region received by the ingress, read by
+the corner turn and taken through the IFFT, the shift separation and the
+accumulators. The reset empties the stream, and the IFFT delay memory's old
+words are marked invalid (interface document, section 6.1), so no earlier data
+can reach the writer. The shortest time from the end of a compute reset to the
+first history write is the sum below, for a region offered in the first cycle
+after the reset and read with one or more combs mapped.
+
+============================================================= ==========
+Part                                                          Cycles
+============================================================= ==========
+region received, 960 beats at one beat a cycle                960
+antennas 0 to 6 of the first mapped comb read, 7 x 64         448
+antenna-7 frame's first read to the write of window 0         159
+first history write after the reset, at the earliest          1,567
+============================================================= ==========
+
+A region is 960 beats (interface document, section 2.2), and the read side
+starts a buffer only when its region is complete (section 2.1). Antenna 7 of
+the first mapped comb is its eighth frame. The last history write of a frame
+comes 217 run-cycles after its first sample is read (section 6). That write is
+window 11's, whose last tap (61) comes 58 taps after window 0's (3), so window 0
+is written 217 - 58 = 159 run-cycles after the frame's first read. The first
+history write therefore comes at least 1,567 - 256 = 1,311 cycles after the
+clear has ended. Bench run reset_compute, which offers a region in the first
+cycle after the reset, measured 1,570 cycles on the release 1.1 RTL, three
+more than the bound, and run reset_both measured 1,655.
+
+A report read needs a pending port, which only the history write of the port's
+last hop makes, and the compute reset clears every pending flag and the report
+queue. No report can therefore be requested during the clear.
+
+The RTL assertion ``no_access_during_clear`` states that no history write and
+no report read request (``read_valid`` from the report) comes while
+``clear_active`` is set. It is checked in every bench run from the first reset
+on, since the power-up state is arbitrary. It was seen to fail once, when the
+clear was made 4,096 cycles long in a scratch copy of the RTL ("Assertion failed
+in tb_clarinet_srs.dut.u_back_end.u_history.no_access_during_clear").
+
+The cost of the clear in synthesis of the release 1.0 RTL (run rtl_freeze) and
+of the release 1.1 RTL (run eco1) is given below.
+
+================= ============ ============ ==========
+Figure            Release 1.0  Release 1.1  Change
+================= ============ ============ ==========
+logic cells       38,774       38,967       +193
+flops             11,238       11,247       +9
+cell area (um2)   6,691.8      6,710.7      +18.9
+================= ============ ============ ==========
+
+On the routed release 1.0 database the change is made as an ECO of 205 cells,
+listed below by function.
+
+=============================== ===== ===================================================
+Function                        Cells Cells used
+=============================== ===== ===================================================
+clear registers                 18    9 scan flops (``SDFHx1``) for ``clear_active`` and
+                                      ``clear_address``, 9 inverters on their QN outputs
+address counter and end         25    7 AND2, 8 XNOR2, 8 NOR2, 1 NAND2, 1 AO21
+chip and write enables          6     OR2, two for each of the three SRAMs
+addresses                       24    AO22, eight for each SRAM
+write data                      131   AND2, one for each write-data net: 128 bits, three
+                                      of which reach SRAM 2 on a net of their own
+history clock-gate enable       1     OR2
+total                           205
+=============================== ===== ===================================================
 
 3. Arithmetic
 =============
@@ -326,15 +433,17 @@ Every gate's enable includes the domain's synchronized reset, so the reset
 reaches gated registers. Multipliers and squarers hold their operands when their
 result is not used.
 
-The history gate opens for stream writes, commits, report reads and the
-pending scan, and the report gate for pushes and while the report is busy (a
-queued port, a read in flight, a held word, a beat or the sent pulse). In any
+The history gate opens for stream writes, commits, report reads, the
+pending scan and the history clear (section 2.3), and the report gate for
+pushes and while the report is busy (a queued port, a read in flight, a held
+word, a beat or the sent pulse). In any
 cycle in which one of these gates is closed, every register behind it would
 load its own value if clocked, whatever the state, and no history SRAM is
 selected. Opening the two gates in more cycles, as a busy signal held at 1
 would, therefore changes power alone, given SRAMs that ignore an edge with
 their chip enable low. ``make check-gate-hold`` proves both statements on the
-RTL.
+release 1.0 RTL, and ``make checks`` repeats the proof on the release 1.1 RTL
+in run eco1.
 
 Standard-cell power with no SRS traffic is at most 15% of full load, and with
 one comb of four occupied at most 40%. Each ratio is taken from simulated
@@ -908,3 +1017,46 @@ later.
 The runs are zero-delay RTL simulations, so every synchronizer samples a
 settled value. A crossing that changes while it is sampled is covered by
 sign-off's crossing check, not by these sweeps.
+
+13.3 History clear
+------------------
+
+The bench judges every bit of every report beat with ``m_axis_tvalid`` high
+against the model, in both of its simulators, and fails on any unknown bit in
+such a beat. The bench of release 1.0 masked the words that had not been
+written since reset. The model zeroes every history word at power-on and at
+a compute reset.
+
+Each reset run ends its sweeps with the directed step cleared_hops. Twelve
+ports drawn from 40 to 63 are mapped to the probe comb with a hop count of 3,
+and hops 0 and 1 are written. Two resets follow, the second starting a set
+delay after a ``ring_clk`` edge that follows the end of the first, so that it
+lands in the clear. A region of hop 2 alone is then sent, whose report must
+carry zero for hops 0 and 1, and regions of hops 0 and 2, whose report must
+carry zero for hop 1. In reset_ring both resets are ring resets, and the
+reports must carry the words of hops 0 and 1 written before them in place of
+the zeros. The table gives the delays and the clear address that the second
+reset meets. The step is the number that the bench prints when the sequence
+starts.
+
+=============== ===== ============================ ========================
+Run             Step  Delays (ps)                  Clear address reached
+=============== ===== ============================ ========================
+reset_compute   8     1,000, 120,000 and 225,000   12, 138 and 250
+reset_both      12    1,000 and 100,000            108 and 213
+reset_ring      8     1,000                        none, ring resets only
+=============== ===== ============================ ========================
+
+The four-state reset check also judges ``m_axis_tdata``, on the RTL and on
+the netlists. After its first reset and 600 cycles of checks with the inputs
+idle, it resets both domains again, writes the base sequence of comb 0, maps
+port 45 to comb 0, window 0, with two hops, commits, and sends one region of
+hop 1 only. The report must come as 5 beats, with the incomplete flag set and
+no unknown bit in any beat, although nothing wrote hop 0 since the reset.
+
+On the release 1.0 RTL both were seen to fail. Bench run reset_compute read
+report beat 1 as 28e50780710586ee where 0 was expected, and the four-state
+check saw unknown data in 3 of the 5 report beats. Line coverage of the
+release 1.1 RTL in the twelve bench runs is 97.12% (1,114 of 1,147) and branch
+coverage 93.48% (559 of 598), in the function checks of sign-off on that RTL.
+The assertion of section 2.3 is checked in every bench run.
