@@ -80,9 +80,9 @@ $(EARLY_STAMP): | $(SYNTH_STAMP)
 	touch $@
 
 # The lock check compares the project with a folder outside the checkout, so
-# the bench target always runs.
-bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BENCH_DIR)
+# the bench target always runs. It checks release 1.1's bench, in the tree.
+bench: eco1-tree
+	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -100,11 +100,9 @@ early-place: flow-place
 # Continuous integration and full sign-off
 # ------------------------------------------------------------------------------
 
-# The function group with coverage and mutants, the flow through placement
-# with its checks, equivalence of the placed netlist and the early sign-off
-# of the placed layout.
-function:
-	signoff run $(CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff_function
+# The function group with coverage and mutants, of release 1.1 in the tree
+function: eco1-tree
+	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 ci:
 	bash scripts/ci.sh
@@ -133,7 +131,7 @@ ECO_SOURCES     := $(shell find . -path ./build -prune -o -path ./.git -prune -o
 ECO_TREE_KEY    := $(call content_key,$(ECO_SOURCES),)
 ECO_TREE_STAMP  := build/eco1_tree.done.$(ECO_TREE_KEY)
 
-.PHONY: release1_0-check eco1-tree eco1 eco1-checks
+.PHONY: release1_0-check eco1-tree eco1 eco1-placed eco1-checks
 
 release1_0-check: flow-final
 	@sha=$$(sha256sum $(FLOW_RESULTS)/6_final.def | cut -d' ' -f1); \
@@ -159,9 +157,15 @@ $(ECO_TREE_STAMP):
 	ln -sfn $(BUILD_REAL)/synth $(ECO_TREE)/build/release1_0_synth
 	rm -f build/eco1_tree.done.* && touch $@
 
-# The ECO stages in the tree, from release 1.0's final database to GDS
+# The ECO stages in the tree, from release 1.0's final database to GDS, or
+# to placement with the early sign-off of the placed layout
 eco1: release1_0-check eco1-tree
 	$(MAKE) -C $(ECO_TREE) ECO_TREE= eco1-final
+
+eco1-placed: release1_0-check eco1-tree
+	$(MAKE) -C $(ECO_TREE) ECO_TREE= eco1-place
+	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --early build/flow/eco1_2_place.def \
+	  --out build/signoff_early_place
 
 # Release 1.1 from a clean checkout: release 1.0's database, the ECO, the
 # whole sign-off run on its layout and the project's own checks. The run's

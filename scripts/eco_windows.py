@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_windows.py
+# DRC windows that an ECO touched, and the runs that checked them
+# =============================================================================
+
+import argparse
+import glob
+import math
+import os
+import re
+import statistics
+import sys
+
+# Sign-off's DRC divides the die into equal windows of at most 10 um a side,
+# and checks a share of them, each with a margin around it.
+WINDOW_UM = 10.0
+
+
+def read_def(path):
+    """Units, die size, components and the routing text of every net."""
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    components = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            components[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+
+    nets = {}
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
+    for entry in re.split(r";\s*\n", section):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if match:
+            nets[match.group(1)] = " ".join(entry.split())
+    return units, die, components, nets
+
+
+class Grid:
+    def __init__(self, units, die):
+        width = (die[2] - die[0]) / units
+        height = (die[3] - die[1]) / units
+        self.columns = math.ceil(width / WINDOW_UM - 1e-9)
+        self.rows = math.ceil(height / WINDOW_UM - 1e-9)
+        self.width = width / self.columns
+        self.height = height / self.rows
+
+    def window(self, x_um, y_um):
+        column = min(max(int(x_um // self.width), 0), self.columns - 1)
+        row = min(max(int(y_um // self.height), 0), self.rows - 1)
+        return column, row
+
+
+def wire_windows(routing, units, grid):
+    """Windows crossed by the wires and vias of one net's routing text."""
+    windows = set()
+    for segment in re.split(r"\+ ROUTED|\bNEW\b", routing)[1:]:
+        points = []
+        last_x = last_y = None
+        for x_text, y_text in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+            x = last_x if x_text == "*" else int(x_text)
+            y = last_y if y_text == "*" else int(y_text)
+            points.append((x, y))
+            last_x, last_y = x, y
+        for index, (x, y) in enumerate(points):
+            x0, y0 = points[index - 1] if index else (x, y)
+            low = grid.window(min(x, x0) / units, min(y, y0) / units)
+            high = grid.window(max(x, x0) / units, max(y, y0) / units)
+            for column in range(low[0], high[0] + 1):
+                for row in range(low[1], high[1] + 1):
+                    windows.add((column, row))
+    return windows
+
+
+def touched_windows(start, final):
+    units, die, start_cells, start_nets = read_def(start)
+    _, _, final_cells, final_nets = read_def(final)
+    grid = Grid(units, die)
+
+    cells = {}
+    for name, (master, x, y) in final_cells.items():
+        if name not in start_cells and not master.startswith(("FILLER", "DECAP")):
+            cells.setdefault(grid.window(x / units, y / units), []).append(name)
+
+    nets = {}
+    for name, routing in final_nets.items():
+        if start_nets.get(name) != routing:
+            for window in wire_windows(routing, units, grid):
+                nets.setdefault(window, []).append(name)
+    return grid, cells, nets
+
+
+def checked_windows(run, grid):
+    """Windows that one sign-off DRC run checked: the middle of each window's
+    clipped GDS, taken as the median of the middles of its layers."""
+    import klayout.db as kdb
+
+    paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+    if not paths:
+        raise ValueError("%s holds no DRC window" % run)
+    found = set()
+    for path in paths:
+        layout = kdb.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        middles_x = []
+        middles_y = []
+        for layer in layout.layer_indexes():
+            box = top.dbbox_per_layer(layer)
+            if not box.empty():
+                middles_x.append(box.center().x)
+                middles_y.append(box.center().y)
+        if not middles_x:
+            raise ValueError("%s is empty" % path)
+        found.add(grid.window(statistics.median(middles_x), statistics.median(middles_y)))
+    if len(found) != len(paths):
+        raise ValueError("%s: %d window files give %d windows" % (run, len(paths), len(found)))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True, help="DEF before the ECO")
+    parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--runs", nargs="*", default=[], help="sign-off output folders of DRC runs")
+    args = parser.parse_args()
+
+    grid, cells, nets = touched_windows(args.start, args.final)
+    touched = set(cells) | set(nets)
+    print("eco-windows: %d of %d windows (%.3f x %.3f um) hold new cells, %d rerouted nets, %d either"
+          % (len(cells), grid.columns * grid.rows, grid.width, grid.height, len(nets), len(touched)))
+
+    checked = set()
+    for run in args.runs:
+        found = checked_windows(run, grid)
+        print("eco-windows: %s checked %d windows, %d of them touched" % (run, len(found), len(found & touched)))
+        checked |= found
+
+    missing = sorted(touched - checked)
+    for window in missing:
+        print("eco-windows: window %d, %d (x %.1f to %.1f um, y %.1f to %.1f um) unchecked: %d new cells, %d nets"
+              % (window[0], window[1], window[0] * grid.width, (window[0] + 1) * grid.width,
+                 window[1] * grid.height, (window[1] + 1) * grid.height,
+                 len(cells.get(window, [])), len(nets.get(window, []))))
+    if missing:
+        print("eco-windows: FAIL %d of %d touched windows unchecked" % (len(missing), len(touched)))
+        return 1
+    print("eco-windows: PASS all %d touched windows checked" % len(touched))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
