@@ -95,16 +95,23 @@ read_extraction eco1_3_route_first
 # Repair of the touched paths
 # -----------------------------------------------------------------------------
 
-# Only new cells may change, and new buffers take free sites. The margins
-# are those of the release 1.0 flow.
+# Only new cells may change, and new buffers take free sites. Repair runs
+# only where a check misses, with no margin: a hold margin, as in the release
+# 1.0 flow, pads release 1.0 paths that the change does not touch (2 ps put 17
+# buffers on corner-turn and LS-estimate nets, and hold repair with nothing
+# missing still put 3 on the first IFFT stage).
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 hold_for_repair 1
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 2
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -skip_pin_swap
+}
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold
+}
 detailed_placement
 hold_for_repair 0
 
