@@ -132,6 +132,17 @@ def flush(netlist_path, chains, args):
     return status, log, log_path, results
 
 
+def tied_off(connectivity, instance):
+    """True when every input of an instance is driven by a tie cell."""
+    cell = connectivity.cell_of(instance)
+    for pin in cell.inputs():
+        net = connectivity.pin_net(instance, pin)
+        driver = None if net is None else connectivity.driver(net)
+        if driver is None or driver[0] is None or not connectivity.netlist.instances[driver[0]][0].startswith("TIE"):
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan chain trace and flush")
     parser.add_argument("--simulator", required=True,
@@ -139,6 +150,8 @@ def main():
     parser.add_argument("--netlist", default="build/flow/6_final.v")
     parser.add_argument("--work", default="build/checks/scan")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spares", default="spare_",
+                        help="name prefix of spare flops, which stay off the chains with every input tied")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -157,7 +170,9 @@ def main():
     stitched = set()
     for flops_of_chain, _ in chains:
         stitched.update(flops_of_chain)
-    unstitched = sorted(flops - stitched)
+    spares = {name for name in flops - stitched
+              if name.startswith(args.spares) and tied_off(connectivity, name)}
+    unstitched = sorted(flops - stitched - spares)
     for index, (flops_of_chain, parity) in enumerate(chains):
         print("chain %d: %5d flops, %s" % (index, len(flops_of_chain),
                                            "inverting" if parity else "non-inverting"))
@@ -188,7 +203,8 @@ def main():
 
     total = len(stitched)
     lengths = [len(flops_of_chain) for flops_of_chain, _ in chains]
-    figure = "%d flops in %d chains of %d to %d" % (total, CHAINS, min(lengths), max(lengths))
+    figure = "%d flops in %d chains of %d to %d, %d spare flops with tied inputs left out" % (
+        total, CHAINS, min(lengths), max(lengths), len(spares))
     if bad:
         print("check-scan: FAIL %s; %s" % (figure, "; ".join(bad)))
         return 1

@@ -84,6 +84,23 @@ def cut_chain_netlist(source, target):
     return victim
 
 
+def untied_spare_netlist(source, target):
+    """The data input of the first spare flop reads scan_en in place of its tie."""
+    netlist = read_netlist(source)
+    spares = sorted(name for name, (cell, _) in netlist.instances.items()
+                    if name.startswith("spare_") and cell.startswith("SDFH"))
+    if not spares:
+        return None
+    victim = spares[0]
+    net = netlist.instances[victim][1]["D"]
+    with open(source) as handle:
+        text = handle.read()
+    text = replace_in_statement(text, victim, ".D(%s)" % net, ".D(scan_en)")
+    with open(target, "w") as handle:
+        handle.write(text)
+    return victim
+
+
 def all_slvt_netlist(source, target):
     with open(source) as handle:
         text = handle.read()
@@ -166,6 +183,20 @@ def main():
                                    "--simulator", args.simulator, "--netlist", cut,
                                    "--work", os.path.join(args.work, "scan")],
                                   r"chain 3 is cut", args.work))
+
+    # Scan: a spare flop with an input that no tie drives. A netlist without
+    # spare flops, such as release 1.0's, has no such input to make.
+    if "scan" in groups:
+        untied = os.path.join(args.work, "untied_spare.v")
+        victim = prepared("scan-spare", untied_spare_netlist, args.netlist, untied)
+        if victim is True:
+            print("selftest %-22s skipped, the netlist has no spare flop" % "scan-spare")
+        elif victim:
+            shown.append(run_case("scan-spare",
+                                  [PYTHON, os.path.join(scripts, "check_scan.py"),
+                                   "--simulator", args.simulator, "--netlist", untied,
+                                   "--work", os.path.join(args.work, "scan_spare")],
+                                  r"on no chain, such as " + re.escape(victim), args.work))
 
     # Clock gating: a tightened limit, and a looser one refused
     if "gating" in groups:

@@ -9,7 +9,6 @@ import glob
 import math
 import os
 import re
-import statistics
 import sys
 
 # Sign-off's DRC divides the die into equal windows of at most 10 um a side,
@@ -95,28 +94,28 @@ def touched_windows(start, final):
 
 
 def checked_windows(run, grid):
-    """Windows that one sign-off DRC run checked: the middle of each window's
-    clipped GDS, taken as the median of the middles of its layers."""
+    """Windows that one sign-off DRC run checked. Each window's GDS holds the
+    cells that touch it whole, but wires and vias clipped to the window and a
+    margin, so the window is the middle of the layers no larger than that."""
     import klayout.db as kdb
 
     paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
     if not paths:
         raise ValueError("%s holds no DRC window" % run)
+    limit = max(grid.width, grid.height) + 2.0
     found = set()
     for path in paths:
         layout = kdb.Layout()
         layout.read(path)
         top = layout.top_cell()
-        middles_x = []
-        middles_y = []
+        clipped = kdb.DBox()
         for layer in layout.layer_indexes():
             box = top.dbbox_per_layer(layer)
-            if not box.empty():
-                middles_x.append(box.center().x)
-                middles_y.append(box.center().y)
-        if not middles_x:
-            raise ValueError("%s is empty" % path)
-        found.add(grid.window(statistics.median(middles_x), statistics.median(middles_y)))
+            if not box.empty() and box.width() <= limit and box.height() <= limit:
+                clipped += box
+        if clipped.empty():
+            raise ValueError("%s has no clipped layer" % path)
+        found.add(grid.window(clipped.center().x, clipped.center().y))
     if len(found) != len(paths):
         raise ValueError("%s: %d window files give %d windows" % (run, len(paths), len(found)))
     return found
