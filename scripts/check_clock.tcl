@@ -133,11 +133,25 @@ if {$spef_file ne "" || $parasitics eq "extracted"} {
 # Insertion delay at every flop and macro clock pin of clk
 # =============================================================================
 
+# Spare flops (spare_*) have their clock pin on a tie cell and are counted
+# apart.
 set all_clock_pins [llength [all_registers -clock_pins]]
 set clocked_pins 0
 foreach clock {clk ring_clk} {
   incr clocked_pins [llength [all_registers -clock $clock -clock_pins]]
 }
+set tied_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      incr tied_pins
+    }
+  }
+}
+set all_clock_pins [expr {$all_clock_pins - $tied_pins}]
 if {$clocked_pins < $all_clock_pins} {
   fail "[expr {$all_clock_pins - $clocked_pins}] register clock pins reached by no clock"
 }
@@ -190,8 +204,8 @@ foreach entry $arrivals {
     incr over
   }
 }
-set figure [format "max %.1f ps, min %.1f ps over %d flop and %d macro clock pins (limit %.0f ps, %s)" \
-  $latest $earliest $flops $macros $limit_ps $source]
+set figure [format "max %.1f ps, min %.1f ps over %d flop and %d macro clock pins (limit %.0f ps, %s), %d spare flops with a tied clock left out" \
+  $latest $earliest $flops $macros $limit_ps $source $tied_pins]
 if {$over} {
   puts "check-clock: FAIL $figure; $over pins over the limit"
   exit 1

@@ -50,8 +50,10 @@ def main():
         print("check-gating: FAIL %s" % error)
         return 1
 
+    # Spare flops (spare_*) have their clock tied off and are counted apart.
     sources = collections.Counter()
     ungated = collections.Counter()
+    spares = 0
     for name, (cell_name, pins) in sorted(netlist.instances.items()):
         cell = cells.get(cell_name)
         if cell is None or cell.flop is None:
@@ -59,6 +61,9 @@ def main():
         clock_pin = cell.flop[2].lstrip("!").strip()
         net = connectivity.pin_net(name, clock_pin)
         kind, source = clock_source(connectivity, net) if net else ("undriven", name)
+        if name.startswith("spare_") and kind == "logic" and netlist.instances[source][0].startswith("TIE"):
+            spares += 1
+            continue
         sources[kind] += 1
         if kind != "gate":
             ungated["%s %s" % (kind, source)] += 1
@@ -72,7 +77,8 @@ def main():
                 if cells.get(cell_name) is not None and cells[cell_name].clock_gate)
     for source, count in ungated.most_common(8):
         print("  %6d flops clocked from %s" % (count, source))
-    figure = "%.1f%% of %d flops behind %d clock gates (limit %.1f%%)" % (share, flops, gates, minimum)
+    figure = "%.1f%% of %d flops behind %d clock gates (limit %.1f%%), %d spare flops with a tied clock left out" % (
+        share, flops, gates, minimum, spares)
     if sources["undriven"] or sources["loop"]:
         print("check-gating: FAIL %s; %d clock pins undriven or looped"
               % (figure, sources["undriven"] + sources["loop"]))

@@ -31,7 +31,9 @@ def main():
         print("check-vt: FAIL %s" % error)
         return 1
 
+    # Spare cells count like any other.
     flavours = collections.Counter()
+    spares = sum(1 for name in netlist.instances if name.startswith("spare_"))
     for cell, _ in netlist.instances.values():
         if PHYSICAL.match(cell):
             flavours["physical"] += 1
@@ -46,7 +48,7 @@ def main():
     share = 100.0 * flavours["SL"] / cells
     print("  cells: %d LVT, %d RVT, %d SLVT; %d macros and %d physical cells left out"
           % (flavours["L"], flavours["R"], flavours["SL"], flavours["macro"], flavours["physical"]))
-    figure = "SLVT %.1f%% of %d cells (limit %.1f%%)" % (share, cells, maximum)
+    figure = "SLVT %.1f%% of %d cells, %d spare cells among them (limit %.1f%%)" % (share, cells, spares, maximum)
     if share > maximum:
         print("check-vt: FAIL %s" % figure)
         return 1
