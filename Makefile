@@ -26,6 +26,9 @@ SIGNOFF_CORES := 4
 
 all: synth equiv
 
+# The patched tree of release 1.1 (below); empty inside the tree itself
+ECO_TREE ?= build/eco1
+
 include tools/tools.mk
 include flow/flow.mk
 -include scripts/checks.mk
@@ -122,8 +125,7 @@ signoff-release1_0: flow-final
 # pair of patches, applied to a copy of the checkout in build/eco1, where
 # the ECO stages, sign-off and the own checks run as in any checkout, with
 # build/release1_0 standing for the release 1.0 layout.
-ECO_TREE        ?= build/eco1
-ECO_PATCHES     := eco/eco1_rtl.patch eco/eco1_tests.patch
+ECO_PATCHES     := eco/eco1_rtl.patch eco/eco1_tests.patch eco/eco1_checks.patch
 ECO_CONFIG      := signoff/clarinet_srs_eco1.toml
 ECO_NAME        := clarinet_srs_eco1
 RELEASE1_0_DEF  := 5fd8ae98710f8df52ffc564da11cc52872da02290e7a989930de4db9e8bcf113
@@ -160,7 +162,7 @@ $(ECO_TREE_STAMP):
 # The ECO stages in the tree, from release 1.0's final database to GDS, or
 # to placement with the early sign-off of the placed layout
 eco1: release1_0-check eco1-tree
-	$(MAKE) -C $(ECO_TREE) ECO_TREE= eco1-final
+	$(MAKE) -C $(ECO_TREE) ECO_TREE= eco1-final eco1-picture
 
 eco1-placed: release1_0-check eco1-tree
 	$(MAKE) -C $(ECO_TREE) ECO_TREE= eco1-place
@@ -213,3 +215,10 @@ eco1-route: eco1-place
 
 eco1-final: eco1-route
 	$(call run_stage,6_final,finish,$(FLOW_RESULTS)/5_eco.odb $(FUNC_SDC),$(call picture,6_final) $(merge_gds))
+
+# The macros with the clear's cells and the spare groups alone
+.PHONY: eco1-picture
+eco1-picture: eco1-final
+	$(PICTURE_ENV) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_RESULTS)/eco1_cells.png \
+	  openroad -no_init -exit $(FLOW_DIR)/eco1_picture.tcl > $(FLOW_LOGS)/eco1_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/eco1_picture.log; exit 1; }

@@ -15,9 +15,9 @@ VIEW_RUN     ?=
 # Run, layout and commit that every generated file names. They are taken
 # when the recipe starts, after the final stage.
 view_comma  := ,
+VIEW_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 VIEW_ORIGIN = $(if $(VIEW_RUN),run $(VIEW_RUN)$(view_comma) )layout 6_final.def (sha256 $(shell \
-  sha256sum $(FLOW_RESULTS)/6_final.def | cut -c1-16)) in $(FLOW_RESULTS) of commit $(shell \
-  git describe --always --dirty 2>/dev/null || echo unknown)
+  sha256sum $(FLOW_RESULTS)/6_final.def | cut -c1-16)) in $(FLOW_RESULTS) of commit $(VIEW_COMMIT)
 
 VIEW_ENV = $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_SPEF=$(VIEW_DIR)/$(TOP).spef \
   VIEW_ORIGIN="$(VIEW_ORIGIN)"
@@ -36,6 +36,20 @@ VIEW_TABLES = python3 scripts/view_tables.py --views $(VIEW_DIR) --work $(VIEW_W
 # output delays differently (34 ps on m_axis_tvalid at SS). The router
 # writes the timing models and the abstract from its own database, one
 # session for each corner.
+# In a checkout, the views are those of release 1.1, built in the patched tree
+# on its ECO layout; in the tree, or with ECO_TREE empty, those of the layout
+# in FLOW_RESULTS.
+ifneq ($(ECO_TREE),)
+
+views: eco1
+	$(MAKE) -C $(ECO_TREE) ECO_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" views -o flow-final
+
+views-doc:
+	python3 scripts/view_tables.py --views $(ECO_TREE)/$(VIEW_DIR) --work $(ECO_TREE)/$(VIEW_WORK) \
+	  --def $(ECO_TREE)/$(FLOW_RESULTS)/6_final.def --update doc/integration.rst
+
+else
+
 views: flow-final
 	@rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(FLOW_LOGS)
 	@echo "$(VIEW_ORIGIN)" | tee $(VIEW_DIR)/$(TOP)_origin.txt
@@ -70,3 +84,5 @@ views: flow-final
 # the one that the view build recorded.
 views-doc:
 	$(VIEW_TABLES) --update doc/integration.rst
+
+endif
