@@ -15,3 +15,19 @@ clarinet_srs,setup_slack_ns,0.031968
 clarinet_srs,synth_cells,38784
 clarinet_srs,timed_endpoints,50846
 clarinet_srs,wire_length_um,306068
+clarinet_srs_eco1,bench_power_from_ns,56142
+clarinet_srs_eco1,bench_power_to_ns,71560
+clarinet_srs_eco1,bench_region_cycles,2048
+clarinet_srs_eco1,cell_area_um2,8370.98
+clarinet_srs_eco1,core_area_um2,33641.3
+clarinet_srs_eco1,die_area_um2,35278.9
+clarinet_srs_eco1,excepted_endpoints,3140
+clarinet_srs_eco1,exceptions,10
+clarinet_srs_eco1,hold_slack_ns,0.009373
+clarinet_srs_eco1,max_delays_ns,10.941
+clarinet_srs_eco1,period_ns,0.941
+clarinet_srs_eco1,power_mw,55.3314
+clarinet_srs_eco1,setup_slack_ns,0.031885
+clarinet_srs_eco1,synth_cells,38977
+clarinet_srs_eco1,timed_endpoints,50882
+clarinet_srs_eco1,wire_length_um,310560
