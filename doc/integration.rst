@@ -15,15 +15,17 @@ edge. Behaviour at the ports is given in the Clarinet-SRS interface document,
 and the floorplan and budgets in the Clarinet-SRS specification, sections 8 to
 12.
 
-Release 1.1 changes one thing for the SoC: every bit of every report beat is
-now defined. In release 1.0 (commit d333e04) a history word that had not been
-written since reset was undefined, so the data beats and the trailer sum of a
-report could carry unknown bits in four-state simulation, and arbitrary values
+Release 1.1 changes one thing in the block's function: every bit of every report
+beat is now defined. In release 1.0 (commit d333e04) a history word that had not
+been written since reset was undefined, so the data beats and the trailer sum of
+a report could carry unknown bits in four-state simulation, and arbitrary values
 in silicon. Release 1.1 writes zero to the whole hop history in the 256 ``clk``
 cycles after each compute reset (section 4), so a hop that has not been written
-since then reads as zero. Nothing at the ports changes: the port list, the
-protocols, the register map, the reset lengths and the start-up sequence are
-those of release 1.0, and no port waits for the clear.
+since then reads as zero. Nothing at the functional ports changes: the port
+list, the protocols, the register map, the reset lengths and the start-up
+sequence are those of release 1.0, and no port waits for the clear. Scan chain 2
+is nine flops longer, and the layout keeps the outline, the pins and every
+release 1.0 cell in place (section 9).
 
 The tables between ``begin generated table`` and ``end generated table``
 markers are written by ``make views-doc`` from the views that ``make views``
@@ -543,3 +545,71 @@ it ends with a listing of the folder:
 The Liberty arcs are not compared with flat timing of an SoC, and the SPEF is
 not compared with sign-off's own extraction beyond using the same tool, rules
 and via resistances.
+
+9. Release 1.1 layout
+=====================
+
+9.1 What the change kept
+------------------------
+
+Release 1.1 was made as a change to the routed layout of release 1.0, and new
+cells took free sites only. Sign-off's frozen check of release 1.1 holds the
+port list, the pin shapes, the edge and order of the pins, the die and core
+outline and the place of every release 1.0 cell against release 1.0's final DEF
+(specification, section 14.7), and the change leaves the supply grid as it
+was. A floorplan and LEF abstract made for release 1.0 therefore serve release
+1.1, and a block already placed in the SoC keeps its place, its pin access and
+its supply connections.
+
+The netlist, the parasitics, the timing models, the power reports and the scan
+order do change, and are taken from release 1.1's own views. The generated
+tables of this document come from release 1.0's view build, as the origin line
+says. Scan chain 2 holds 1,500 flops in release 1.1 against the 1,491 of the
+table in section 5, so a load takes 1,500 shift cycles (15.00 us), and with an
+even count a bit reaches ``scan_out[2]`` without inversion.
+
+9.2 Spare cells
+---------------
+
+The block holds 36 groups of 14 spare cells, 504 in all, for metal-only changes.
+Each group has one tie-low cell, two NAND2, two NOR2, two inverters, a buffer,
+an AOI22, an OAI22, an AO22, an XOR2 and two scan flops. The kit has no 2:1
+multiplexer cell, and the AO22 with one of the group's inverters on its select
+builds one. Every logic cell of the block lies within 21.2 um of a group's
+centre. The specification, section 14.6, gives the cells of a group and the
+place of every group.
+
+A spare cell is named ``spare_NN_ROLE``, with NN the group from 00 to 35 and
+ROLE one of the names below.
+
+======================== ==============================================
+Roles                    Cells
+======================== ==============================================
+``tie``                  tie-low cell, drives ``spare_NN_low``
+``nand2_0``, ``nand2_1`` NAND2
+``nor2_0``, ``nor2_1``   NOR2
+``inv_0``, ``inv_1``     inverters
+``buf``                  buffer
+``aoi22``, ``oai22``     AOI22, OAI22
+``ao22``                 AO22
+``xor2``                 XOR2
+``flop_0``, ``flop_1``   scan flops, on no scan chain
+======================== ==============================================
+
+Every input of a group, the flops' clock, data, scan-input and scan-enable pins
+included, is tied low through the net ``spare_NN_low``, and every output is
+open, so the spare cells never switch. A metal-only change uses a spare cell in
+these steps:
+
+1. Cut each input that the new function needs from ``spare_NN_low`` and join
+   it to its signal net. Inputs left on ``spare_NN_low`` stay low, and a high
+   comes from a spare inverter of the group, whose input is low.
+2. Cut each pin that the spare cell is to drive from its old net, and join it
+   to the spare cell's output.
+3. For a spare flop, join the clock pin to the nearest leaf net of its clock's
+   tree and the scan-enable pin to a nearby copy of ``scan_en`` that already
+   drives scan-enable pins, as for the flops of release 1.1 (specification,
+   section 14.4), and stitch the flop into a chain, which then grows by one.
+
+Such a change alters wires and vias only. Every cell and the fill stay in place,
+so the outline, the pins and the abstract stay as they are.

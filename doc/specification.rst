@@ -177,8 +177,8 @@ flops             11,238       11,247       +9
 cell area (um2)   6,691.8      6,710.7      +18.9
 ================= ============ ============ ==========
 
-On the routed release 1.0 database the change is made as an ECO of 205 cells,
-listed below by function.
+On the routed release 1.0 database the change is made as an ECO of 205 cells
+(section 14), listed below by function.
 
 =============================== ===== ===================================================
 Function                        Cells Cells used
@@ -811,8 +811,9 @@ egress load at full load       47%            94%
 
 Scan is full. Seven chains cover the compute domain on ``clk`` and one chain
 covers the ring domain on ``ring_clk``, and no chain crosses a domain, so no
-lock-up latch is needed. Every clock-gate cell takes ``scan_en`` on its test
-enable, so in shift mode every gate is open.
+lock-up latch is needed. Every flop is on a chain except the 72 spare flops of
+section 14.6. Every clock-gate cell takes ``scan_en`` on its test enable, so in
+shift mode every gate is open.
 
 Flops are swapped to scan flops after the floorplan, and the chains are stitched
 by location after a first global placement. Chains 0 to 6 each take a strip of
@@ -821,21 +822,26 @@ north in columns, so each starts and ends at the north edge under its pins. A
 synchronizer's first stage is stitched just ahead of its second stage, so that
 no chain ends on a flop that may be metastable in functional mode.
 
-The chains below are those of the final netlist of run signoff5, as the scan
-stitching wrote them (``3_place.chains``). Chains 0 to 6 split the compute
-domain's 10,433 flops into lengths that differ by at most one flop, so they are
-balanced well within the 2% that the floorplan and scan check in CI holds. Chain
-7 is as long as the ring domain is large: the ring node, the shadow registers,
-the ring counters, the snapshot copy and the handshake and reset synchronizers.
-A load shifts in as many cycles as its longest chain has flops, 1,491 at 10 ns,
-that is 14.91 us, and the ring chain finishes within that time.
+The chains below are those of the final netlist of release 1.1. The ECO's place
+stage traced them from each scan input after the nine flops of the history
+clear had joined chain 2 (section 14.5), and routing added only buffers, which
+the trace passes through. In release 1.0, as the scan stitching of run signoff5
+wrote them (``3_place.chains``), chain 2 had 1,491 flops and the others the
+lengths below. Chains 0 to 6 split the compute domain's 10,442 flops (10,433 in
+release 1.0) into lengths of 1,490 to 1,500, which differ by 0.67% of the
+longest, within the 2% that the floorplan and scan check holds. Chain 7 is as
+long as the ring domain is large: the ring node, the shadow registers, the ring
+counters, the snapshot copy and the handshake and reset synchronizers. A load
+shifts in as many cycles as its longest chain has flops, 1,500 at 10 ns, that is
+15.00 us (1,491 cycles and 14.91 us in release 1.0), and the ring chain finishes
+within that time.
 
 ===== ============== ================ ================= ======= =================
 Chain Clock          Input            Output            Flops   Shift at 100 MHz
 ===== ============== ================ ================= ======= =================
 0     ``clk``        ``scan_in[0]``   ``scan_out[0]``   1,491   14.91 us
 1     ``clk``        ``scan_in[1]``   ``scan_out[1]``   1,490   14.90 us
-2     ``clk``        ``scan_in[2]``   ``scan_out[2]``   1,491   14.91 us
+2     ``clk``        ``scan_in[2]``   ``scan_out[2]``   1,500   15.00 us
 3     ``clk``        ``scan_in[3]``   ``scan_out[3]``   1,490   14.90 us
 4     ``clk``        ``scan_in[4]``   ``scan_out[4]``   1,491   14.91 us
 5     ``clk``        ``scan_in[5]``   ``scan_out[5]``   1,490   14.90 us
@@ -1060,3 +1066,294 @@ check saw unknown data in 3 of the 5 report beats. Line coverage of the
 release 1.1 RTL in the twelve bench runs is 97.12% (1,114 of 1,147) and branch
 coverage 93.48% (559 of 598), in the function checks of sign-off on that RTL.
 The assertion of section 2.3 is checked in every bench run.
+
+14. Release 1.1 ECO
+===================
+
+Release 1.1 is the history clear of section 2.3, made as a change to the routed
+database of release 1.0 (commit d333e04). New cells take free sites, every
+release 1.0 cell keeps its name and place, and the outline and pins are those of
+release 1.0, so an SoC that placed release 1.0 keeps its floorplan and abstract.
+The change also places 36 groups of spare cells for later metal-only fixes.
+
+14.1 Build
+----------
+
+The RTL, flow and scripts of release 1.0 are unchanged in the checkout, and make
+rebuilds its database in ``build/flow``. ``make release1_0-check`` requires the
+sha256 of its final DEF to be that of run release1,
+5fd8ae98710f8df52ffc564da11cc52872da02290e7a989930de4db9e8bcf113, and the ECO
+starts on no other database. The RTL and bench changes of release 1.1 are two
+patches in ``eco/`` (``eco1_rtl.patch`` and ``eco1_tests.patch``). Make applies
+them to a copy of the checkout in ``build/eco1`` and runs the ECO stages,
+sign-off and the project's own checks there as in any checkout, with
+``build/release1_0`` standing for the release 1.0 layout. The targets are listed
+below.
+
+======================= ===================================================================
+Target                  Work
+======================= ===================================================================
+``release1_0-check``    release 1.0's database, checked by the hash of its final DEF
+``eco1-tree``           the patched copy in ``build/eco1``
+``eco1-placed``         the ECO through placement, and the early sign-off of that layout
+``eco1``                the ECO to GDS
+``signoff``             the ECO, the whole sign-off run of release 1.1 and the own checks
+``signoff-release1_0``  release 1.0 alone, with its own sign-off run and checks
+======================= ===================================================================
+
+14.2 Stages
+-----------
+
+The ECO works on release 1.0's final database in three stages, and the finish
+stage of release 1.0 (fill, extraction, IR drop and GDS) completes it. No stage
+may move, resize, remove or rename a release 1.0 cell other than fill, or change
+the outline, the pins or the supply grid. A release 1.0 net changes only where a
+new cell or a moved pin joins it. The figures of this section come
+from the logs of the ECO build of commit c3075ff where no run is named. The
+stages are given below.
+
+================== ================================================ =======================================
+Stage              Work                                             Held
+================== ================================================ =======================================
+``eco1_1_netlist`` the clear's 205 cells and 205 nets, added by      every release 1.0 cell and its name
+                   netlist edits
+equivalence        the patched netlist against the patched RTL,     layout waits for the proof
+                   before layout
+``eco1_2_place``   fill out, new cells placed, clock, reset and     release 1.0 cells locked, and in repair
+                   scan-enable taps, chain 2, spare groups, repair  also dont-touch with their nets
+                   of the new nets
+``eco1_3_route``   incremental routing, extraction, setup and hold  release 1.0 and spare cells locked and
+                   repair, routing again, release 1.0 fill back     dont-touch
+``6_final``        release 1.0's finish stage: fill in the gaps,    every placed cell
+                   extraction, IR drop, GDS
+================== ================================================ =======================================
+
+The new flops take the register names that synthesis gives the patched RTL,
+``u_back_end.u_history.clear_active$_SDFFE_PP1P_`` and
+``u_back_end.u_history.clear_address[0]$_SDFFE_PP0P_`` to ``[7]``, so that
+equivalence pairs them with the RTL. The other new cells and nets are named
+``eco1_*``. The netlist stage joins the new flops to the roots of the history
+clock, the reset and ``scan_en``, and ties their scan inputs to ``scan_en``,
+which only shift mode selects. The place stage moves these pins (sections 14.4
+and 14.5). The equivalence check proves the patched netlist equal to the patched
+RTL in functional mode with ``scan_en`` held at 0, using the patched RTL's own
+synthesis hints, in under a minute, and the place stage starts only after it
+passes.
+
+The place stage takes out all 78,098 fill cells of release 1.0, so that new
+cells find free sites. After routing, release 1.0's fill goes back by name and
+place wherever no new cell took its sites. 77,300 fill cells came back and 798
+stayed out, and the finish stage filled the remaining gaps with 622 new fill
+cells.
+
+The route stage routes again the 421 nets that the place stage changed, then
+extracts and repairs setup and hold with release 1.0 and spare cells held, but
+only where a check misses, and with no margin. After the first route neither
+did, so no cell was added. A hold margin, as in the release 1.0 flow, pads
+release 1.0 paths that the change does not touch: a first build with a 2 ps
+margin put 17 buffers on write data of corner-turn SRAMs 0 and 2 and on outputs
+of the LS estimate's registers, and hold repair called with nothing missing
+still put 3 on the first IFFT stage.
+
+The cells that the ECO adds are counted below.
+
+====================================================== ========
+Cells                                                  Count
+====================================================== ========
+history clear (section 2.3)                            205
+spare cells (section 14.6)                             504
+buffers from repair of the new nets, place stage       8
+total added to release 1.0                             717
+new fill cells, finish stage                           622
+====================================================== ========
+
+14.3 Places of the new cells
+----------------------------
+
+Each new cell starts at the mean place of the pins that it shares nets of at
+most 16 pins with. The larger nets (clock, reset, scan enable and the clear's
+own enables) are left out, so that each gate starts at the SRAM pins that it
+drives. The inverters on the enables sit on such nets alone and are placed last,
+from all their nets. Detailed placement then legalizes the new cells with every
+release 1.0 cell locked. 131 cells moved more than 12 rows, the farthest 11.9 um
+(``eco1_clear_data_gate_99``), because the sites beside the history SRAM pins
+are full.
+
+Repair of the new nets comes after the spare groups are placed, with every
+release 1.0 cell and net held as dont-touch. It added 8 buffers on 2 nets, the
+clear's enables, which drive about 160 loads.
+
+14.4 Clock, reset and scan enable
+---------------------------------
+
+Each of the nine new flops has its clock pin, one reset gate and its
+scan-enable pin on a tree of release 1.0. The place stage moves each such pin
+from the root net to the nearest copy of that net behind the buffers or inverter
+pairs of its tree, measured to the copy's driver. The nine pins of each kind
+moved as follows.
+
+============== ===================================== ==================================================
+Pin            Root net in the netlist stage         Net after the place stage
+============== ===================================== ==================================================
+flop clock     output of the history clock gate      nearest leaf net of the gate's tree, one that
+                                                     already drives flop clock pins
+reset gate     output of the reset synchronizer      nearest buffered copy of the reset
+scan enable    ``scan_en``                           nearest copy of ``scan_en`` that already drives
+                                                     scan-enable pins
+============== ===================================== ==================================================
+
+A leaf gives a new flop the arrival of the flops already on it, which release
+1.0 kept within the 350 ps insertion cap of section 4 (320.0 ps at most in run
+release1), and adds one pin to one leaf buffer. On the gate's output the nine
+pins and their wire would load the net that drives every buffer below the gate,
+so the clock of every sink behind the history gate would arrive later, and that
+of the new flops earlier than that of the flops around them. No clock buffer is
+added, moved or resized, so the port registers, whose mean arrival is the reference of the port budgets
+(section 9.1), move only by what the new loads add. Run timing2 read a port skew
+of 10.1 ps at SS and 12.4 ps at FF, against 10.3 ps and 12.5 ps in run release1
+and a limit of 47.05 ps. All nine flops took the same leaf, whose buffer
+``clkbuf_leaf_14__12214_`` went from 23 to 32 pins. Its 23 other flops clock
+about 2 ps later, and a scan hop into one of them from a neighbour on another
+leaf sets the worst hold slack at FF, +9.4 ps against +11.5 ps in release 1.0.
+The project's own clock check reads the largest arrival as 320.1 ps. A scan-enable pin
+hangs behind the same hold buffers of the ``scan_en`` tree as the flops around
+it, and a reset pin is driven from nearby as theirs are.
+
+14.5 Scan chain
+---------------
+
+The nine new flops join chain 2 ahead of
+``u_back_end.u_history.write_count[0]$_DFFE_PP_``, the history flop nearest to
+their centre among those whose scan input a scan flop drives directly. They are
+stitched in nearest-neighbour order, so the flop that fed ``write_count[0]`` now
+feeds the first new flop, and the new flop nearest to ``write_count[0]`` feeds
+it. The place stage then traces every chain again from its scan input and
+writes the chains to ``3_place.chains`` in ``build/eco1``, and section 12 gives
+the result. Chain 2 grew from 1,491 to 1,500 flops (0.6%), so a load now takes
+1,500 shift cycles, 15.00 us at 10 ns. With an even number of flops, chain 2
+now passes a bit to ``scan_out[2]`` without inversion.
+
+14.6 Spare cells
+----------------
+
+The ECO places 36 groups of 14 spare cells, 504 cells in all, about 1.1% of
+release 1.0's 46,678 placed cells. Each group holds the cells below.
+
+=============================== =========================== =======
+Roles                           Cell                        Count
+=============================== =========================== =======
+``tie``                         ``TIELOx1_ASAP7_75t_L``     1
+``nand2_0``, ``nand2_1``        ``NAND2x1_ASAP7_75t_L``     2
+``nor2_0``, ``nor2_1``          ``NOR2x1_ASAP7_75t_L``      2
+``inv_0``, ``inv_1``            ``INVx1_ASAP7_75t_L``       2
+``buf``                         ``BUFx2_ASAP7_75t_L``       1
+``aoi22``                       ``AOI22x1_ASAP7_75t_L``     1
+``oai22``                       ``OAI22x1_ASAP7_75t_L``     1
+``ao22``                        ``AO22x1_ASAP7_75t_L``      1
+``xor2``                        ``XOR2x1_ASAP7_75t_L``      1
+``flop_0``, ``flop_1``          ``SDFHx1_ASAP7_75t_L``      2
+total                                                       14
+=============================== =========================== =======
+
+The kit has no 2:1 multiplexer cell, so the AO22 with one of the group's
+inverters on its select builds one. A cell is named ``spare_NN_ROLE``, with NN
+the group from 00 to 35 and ROLE from the table (``spare_07_aoi22``, for
+example). Every input of a group, the flops' D, SI, SE and CLK included, is tied
+to ``spare_NN_low``, the net of the group's TIELO output, which holds 33 input
+pins. The outputs are open. The spare cells are dont-touch, so that repair
+neither removes nor resizes them, and the spare flops are on no scan chain.
+
+The project's own checks treat the spares as follows. The scan check leaves out
+spare flops whose every input a tie cell drives (72), and fails on one with any
+other input. The gating and clock checks leave out spare flops whose clock pin a
+tie cell drives, and the clock check fails on any other flop that no clock
+reaches. The VT check and the power runs count the spare cells with the rest.
+
+Group places are chosen on a 5 um grid of logic-cell counts, tap and tie cells
+left out. Each group goes to the grid square where most cells that no group
+covers yet lie within 20 um, and groups are added until every cell is covered.
+Detailed placement then places the groups with every release 1.0 cell locked.
+13 spare cells moved more than 12 rows, the farthest 4.9 um
+(``spare_31_flop_1``), and each group spans at most 4.2 x 3.8 um. The place
+stage's log gives every logic cell within 21.2 um of a group's centre.
+
+The group centres, the mean of their cells' places in the final DEF, are given
+below in um.
+
+===== ======= ======= ===== ======= =======
+Group x       y       Group x       y
+===== ======= ======= ===== ======= =======
+00    127.4   97.6    18    122.5   82.2
+01    67.5    122.6   19    142.3   102.4
+02    122.3   57.5    20    72.4    2.5
+03    192.0   117.6   21    32.4    22.5
+04    122.5   132.3   22    72.4    52.5
+05    92.2    112.5   23    202.3   122.3
+06    51.9    102.8   24    163.1   147.7
+07    172.4   92.7    25    141.4   57.3
+08    126.9   22.4    26    175.3   76.7
+09    156.8   132.3   27    113.8   17.6
+10    82.8    32.7    28    36.9    102.1
+11    87.3    147.4   29    122.8   150.8
+12    197.3   137.5   30    172.4   7.4
+13    17.2    92.8    31    52.6    142.8
+14    52.3    137.4   32    197.4   62.5
+15    212.4   92.5    33    17.4    147.5
+16    87.3    87.8    34    22.3    52.5
+17    172.7   42.7    35    197.4   142.5
+===== ======= ======= ===== ======= =======
+
+14.7 Sign-off
+-------------
+
+Release 1.1 has a sign-off configuration of its own,
+``clarinet_srs_eco1.toml``, run in ``build/eco1``. It includes the limits file
+and the block settings of release 1.0's configuration, so the limits are the
+same, and adds a ``[frozen]`` table that compares the final layout with release
+1.0's final DEF (``build/release1_0/6_final.def``). The table keeps the items
+below.
+
+============= =========================================================
+Item          Held against release 1.0
+============= =========================================================
+ports         the port list
+placement     no release 1.0 cell moved or removed
+pins          the pin shapes
+pin_order     the edge and order of the pins
+outline       the die and the core
+============= =========================================================
+
+The frozen check counts no fill cell as moved or removed, so the table needs no
+``except`` entry. The table leaves out the netlist, the logic and the clock
+tree, because the clear adds logic and nine clock sinks, and the base layers,
+because new cells take sites that release 1.0 had filled. A later metal-only
+change, which keeps every cell and the fill in place, can keep the base layers
+too. The spare groups draw no structure finding, so the
+configuration has no ``[[allow]]`` entry. Sign-off fails an ``[[allow]]`` name
+that matches no finding, and a first form of the configuration that listed
+``spare_*`` under constant_output and unread_input failed for that reason.
+
+Timing is compared with release 1.0 below. Run timing2 ran the timing group of
+sign-off alone on the release 1.1 layout, and the flow's figures come from its
+own extraction in the finish stage of the ECO build. The release 1.0 figures are
+those of run release1.
+
+=================================== =============== =============== ==========
+Figure                              Release 1.0     Release 1.1     Limit
+=================================== =============== =============== ==========
+setup slack, func SS                +32.0 ps        +31.9 ps        0
+hold slack, func FF                 +11.5 ps        +9.4 ps         0
+port skew, ``clk``, SS / FF         10.3 / 12.5 ps  10.1 / 12.4 ps  47.05 ps
+clock slew at TT                    29.9 ps         29.9 ps         60 ps
+mean ``clk`` arrival at SS                          0.242 ns
+setup slack, flow extraction                        +23.0 ps        0
+hold slack, flow extraction                         +9.6 ps         0
+=================================== =============== =============== ==========
+
+Sign-off's DRC checks the deck on 77 of the die's 384 windows in each run (24 x
+16 windows of 9.585 um), drawn towards the densest, and its ``--seed`` option
+draws others. The ECO touched 154 windows, those that hold a new cell or a wire
+of a net that was routed again. ``scripts/eco_windows.py`` lists them from the
+final DEFs of both releases and fails while one of them is not among the windows
+that the given DRC runs checked, so the DRC of release 1.1 is complete only once
+its runs together cover all 154.
