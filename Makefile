@@ -182,6 +182,18 @@ signoff: eco1
 eco1-checks: eco1
 	$(MAKE) -C $(ECO_TREE) ECO_TREE= -k checks
 
+# Sign-off's DRC draws its windows towards the densest. Of the windows that
+# the ECO touched, this one, in the channel beside history SRAM 2's pins, was
+# drawn by none of seeds 1 to 133 (run record eco1_drc); the flow's deck runs
+# on it in both releases.
+ECO_DRC_WINDOWS := 21,5
+
+.PHONY: eco1-window-drc
+eco1-window-drc: eco1
+	python3 scripts/eco_window_drc.py --def $(FLOW_RESULTS)/6_final.def \
+	  --start-gds $(FLOW_RESULTS)/6_final.gds --final-gds $(ECO_TREE)/build/flow/6_final.gds \
+	  $(foreach window,$(ECO_DRC_WINDOWS),--window $(window)) --work build/eco1_window_drc --jobs 4
+
 # ------------------------------------------------------------------------------
 # ECO stages, run inside the tree
 # ------------------------------------------------------------------------------

@@ -60,7 +60,7 @@ def run_window(args, grid, window, release, gds):
     column, row = window
     core = (column * grid.width, row * grid.height, (column + 1) * grid.width, (row + 1) * grid.height)
     outer = (core[0] - MARGIN_UM, core[1] - MARGIN_UM, core[2] + MARGIN_UM, core[3] + MARGIN_UM)
-    stem = os.path.join(args.work, "%s_%d_%d" % (release, column, row))
+    stem = os.path.abspath(os.path.join(args.work, "%s_%d_%d" % (release, column, row)))
     clip(gds, outer, stem + ".gds")
     with open(stem + ".log", "w") as log:
         status = subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", "in_gds=" + stem + ".gds",
