@@ -20,3 +20,4 @@ signoff7,2026-12-23,9e35b1d,sign-off,32.0,0,11.5,,0,8280,"whole run with the ext
 mutants14,2026-12-23,e25edd5,sign-off,,,,,,,"mutants check alone tried again (1.6d unchanged, patience 12, -j 4): 25 of 30 as before; make check-gate-hold (c3d7e16) proves survivor 26 harmless in 6 s, make check-window-taps (e2307cb) survivor 9 in 8 s and make check-delay-writes (cf1c107) survivor 25 in 2 min"
 eco1,2026-12-24,c3075ff,sign-off,31.9,0,9.4,,0,8371,"whole run on the release 1.1 ECO layout: 27 passed, mutants 25 of 30 as release 1.0 (FAIL for want of the new configuration's pending row, added after); frozen 717 cells added, 0 moved or removed, 504 nets rerouted; own checks pass"
 release1_1,2026-12-24,1adda59,sign-off,31.9,0,9.4,,0,8371,"release 1.1 from a clean checkout: make signoff OPEN on mutants only with every own check passing (3,025 s), make views (1,308 s), --release FAIL on mutants alone with record 18 of 18 (1,819 s); layouts equal to release1 and eco1"
+eco1_drc,2026-12-24,97fba45,sign-off,,,,,0,8371,"DRC of the windows that the ECO touched: 25 seeded runs and the whole run, all clean, cover 153 of 154; window 21,5 drawn by no seed of 1 to 133, make eco1-window-drc finds the same markers as release 1.0 there"
