@@ -106,3 +106,7 @@ The datasheet's generated tables were then written from this build.
   its limits file is the checkout's.
 - DRC of the release run covered 77 of the die's 384 windows; the windows
   that the ECO touched are the subject of run record eco1_drc.
+- Continuous integration was run on a clean clone of commit 78b129a, which
+  adds the DRC window records, the stand-in target and documents to the
+  release commit, with an empty HOME and an empty build folder: 11 steps
+  passed and none failed, in 1,024 s.
