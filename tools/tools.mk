@@ -169,3 +169,14 @@ run_place_equivalence = $(call run_netlist_equivalence,$(PLACE_EQUIV_DIR),$(FLOW
 ECO_EQUIV_DIR := $(BUILD_REAL)/equiv_eco1
 
 run_eco1_equivalence = $(call run_netlist_equivalence,$(ECO_EQUIV_DIR),$(FLOW_RESULTS)/eco1_1_netlist.v)
+
+# Release 1.2's rewired netlist, before routing, against its RTL, with the
+# hints of that RTL's own synthesis. eqcheck pairs registers by name, so it
+# reads a copy in which the used spare flops carry their RTL registers' names.
+ECO2_EQUIV_DIR := $(BUILD_REAL)/equiv_eco2
+
+define run_eco2_equivalence
+	python3 scripts/rename_registers.py --map $(FLOW_RESULTS)/eco2_registers.txt --synth $(SYNTH_DIR)/$(TOP).v \
+	  $(FLOW_RESULTS)/eco2_1_netlist.v > $(FLOW_RESULTS)/eco2_1_netlist_proof.v
+	$(call run_netlist_equivalence,$(ECO2_EQUIV_DIR),$(FLOW_RESULTS)/eco2_1_netlist_proof.v)
+endef
