@@ -26,8 +26,9 @@ SIGNOFF_CORES := 4
 
 all: synth equiv
 
-# The patched tree of release 1.1 (below); empty inside the tree itself
-ECO_TREE ?= build/eco1
+# The patched trees of releases 1.1 and 1.2 (below); empty inside a tree
+ECO_TREE  ?= build/eco1
+ECO2_TREE ?= build/eco2
 
 include tools/tools.mk
 include flow/flow.mk
@@ -83,9 +84,10 @@ $(EARLY_STAMP): | $(SYNTH_STAMP)
 	touch $@
 
 # The lock check compares the project with a folder outside the checkout, so
-# the bench target always runs. It checks release 1.1's bench, in the tree.
-bench: eco1-tree
-	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
+# the bench target always runs. It checks release 1.2's bench, in its tree.
+bench: eco2-tree
+	cd $(ECO2_TREE) && signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out build/signoff_bench
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) --only lock --out build/signoff_lock_eco2
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -103,9 +105,9 @@ early-place: flow-place
 # Continuous integration and full sign-off
 # ------------------------------------------------------------------------------
 
-# The function group with coverage and mutants, of release 1.1 in the tree
-function: eco1-tree
-	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff_function
+# The function group with coverage and mutants, of release 1.2 in its tree
+function: eco2-tree
+	cd $(ECO2_TREE) && signoff run $(ECO2_CONFIG) -j 8 --only design,bench,coverage,mutants --out build/signoff_function
 
 ci:
 	bash scripts/ci.sh
@@ -169,10 +171,11 @@ eco1-placed: release1_0-check eco1-tree
 	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --early build/flow/eco1_2_place.def \
 	  --out build/signoff_early_place
 
-# Release 1.1 from a clean checkout: release 1.0's database, the ECO, the
-# whole sign-off run on its layout and the project's own checks. The run's
-# record goes back to runs/signoff.csv beside release 1.0's.
-signoff: eco1
+# Release 1.1 alone: release 1.0's database, the ECO, the whole sign-off run
+# on its layout and the project's own checks. The run's record goes back to
+# runs/signoff.csv beside release 1.0's.
+.PHONY: signoff-release1_1
+signoff-release1_1: eco1
 	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j 8 --record --out build/signoff/$(ECO_NAME)
 	grep -h '^$(ECO_NAME),' $(ECO_TREE)/runs/signoff.csv > build/eco1_record.csv
 	{ grep -v '^$(ECO_NAME),' runs/signoff.csv; cat build/eco1_record.csv; } > build/signoff.csv.new
@@ -234,3 +237,99 @@ eco1-picture: eco1-final
 	$(PICTURE_ENV) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_RESULTS)/eco1_cells.png \
 	  openroad -no_init -exit $(FLOW_DIR)/eco1_picture.tcl > $(FLOW_LOGS)/eco1_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/eco1_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Release 1.2: the configuration-active bit as a metal-only ECO on release 1.1
+# ------------------------------------------------------------------------------
+
+# Release 1.1's tree rebuilds its database in build/eco1, which must be
+# release 1.1's own. The change is a further pair of patches, applied after
+# release 1.1's to a second copy of the checkout in build/eco2, where
+# build/release1_1 stands for the release 1.1 layout.
+ECO2_PATCHES     := $(ECO_PATCHES) eco/eco2_rtl.patch eco/eco2_tests.patch eco/eco2_checks.patch
+ECO2_CONFIG      := signoff/clarinet_srs_eco2.toml
+ECO2_NAME        := clarinet_srs_eco2
+RELEASE1_1_DEF   := f028a4b4040314ba3a920465062b7d8cf4df371a137afbf3bf768e9f0ba42826
+ECO2_TREE_STAMP  := build/eco2_tree.done.$(ECO_TREE_KEY)
+
+.PHONY: release1_1-check eco2-tree eco2 eco2-checks eco2-lock
+
+release1_1-check: release1_0-check eco1
+	@sha=$$(sha256sum $(ECO_TREE)/$(FLOW_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sha" = "$(RELEASE1_1_DEF)" ]; then \
+	  echo "release1_1-check: PASS 6_final.def is release 1.1's (sha256 $$sha)"; \
+	else \
+	  echo "release1_1-check: FAIL 6_final.def has sha256 $$sha, release 1.1 has $(RELEASE1_1_DEF)"; exit 1; \
+	fi
+
+eco2-tree: $(ECO2_TREE_STAMP)
+
+$(ECO2_TREE_STAMP):
+	rm -rf $(ECO2_TREE).new && mkdir -p $(ECO2_TREE).new $(ECO2_TREE)/build
+	tar --exclude=./build --exclude=./.git -cf - . | tar -C $(ECO2_TREE).new -xf -
+	for patch in $(ECO2_PATCHES); do \
+	  patch -d $(ECO2_TREE).new -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	cd $(ECO2_TREE).new && python3 model/gen_cases.py > /dev/null
+	rsync -rlc --delete --exclude /build $(ECO2_TREE).new/ $(ECO2_TREE)/
+	rm -rf $(ECO2_TREE).new
+	ln -sfn $(BUILD_REAL)/eco1/build/flow $(ECO2_TREE)/build/release1_1
+	rm -f build/eco2_tree.done.* && touch $@
+
+# The metal-only ECO in the tree, from release 1.1's final database to GDS
+eco2: release1_1-check eco2-tree
+	$(MAKE) -C $(ECO2_TREE) ECO_TREE= ECO2_TREE= eco2-final eco2-picture
+
+# Release 1.2 from a clean checkout: releases 1.0 and 1.1 rebuilt and
+# checked, the ECO, the whole sign-off run in the tree, the lock check of its
+# configuration at the root, where the locked files are found, and the own
+# checks. The run's record goes back to runs/signoff.csv.
+signoff: eco2
+	cd $(ECO2_TREE) && signoff run $(ECO2_CONFIG) -j 8 --record --out build/signoff/$(ECO2_NAME)
+	grep -h '^$(ECO2_NAME),' $(ECO2_TREE)/runs/signoff.csv > build/eco2_record.csv
+	{ grep -v '^$(ECO2_NAME),' runs/signoff.csv; cat build/eco2_record.csv; } > build/signoff.csv.new
+	mv build/signoff.csv.new runs/signoff.csv
+	$(MAKE) eco2-lock
+	$(MAKE) eco2-checks
+
+eco2-lock:
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) --only lock --out build/signoff_lock_eco2
+
+eco2-checks: eco2
+	$(MAKE) -C $(ECO2_TREE) ECO_TREE= ECO2_TREE= -k checks
+
+# ------------------------------------------------------------------------------
+# Release 1.2 stages, run inside the tree
+# ------------------------------------------------------------------------------
+
+export ECO2_BASE_DB := build/release1_1/6_final.odb
+
+.PHONY: eco2-netlist eco2-equiv eco2-equiv-run eco2-route eco2-final eco2-picture
+
+eco2-netlist:
+	$(call run_stage,eco2_1_netlist,eco2_netlist,$(ECO2_BASE_DB))
+
+# Routing starts only once the rewired netlist is proved equal to the RTL.
+eco2-equiv: synth eco2-netlist
+	@key=$$(cat $(FLOW_RESULTS)/eco2_1_netlist.v $(RTL_FILES) Makefile tools/tools.mk | sha256sum | cut -c1-16); \
+	if [ -f $(FLOW_RESULTS)/eco2_equiv.done.$$key ]; then \
+	  echo "eco2-equiv: unchanged ($$key)"; \
+	else \
+	  $(MAKE) --no-print-directory eco2-equiv-run || exit 1; \
+	  rm -f $(FLOW_RESULTS)/eco2_equiv.done.*; touch $(FLOW_RESULTS)/eco2_equiv.done.$$key; \
+	fi
+
+eco2-equiv-run:
+	$(run_eco2_equivalence)
+
+eco2-route: eco2-equiv
+	$(call run_stage,eco2_2_route,eco2_route,$(FLOW_RESULTS)/eco2_1_netlist.odb $(FUNC_SDC))
+
+eco2-final: eco2-route
+	$(call run_stage,6_final,finish,$(FLOW_RESULTS)/5_eco.odb $(FUNC_SDC),$(call picture,6_final) $(merge_gds))
+
+# The used spare cells and their new wires alone
+eco2-picture: eco2-final
+	$(PICTURE_ENV) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_RESULTS)/eco2_cells.png \
+	  openroad -no_init -exit $(FLOW_DIR)/eco2_picture.tcl > $(FLOW_LOGS)/eco2_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/eco2_picture.log; exit 1; }
