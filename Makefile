@@ -298,6 +298,20 @@ eco2-lock:
 eco2-checks: eco2
 	$(MAKE) -C $(ECO2_TREE) ECO_TREE= ECO2_TREE= -k checks
 
+# Sign-off's DRC draws 77 of the 384 windows a run. These seeds, with the
+# whole run's own draw, cover the 13 windows that the change touched (run
+# record eco2), and the window check fails while one is left out.
+ECO2_DRC_SEEDS := 39 84
+
+.PHONY: eco2-drc
+eco2-drc: eco2
+	for seed in $(ECO2_DRC_SEEDS); do \
+	  (cd $(ECO2_TREE) && signoff run $(ECO2_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff_drc_$$seed) || exit 1; \
+	done
+	python3 scripts/eco_windows.py --start $(ECO_TREE)/$(FLOW_RESULTS)/6_final.def \
+	  --final $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.def \
+	  --runs $(foreach seed,$(ECO2_DRC_SEEDS),$(ECO2_TREE)/build/signoff_drc_$(seed)) $(ECO2_TREE)/build/signoff/$(ECO2_NAME)
+
 # ------------------------------------------------------------------------------
 # Release 1.2 stages, run inside the tree
 # ------------------------------------------------------------------------------

@@ -222,6 +222,42 @@ use_spare spare_14_ao22 \
 move_pin {u_config.snap_counters\[8\]$_DFFE_PP_} SI _00611_ eco2_active_n
 move_pin {u_ring.map_entry\[32\]\[5\]$_DFFE_PP_} SI _00485_ eco2_sync_n
 
+# The chain table is traced again from each scan input, for the scan-order
+# view. The next flop is the one whose scan input the net reaches, directly or
+# through the buffers and inverters that repair put on scan paths.
+proc next_scan_flop {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set chain_file [open $::results/3_place.chains w]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set flops {}
+  set inst [next_scan_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$inst ne "" && [llength $flops] < 20000} {
+    lappend flops $inst
+    set inst [next_scan_flop [[$inst findITerm QN] getNet]]
+  }
+  set clock [expr {$chain < 7 ? "clk" : "ring_clk"}]
+  puts $chain_file "chain $chain $clock [llength $flops]"
+  foreach inst $flops {
+    puts $chain_file "  [$inst getName]"
+  }
+  puts "eco: chain $chain [llength $flops] flops"
+}
+close $chain_file
+
 # -----------------------------------------------------------------------------
 # Record
 # -----------------------------------------------------------------------------

@@ -30,7 +30,7 @@ foreach net [$block getNets] {
   }
 }
 
-save_image -width 1200 -area {30 90 75 155} \
+save_image -width 1000 -area {20 85 90 155} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Fill\ cell false} \

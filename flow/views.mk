@@ -36,17 +36,17 @@ VIEW_TABLES = python3 scripts/view_tables.py --views $(VIEW_DIR) --work $(VIEW_W
 # output delays differently (34 ps on m_axis_tvalid at SS). The router
 # writes the timing models and the abstract from its own database, one
 # session for each corner.
-# In a checkout, the views are those of release 1.1, built in the patched tree
-# on its ECO layout; in the tree, or with ECO_TREE empty, those of the layout
-# in FLOW_RESULTS.
+# In a checkout, the views are those of release 1.2, built in its patched tree
+# on its ECO layout; in a tree, or with ECO_TREE empty, those of the layout in
+# FLOW_RESULTS.
 ifneq ($(ECO_TREE),)
 
-views: eco1
-	$(MAKE) -C $(ECO_TREE) ECO_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" views -o flow-final
+views: eco2
+	$(MAKE) -C $(ECO2_TREE) ECO_TREE= ECO2_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" views -o flow-final
 
 views-doc:
-	python3 scripts/view_tables.py --views $(ECO_TREE)/$(VIEW_DIR) --work $(ECO_TREE)/$(VIEW_WORK) \
-	  --def $(ECO_TREE)/$(FLOW_RESULTS)/6_final.def --update doc/integration.rst
+	python3 scripts/view_tables.py --views $(ECO2_TREE)/$(VIEW_DIR) --work $(ECO2_TREE)/$(VIEW_WORK) \
+	  --def $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.def --update doc/integration.rst
 
 else
 

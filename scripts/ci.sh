@@ -26,21 +26,22 @@ step() {
   fi
 }
 
-# Release 1.0's flow rebuilds its layout, on which the release 1.1 ECO is
-# made; the checks of function and the RTL proofs run on release 1.1, in the
-# patched tree.
-tree=build/eco1
-step tree       make eco1-tree
+# Release 1.0's flow rebuilds its layout, on which release 1.1 and then the
+# release 1.2 metal-only ECO are made; the checks of function and the RTL
+# proofs run on release 1.2, in its patched tree.
+tree=build/eco2
+step tree       make eco2-tree
 step model      bash -c "cd $tree && python3 model/test_model.py"
 step function   make function
 step flow-check make flow-check
 step equiv      make equiv-place
 step early      make early-place
-step eco        make eco1-placed
-step mutants    make -C $tree ECO_TREE= mutant-trace
-step gate-hold  make -C $tree ECO_TREE= check-gate-hold check-gate-hold-bad
-step taps       make -C $tree ECO_TREE= check-window-taps check-window-taps-bad
-step delay      make -C $tree ECO_TREE= check-delay-writes
+step eco        make eco2
+step frozen     bash -c "cd $tree && signoff run signoff/clarinet_srs_eco2.toml -j 4 --only frozen,equiv,crossings --out build/signoff_frozen"
+step mutants    make -C $tree ECO_TREE= ECO2_TREE= mutant-trace
+step gate-hold  make -C $tree ECO_TREE= ECO2_TREE= check-gate-hold check-gate-hold-bad
+step taps       make -C $tree ECO_TREE= ECO2_TREE= check-window-taps check-window-taps-bad
+step delay      make -C $tree ECO_TREE= ECO2_TREE= check-delay-writes
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
