@@ -191,3 +191,33 @@ release 1.1.
 |         |          | (report beat 1 read as 28e50780710586ee    |                                          |                          |
 |         |          | where 0 is due).                           |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+
+5. Release 1.2
+==============
+
+The findings below were made on release 1.1 (commit 1adda59). The first is
+fixed in release 1.2, and the second is closed by the release 1.2 flow.
+
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| ID      | Severity | Failing case                               | Fix, or reason for none                  | Covered by               |
++=========+==========+============================================+==========================================+==========================+
+| 1.2-1   | serious  | After a compute reset alone the active     | Release 1.2 adds ``STATUS`` bit 5,       | every bench run, with    |
+|         |          | configuration is cleared and software must | configuration active: a compute register | step 9 of                |
+|         |          | commit again, but nothing in the ring      | cleared by the compute reset and set by  | ``test=reset_compute``,  |
+|         |          | domain shows that the reset happened.      | the commit's load, read through a        | the four-state reset     |
+|         |          | ``STATUS`` bit 1 keeps the value of the    | two-flop synchronizer (interface,        | check, runs eco2 and     |
+|         |          | earlier commit, since a compute reset      | sections 4.2, 5.2, 6.1 and 6.2). It is   | release1_2               |
+|         |          | alone keeps the ring domain's state, so    | built from release 1.1's spare cells as  |                          |
+|         |          | software sees a committed configuration    | a metal-only change (specification,      |                          |
+|         |          | that the block no longer holds. With no    | section 15). The new bench checks fail   |                          |
+|         |          | comb mapped, every region is skipped and   | on release 1.1's RTL in all twelve runs. |                          |
+|         |          | no report is sent.                         |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 1.2-2   | moderate | Release 1.1's whole runs ran in the        | ``make signoff`` runs the release 1.2    | ``make eco2-lock``,      |
+|         |          | patched copy ``build/eco1``, where the     | configuration's lock check at the        | runs eco2 and            |
+|         |          | lock check does not apply, so release      | project's root, where the locked files   | release1_2               |
+|         |          | 1.1's own configuration was never          | are found, beside the whole run in the   |                          |
+|         |          | compared with the locked limits (the root  | copy, and records its verdict.           |                          |
+|         |          | configuration's runs compare the same      |                                          |                          |
+|         |          | limits file).                              |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+

@@ -342,7 +342,10 @@ Reset          Minimum length           Domain                Ports held while i
 
 A reset of the compute domain alone clears the datapath, the hop tracking, the
 hop history, the report queue and the active configuration, so software must
-commit again. A region being received is lost, and a report being sent stops
+commit again. Configuration active (``STATUS`` bit 5) shows this: it reads 0
+from the fifth ``ring_clk`` cycle after ``rst_n`` falls until a commit has
+loaded the configuration again, while commit done (bit 1) keeps its old
+value. A region being received is lost, and a report being sent stops
 without its last beat. A request from the ring domain that waits when the reset
 ends is then served.
 
@@ -358,9 +361,10 @@ reset, ``m_axis_tdata`` has no unknown bit in any beat with ``m_axis_tvalid``
 high in four-state simulation.
 
 A reset of the ring domain alone clears the three requests and, two ring cycles
-later, the shadow, ``BSEQ_I``, the status bits, the ring counters and the
+later, the shadow, ``BSEQ_I``, status bits 0 to 4, the ring counters and the
 snapshot copies. The active configuration, the compute counters and the hop
-history are kept, and no clear runs. A
+history are kept, and no clear runs. ``STATUS`` bit 5 keeps showing the compute
+domain's state. A
 commit that the compute domain has not yet applied is abandoned, and a
 base-sequence write in flight may or may not be performed. Words that reach an
 instance while its ring domain is in reset are lost, so the ring master resets a
@@ -377,6 +381,12 @@ start-up then goes as follows.
    ring cycles apart or after ``STATUS`` bit 4 has cleared.
 3. Write 1 to ``CONTROL`` bit 0 and wait for commit done (``STATUS`` bit 1).
 4. Start the ingress traffic.
+
+While running, software watches ``STATUS`` bit 5. A read that returns 0
+means that the compute domain was reset since the last commit and holds no
+configuration: software writes the shadow again if the ring domain was reset
+too, and repeats step 3. Commit done alone cannot show this, because it keeps
+the value of the commit before the compute reset.
 
 5. Scan
 =======
@@ -567,7 +577,7 @@ tables of this document come from release 1.1's view build (run release1_1),
 as the origin line says. Scan chain 2 holds 1,500 flops in release 1.1 against
 1,491 in release 1.0, so a load takes 1,500 shift cycles (15.00 us), and with an
 even count a bit reaches ``scan_out[2]`` without inversion. The 72 spare flops
-are on no chain (section 9.2).
+are on no chain (section 9.2), and 69 since release 1.2 (section 10).
 
 9.2 Spare cells
 ---------------
@@ -614,3 +624,38 @@ these steps:
 
 Such a change alters wires and vias only. Every cell and the fill stay in place,
 so the outline, the pins and the abstract stay as they are.
+
+10. Release 1.2 layout
+======================
+
+Release 1.2 changes wires and vias only. Twelve spare cells of section 9.2
+build configuration active (``STATUS`` bit 5), and every cell and fill cell of
+release 1.1 keeps its master and place. Sign-off's frozen check of release 1.2
+holds, against release 1.1's final DEF, the port list, the pin shapes and
+order, the outline, the place of every cell and the base layers, and every
+wire, via and fill shape on M5 to M9 and the vias V4 to V8 (specification,
+section 15). A floorplan, abstract, supply connection and pin access made for
+release 1.1 therefore serve release 1.2, and of release 1.1's masks only M1 to
+M4 and the vias V1 to V3 change.
+
+The netlist, parasitics, timing models, power reports and scan order change,
+and are taken from release 1.2's own views. Scan chain 0 holds 1,492 flops and
+chain 7 holds 807, so a load still takes 1,500 shift cycles.
+
+The change uses five spare cells of group 06, three of group 14 and four of
+group 31. The table gives what is left for later changes (specification,
+section 14.6).
+
+=============== ========== ==========
+Cell            Used       Left
+=============== ========== ==========
+NAND2           1          71
+NOR2            4          68
+inverter        2          70
+buffer          0          36
+AOI22           1          35
+OAI22           0          36
+AO22            1          35
+XOR2            0          36
+scan flop       3          69
+=============== ========== ==========

@@ -195,7 +195,8 @@ Address      Name                  Type  Content
 ============ ===================== ===== =========================================================
 0x000        ``CONTROL``           W     bit 0 COMMIT, bit 1 SNAPSHOT: writing 1 starts the action
 0x001        ``STATUS``            R     bit 0 commit busy, 1 commit done, 2 snapshot busy,
-                                         3 snapshot done, 4 base-sequence write busy
+                                         3 snapshot done, 4 base-sequence write busy,
+                                         5 configuration active
 0x002        ``SHIFTS``            RW    shadow: bits 4:0 subband shift, 12:8 wideband shift
 0x003        ``BSEQ_I``            RW    I half of the next base-sequence word
 0x010        ``DROP_SHADOW``       R     shadow writes dropped while a commit was busy
@@ -223,6 +224,15 @@ written like the others and never read.
 
 Comb k is mapped when any of ``PORT_MAP[12k]`` to ``PORT_MAP[12k+11]`` is
 enabled in the active configuration.
+
+``STATUS`` bit 5 shows whether the compute domain holds a committed
+configuration. It is a register of the compute domain, read through a
+two-flop synchronizer in the ring domain. The register is cleared by the
+compute reset and set in the cycle in which a commit replaces the active
+configuration (section 5.2, step 3). A ``STATUS`` read returns the
+synchronizer's output, so it returns a new value of the register from the
+fourth rising ``ring_clk`` edge after the change, and the old value up to the
+first. Sections 5.2, 6.1 and 6.2 give the bounds that follow from this.
 
 5. Transactions between the clocks
 ==================================
@@ -253,7 +263,13 @@ The compute domain then proceeds as follows.
    next-hop counts are cleared as section 3.2 states.
 4. The read side resumes with the new configuration.
 
-Commit busy then clears and commit done sets. Each region is processed wholly
+Commit busy then clears and commit done sets. Configuration active
+(``STATUS`` bit 5) sets in the compute domain at step 3 and reads 1 from the
+fourth rising ``ring_clk`` edge after it. The acknowledge that leads to commit
+done leaves the compute domain at the same edge and then takes a full
+handshake, so a read that shows commit done for a commit also shows
+configuration active, unless a compute reset came after that commit.
+Each region is processed wholly
 with the configuration that was active when its reading began. A commit costs
 the pipeline latency (section 6 of the specification) plus the handshake, about
 0.6 us, while regions wait in the corner-turn buffers.
@@ -351,6 +367,15 @@ a snapshot is taken no earlier than 16 cycles after the reset. A request that th
 domain had not yet seen served may be served again, which has the same effect.
 After a compute reset software must commit the configuration again.
 
+Configuration active (``STATUS`` bit 5) clears at the first rising ``clk``
+edge of the reset, the third after ``rst_n`` falls. At 1062.5 MHz and 100 MHz
+that edge comes before the second rising ``ring_clk`` edge after the fall, so
+every read executed at the fifth rising ``ring_clk`` edge after ``rst_n``
+falls, or later, returns 0 until the first commit after the reset replaces the
+active configuration. Commit done (bit 1) keeps the value of the last commit,
+since a compute reset alone keeps the ring domain's state. Bit 5 is the only
+status bit that shows a compute reset to software.
+
 The history is cleared in the 256 ``clk`` cycles that follow the reset. At each
 of the first 256 rising edges after the domain leaves reset, zero is written at
 one address of all three history SRAMs, addresses 0 to 255 in order. The clear
@@ -371,11 +396,16 @@ zero until it is written after the last compute reset.
 --------------------
 
 A reset of the ring domain alone first clears the three requests, and clears the
-shadow, ``BSEQ_I``, the status bits, the ring counters and the snapshot copies
+shadow, ``BSEQ_I``, status bits 0 to 4, the ring counters and the snapshot copies
 (which then read 0 until the next snapshot) two ring cycles later, so that the compute domain never copies a shadow that is changing. A commit that
 the compute domain has not yet applied is abandoned when the request falls. A
 base-sequence write in flight may or may not be performed. The active
 configuration and the compute counters are kept.
+
+Configuration active (``STATUS`` bit 5) is not cleared. Its synchronizer has
+no reset and samples the compute domain's register throughout the ring reset,
+whose minimum length refills both stages, so the first read after the reset
+returns the compute domain's value.
 
 A ring reset alone starts no history clear. The history words and the hop
 tracking are kept, so reports after it read the words written before it.

@@ -822,31 +822,31 @@ north in columns, so each starts and ends at the north edge under its pins. A
 synchronizer's first stage is stitched just ahead of its second stage, so that
 no chain ends on a flop that may be metastable in functional mode.
 
-The chains below are those of the final netlist of release 1.1. The ECO's place
-stage traced them from each scan input after the nine flops of the history
-clear had joined chain 2 (section 14.5), and routing added only buffers, which
-the trace passes through. In release 1.0, as the scan stitching of run signoff5
-wrote them (``3_place.chains``), chain 2 had 1,491 flops and the others the
-lengths below. Chains 0 to 6 split the compute domain's 10,442 flops (10,433 in
-release 1.0) into lengths of 1,490 to 1,500, which differ by 0.67% of the
-longest, within the 2% that the floorplan and scan check holds. Chain 7 is as
-long as the ring domain is large: the ring node, the shadow registers, the ring
-counters, the snapshot copy and the handshake and reset synchronizers. A load
-shifts in as many cycles as its longest chain has flops, 1,500 at 10 ns, that is
-15.00 us (1,491 cycles and 14.91 us in release 1.0), and the ring chain finishes
-within that time.
+The chains below are those of the final netlist of release 1.2, as the
+project's scan check traces them (run eco2). In release 1.1 the nine flops of
+the history clear joined chain 2 (section 14.5), and in release 1.2
+``cfg_active`` joined chain 0 and the two stages of its synchronizer chain 7
+(section 15.3). Release 1.0, as the scan stitching of run signoff5 wrote it
+(``3_place.chains``), had 1,491 flops in chain 0 and chain 2 and 805 in chain 7.
+Chains 0 to 6 split the compute domain's 10,443 flops into lengths of 1,490 to
+1,500, which differ by 0.67% of the longest, within the 2% that the floorplan
+and scan check holds. Chain 7 is as long as the ring domain is large: the ring
+node, the shadow registers, the ring counters, the snapshot copy and the
+handshake, reset and status synchronizers. A load shifts in as many cycles as
+its longest chain has flops, 1,500 at 10 ns, that is 15.00 us (1,491 cycles and
+14.91 us in release 1.0), and the ring chain finishes within that time.
 
 ===== ============== ================ ================= ======= =================
 Chain Clock          Input            Output            Flops   Shift at 100 MHz
 ===== ============== ================ ================= ======= =================
-0     ``clk``        ``scan_in[0]``   ``scan_out[0]``   1,491   14.91 us
+0     ``clk``        ``scan_in[0]``   ``scan_out[0]``   1,492   14.92 us
 1     ``clk``        ``scan_in[1]``   ``scan_out[1]``   1,490   14.90 us
 2     ``clk``        ``scan_in[2]``   ``scan_out[2]``   1,500   15.00 us
 3     ``clk``        ``scan_in[3]``   ``scan_out[3]``   1,490   14.90 us
 4     ``clk``        ``scan_in[4]``   ``scan_out[4]``   1,491   14.91 us
 5     ``clk``        ``scan_in[5]``   ``scan_out[5]``   1,490   14.90 us
 6     ``clk``        ``scan_in[6]``   ``scan_out[6]``   1,490   14.90 us
-7     ``ring_clk``   ``scan_in[7]``   ``scan_out[7]``   805     8.05 us
+7     ``ring_clk``   ``scan_in[7]``   ``scan_out[7]``   807     8.07 us
 ===== ============== ================ ================= ======= =================
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is held at 1.
@@ -1066,6 +1066,36 @@ check saw unknown data in 3 of the 5 report beats. Line coverage of the
 release 1.1 RTL in the twelve bench runs is 97.12% (1,114 of 1,147) and branch
 coverage 93.48% (559 of 598), in the function checks of sign-off on that RTL.
 The assertion of section 2.3 is checked in every bench run.
+
+13.4 Configuration active
+-------------------------
+
+Every ``STATUS`` read of the bench must return 0 in bits 15 to 6, and bit 5
+wherever the model fixes it. The model clears bit 5 at a compute reset, sets it
+at a commit and keeps it through a ring reset. It leaves the bit open only
+where a commit may be loading, and from the fall of ``rst_n`` to the fifth
+``ring_clk`` edge after it (interface document, section 6.1). After each
+commit write that starts a commit, the bench also fails any read that shows
+commit done without bit 5 until ``rst_n`` falls again. The bench reads
+``STATUS`` in every run. In reset_compute, step 9 reads it at every ring edge
+across a compute reset and the commit that follows, and expects 0 from the
+fourth ring edge after the clear and 1 from the eighth ring edge after the
+commit write, since the load comes 52 ``clk`` cycles after it (section 13.1).
+In the ring run, the first read after the last ring reset must return 0.
+
+The four-state check must see every ``STATUS`` read fully known, with bit 5
+at 0 after its second reset and at 1 from the read that shows commit done,
+and fails unless it saw both values. On the release 1.1 RTL, the bench failed
+in all twelve runs in both simulators (``STATUS 0002 shows commit done without
+configuration active`` in reset_compute, and ``ring response 80010000,
+expected 80010020`` in reset_ring), and the four-state check failed with bit 5
+expected 1 at 6,970 ns. With the release 1.2 RTL, the first read of 0 came at
+the third ring edge after ``rst_n`` fell and the first read of 1 at the third
+ring edge after the load, against bounds of five and four. Line coverage of
+the release 1.2 RTL in the twelve runs is 97.14% (1,119 of 1,152) and branch
+coverage 93.51% (562 of 601). These figures come from runs of the bench in
+the working tree of the change; the whole sign-off run of release 1.2 gives
+its own in section 15.5.
 
 14. Release 1.1 ECO
 ===================
@@ -1303,6 +1333,26 @@ Group x       y       Group x       y
 17    172.7   42.7    35    197.4   142.5
 ===== ======= ======= ===== ======= =======
 
+Release 1.2 uses twelve spare cells, five of group 06, three of group 14 and
+four of group 31 (section 15.3). The table gives the cells left after it for
+later changes. Groups 06, 14 and 31 keep their tie cells, which still hold the
+unused cells' inputs.
+
+=============== ========== ========== ==========
+Cell            Placed     Used       Left
+=============== ========== ========== ==========
+NAND2           72         1          71
+NOR2            72         4          68
+inverter        72         2          70
+buffer          36         0          36
+AOI22           36         1          35
+OAI22           36         0          36
+AO22            36         1          35
+XOR2            36         0          36
+scan flop       72         3          69
+all but ties    468        12         456
+=============== ========== ========== ==========
+
 14.7 Sign-off
 -------------
 
@@ -1357,3 +1407,161 @@ of a net that was routed again. ``scripts/eco_windows.py`` lists them from the
 final DEFs of both releases and fails while one of them is not among the windows
 that the given DRC runs checked, so the DRC of release 1.1 is complete only once
 its runs together cover all 154.
+
+15. Release 1.2 ECO
+===================
+
+Release 1.2 adds configuration active, ``STATUS`` bit 5 (interface document,
+sections 4.2, 5.2, 6.1 and 6.2), as a metal-only change to the routed database
+of release 1.1. Twelve spare cells of section 14.6 build it, and no cell, fill
+included, is added, removed, moved or resized.
+
+15.1 RTL
+--------
+
+``srs_config`` gains the register ``cfg_active``, cleared by the compute reset
+and set when ``copy`` loads the active configuration. ``srs_ring`` reads it
+through ``u_active_sync``, an ``srs_sync`` instance with no reset, and returns
+it in bit 5 of ``STATUS``. The RTL is written so that the spare cells can build
+it: a register at the crossing, so that the ring domain samples no glitch, and
+a synchronizer of plain flops, since the spare flops have no reset pin. The
+ring reset needs no hold on it, because its minimum length of eight cycles
+refills both stages.
+
+15.2 Build
+----------
+
+Releases 1.0 and 1.1 are rebuilt as before, and their final DEFs must have the
+sha256 of runs release1 (5fd8ae98710f8df5) and release1_1 (f028a4b4040314ba).
+The patches of release 1.2, ``eco2_rtl.patch``, ``eco2_tests.patch`` and
+``eco2_checks.patch``, are applied after those of release 1.1 to a second copy
+of the checkout in ``build/eco2``, where ``build/release1_1`` stands for the
+release 1.1 layout. The stages run there.
+
+=============== ==================== ==========================================
+Stage           Script               Work
+=============== ==================== ==========================================
+eco2_1_netlist  ``eco2_netlist.tcl`` rewires the spare cells, clock, scan
+                                     enable and scan chains, and names every
+                                     spare and net that it uses or cuts
+eco2-equiv                           proves the rewired netlist equal to the
+                                     release 1.2 RTL before any routing
+eco2_2_route    ``eco2_route.tcl``   routes the 29 changed nets again on M2 to
+                                     M4, with every other net held
+6_final         ``finish.tcl``       release 1.0's finish stage: fill (none
+                                     added), extraction, timing and drop
+=============== ==================== ==========================================
+
+The proof pairs registers by name, so it reads a copy of the netlist in which
+the three used spare flops carry the names that synthesis gives
+``u_config.cfg_active`` and the two stages of ``u_ring.u_active_sync``. A
+first run on the netlist as it stands ended undecided, with no relation found
+between the registers.
+
+15.3 Logic
+----------
+
+The compute side is the next state ``cfg_active = NOT reset AND (load OR
+cfg_active)``, where load is the AND of the two nets that feed the gate of
+``commit_apply``'s next state. The ring side ORs the status bit into one term
+of the next value of ``ring_out_data[5]``. The term joins the last gate of that
+bit unchanged whenever the node does not execute a read of address 0x001, so
+only such a read sees the new bit. The decode of address 0x001 with no bypass
+(a response, a write or a node count above 0) is taken from three nets of the
+existing decode and one net that equals the bypass whenever the address is
+0x001. The equivalence proof covers these claims. The table gives each spare
+cell that the change uses.
+
+===================== ========================= ==============================
+Spare cell            Function                  Inputs
+===================== ========================= ==============================
+``spare_06_flop_0``   ``u_config.cfg_active``   next state, ``clk`` leaf 32
+``spare_06_inv_0``    ``cfg_active``            the flop's QN
+``spare_06_aoi22``    NOT (load OR active)      ``_16324_``, ``_16325_``,
+                                                ``cfg_active`` twice
+``spare_06_nor2_0``   next state                reset copy ``net2296``
+``spare_31_flop_0``   synchronizer stage 1      ``cfg_active``, ``ring_clk``
+                                                leaf 50
+``spare_31_inv_0``    stage 1                   stage 1's QN
+``spare_31_flop_1``   synchronizer stage 2      stage 1, ``ring_clk`` leaf 50
+``spare_06_nor2_1``   address, upper bits       ``_16043_``, ``_16017_``
+``spare_14_nor2_0``   address, lower bits,      ``_16031_``, ``_21102_``
+                      no bypass
+``spare_14_nand2_0``  NOT status read           both NOR2 outputs
+``spare_31_nor2_0``   status bit to the data    status read, stage 2's QN
+``spare_14_ao22``     data term of bit 5        ``_21403_`` twice, status bit
+===================== ========================= ==============================
+
+Every input of a used spare leaves its group's tie net, and the 492 unused
+spares keep theirs. The spare flops take the clock from leaves of their own
+domain's tree that already clock flops near them: ``clknet_leaf_32_clk``, with
+15 flops, and ``clknet_leaf_50_ring_clk``, with one. Scan enable comes from copies of ``scan_en`` that drive scan-enable pins
+nearby (``net2274`` and ``net2928``). ``cfg_active`` joins chain 0 behind
+``u_config.u_drop_bseq_mapped.value[8]``, a flop of its own leaf, since a first
+place behind a flop of an earlier gated leaf left 6.3 ps of hold on its scan
+input at the flow's extraction. The two stages join chain 7 ahead of
+``u_ring.map_entry[32][5]``, in order, so that no chain ends on a first stage.
+Chain 0 grows to 1,492 flops and chain 7 to 807.
+
+15.4 Routing
+------------
+
+Every changed net lay on M1 to M4 in release 1.1, the tie nets of groups 06,
+14 and 31 included, and the nets were chosen so. The route stage sets the
+global router's layers to M2 to M4, makes every other signal net special for
+the detailed router, routes the changed nets with M4 as the top layer and makes
+the held nets ordinary again. The router routes anew every net with wire above
+its top layer, so a first run without the held nets routed 6,241 nets again
+and left 26,221 violations, and a second with M7 as its top layer kept the
+other nets but took the changed ones up to M7. With the held nets the route
+ends with no violation. M5 to M9 and the vias V4 to V8 therefore keep release
+1.1's shapes, and sign-off's frozen check holds them.
+
+15.5 Sign-off
+-------------
+
+Release 1.2 has a sign-off configuration of its own,
+``clarinet_srs_eco2.toml``, run in ``build/eco2``. It includes the limits file
+and block settings of the earlier releases, so the limits are the same, lists
+the new crossing as a synchronizer from ``spare_06_flop_0``, and adds a
+``[frozen]`` table against release 1.1's final DEF
+(``build/release1_1/6_final.def``) with the four cell figures as goals of at
+most 0.
+
+============= =========================================================
+Item          Held against release 1.1
+============= =========================================================
+ports         the port list
+placement     no cell moved or removed
+base_layers   the same cells in the same places, fill included
+pins          the pin shapes
+pin_order     the edge and order of the pins
+outline       the die and the core
+layers        every wire, via and fill shape on M5, M6, M7, M8, M9 and
+              the vias V4, V5, V6, V7 and V8
+============= =========================================================
+
+The lock check does not apply in the tree, so ``make signoff`` also runs the
+configuration's lock check at the project's root, where the locked files are
+found. Run eco2 gives the figures below beside run release1_1's. Sign-off's
+equivalence check pairs the spare flops with the RTL registers unaided.
+
+=================================== =============== =============== ==========
+Figure                              Release 1.1     Release 1.2     Limit
+=================================== =============== =============== ==========
+setup slack, func SS                +31.9 ps        +31.9 ps        0
+hold slack, func FF                 +9.4 ps         +9.4 ps         0
+port skew, ``clk``, FF              12.5 ps         12.5 ps         47.05 ps
+insertion delay, SS (own check)     320.1 ps        320.1 ps        350 ps
+static IR drop, VDD                 0.48%           0.48%           2%
+cells added, removed, resized,      717, 0, 0, 0    0, 0, 0, 0      0 each
+moved                                                               (1.2)
+nets routed again                   504             29
+lines / branches covered            97.1% / 93.5%   97.1% / 93.5%   90% / 90%
+setup / hold, flow extraction       +23.0 / +9.6 ps +23.0 / +9.6 ps 0
+=================================== =============== =============== ==========
+
+The change touched 13 DRC windows, in columns 4 and 5 and rows 9 to 15, by
+rerouted nets alone. ``make eco2-drc`` runs sign-off's DRC with seeds 39 and
+84, which with the whole run's own draw check all 13, and
+``scripts/eco_windows.py`` fails while one is left out.
