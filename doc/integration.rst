@@ -34,7 +34,7 @@ other figure names the run it comes from.
 
 .. begin generated table: origin
 
-The generated tables of this document come from the views of layout 6_final.def (sha256 f028a4b4040314ba) in build/flow of commit 1adda59.
+The generated tables of this document come from the views of run release1_2, layout 6_final.def (sha256 ae7103df46d2782c) in build/flow of commit 3f530ef-dirty.
 
 .. end generated table
 
@@ -210,16 +210,16 @@ listed below.
 
 .. begin generated table: reference
 
-============ ====== ========= =========================== ===================================================================
+============ ====== ========= =========================== ==================================================================
 Clock        Corner Mean (ps) Reference early / late (ps) Reference register
-============ ====== ========= =========================== ===================================================================
-``clk``      SS     242.0     223.0 / 261.0               ``u_ingress.high_beat[26]$_DFFE_PP_``
-``clk``      TT     179.3     164.3 / 194.3               ``u_ifft.u_stage2.g_array.u_delay.g_array.entry[15][15]$_DFFE_PP_``
-``clk``      FF     144.4     132.7 / 156.0               ``u_back_end.u_shift_sep.delay_i[0][0]$_DFFE_PP_``
-``ring_clk`` SS     139.9     127.5 / 152.3               ``u_ring.hop_entry[60][0]$_DFFE_PP_``
-``ring_clk`` TT     103.2     94.8 / 111.7                ``u_ring.hop_entry[55][1]$_DFFE_PP_``
-``ring_clk`` FF     82.6      75.7 / 89.4                 ``u_ring.map_entry[14][5]$_DFFE_PP_``
-============ ====== ========= =========================== ===================================================================
+============ ====== ========= =========================== ==================================================================
+``clk``      SS     242.0     221.2 / 262.8               ``u_ifft.u_stage2.g_array.u_delay.g_array.entry[8][32]$_DFFE_PP_``
+``clk``      TT     179.3     163.9 / 194.8               ``u_reorder.entry[48][31]$_DFFE_PP_``
+``clk``      FF     144.4     132.5 / 156.2               ``u_back_end.u_accum.g_slot[17].value[15]$_DFFE_PP_``
+``ring_clk`` SS     140.0     127.9 / 152.1               ``u_ring.hop_entry[20][3]$_DFFE_PP_``
+``ring_clk`` TT     103.3     95.2 / 111.4                ``u_ring.u_drop_shadow.value[1]$_DFFE_PP_``
+``ring_clk`` FF     82.6      75.8 / 89.4                 ``u_ring.map_entry[3][6]$_DFFE_PP_``
+============ ====== ========= =========================== ==================================================================
 
 .. end generated table
 
@@ -249,16 +249,16 @@ scan path into its register.
 =================== ============ ======================= ============================== =============================
 Interface           Clock        Mode, reading           Least setup slack, ps (corner) Least hold slack, ps (corner)
 =================== ============ ======================= ============================== =============================
-ingress             ``clk``      ``func``, as read       +82.0 (SS)                     +50.1 (FF)
-egress              ``clk``      ``func``, as read       +106.2 (SS)                    +19.0 (FF)
-ring                ``ring_clk`` ``func``, as read       +4,701.8 (SS)                  +16.0 (FF)
-scan, chains 0 to 6 ``clk``      ``func``, as read       +254.2 (SS)                    +33.0 (FF)
-scan, chain 7       ``ring_clk`` ``func``, as read       +5,627.6 (SS)                  +21.6 (FF)
-ingress             ``clk``      ``shift``, scan_en free +8,968.3 (SS)                  +54.0 (FF)
-egress              ``clk``      ``shift``, scan_en free +8,992.5 (SS)                  +22.9 (FF)
-ring                ``ring_clk`` ``shift``, scan_en free +4,700.6 (SS)                  +18.0 (FF)
-scan, chains 0 to 6 ``clk``      ``shift``, scan_en free +5,516.9 (SS)                  +36.8 (FF)
-scan, chain 7       ``ring_clk`` ``shift``, scan_en free +5,628.8 (SS)                  +23.6 (FF)
+ingress             ``clk``      ``func``, as read       +80.1 (SS)                     +49.9 (FF)
+egress              ``clk``      ``func``, as read       +104.4 (SS)                    +18.8 (FF)
+ring                ``ring_clk`` ``func``, as read       +4,700.3 (SS)                  +16.0 (FF)
+scan, chains 0 to 6 ``clk``      ``func``, as read       +252.4 (SS)                    +32.7 (FF)
+scan, chain 7       ``ring_clk`` ``func``, as read       +5,627.3 (SS)                  +21.6 (FF)
+ingress             ``clk``      ``shift``, scan_en free +8,968.1 (SS)                  +54.3 (FF)
+egress              ``clk``      ``shift``, scan_en free +8,992.3 (SS)                  +23.2 (FF)
+ring                ``ring_clk`` ``shift``, scan_en free +4,698.6 (SS)                  +18.0 (FF)
+scan, chains 0 to 6 ``clk``      ``shift``, scan_en free +5,516.7 (SS)                  +37.1 (FF)
+scan, chain 7       ``ring_clk`` ``shift``, scan_en free +5,629.0 (SS)                  +23.6 (FF)
 =================== ============ ======================= ============================== =============================
 
 .. end generated table
@@ -280,9 +280,9 @@ model are given below, at the least clock slew and load of its tables.
 ====== ============= ======================= ====================== ============================= ================== ================== =================
 Corner Conditions    File                    clk period, least (ps) clk tree path, min / max (ps) Latest output (ps) Largest setup (ps) Largest hold (ps)
 ====== ============= ======================= ====================== ============================= ================== ================== =================
-SS     0.63 V, 100 C ``clarinet_srs_SS.lib`` 909.5                  160.1 / 290.0                 569.7              255.8              169.4
-TT     0.70 V, 25 C  ``clarinet_srs_TT.lib`` 650.5                  125.1 / 222.3                 421.0              153.2              129.2
-FF     0.77 V, 0 C   ``clarinet_srs_FF.lib`` 572.3                  104.4 / 183.4                 336.7              117.2              110.3
+SS     0.63 V, 100 C ``clarinet_srs_SS.lib`` 909.5                  160.1 / 290.0                 569.5              255.8              169.4
+TT     0.70 V, 25 C  ``clarinet_srs_TT.lib`` 650.5                  125.1 / 222.3                 420.9              153.2              129.2
+FF     0.77 V, 0 C   ``clarinet_srs_FF.lib`` 572.3                  104.4 / 183.4                 336.6              117.2              110.3
 ====== ============= ======================= ====================== ============================= ================== ================== =================
 
 .. end generated table
@@ -306,12 +306,12 @@ the largest late arrival, which the insertion cap counts.
 ============ ====== ============== ======================== ========= ======================== ===========
 Clock        Corner Port registers Min / mean / max (ps)    All sinks Min / mean / max (ps)    Latest (ps)
 ============ ====== ============== ======================== ========= ======================== ===========
-``clk``      SS     224            233.99 / 241.23 / 252.22 10,451    186.82 / 241.95 / 299.56 322.30
-``clk``      TT     224            172.74 / 178.59 / 190.75 10,451    142.19 / 179.31 / 222.16 238.37
-``clk``      FF     224            138.32 / 143.83 / 156.85 10,451    116.28 / 144.36 / 179.60 192.53
-``ring_clk`` SS     685            136.26 / 139.91 / 143.81 805       136.26 / 139.92 / 143.81 156.61
-``ring_clk`` TT     685            100.40 / 103.20 / 106.59 805       100.40 / 103.24 / 106.59 115.70
-``ring_clk`` FF     685            80.05 / 82.51 / 85.55    805       80.05 / 82.57 / 85.68    93.00
+``clk``      SS     224            233.99 / 241.23 / 252.22 10,452    186.83 / 241.96 / 299.56 322.30
+``clk``      TT     224            172.74 / 178.59 / 190.76 10,452    142.20 / 179.31 / 222.16 238.37
+``clk``      FF     224            138.32 / 143.83 / 156.85 10,452    116.28 / 144.36 / 179.60 192.53
+``ring_clk`` SS     685            136.31 / 139.97 / 143.93 807       136.31 / 140.01 / 144.98 156.74
+``ring_clk`` TT     685            100.43 / 103.25 / 106.68 807       100.43 / 103.30 / 106.96 115.73
+``ring_clk`` FF     685            80.08 / 82.54 / 85.62    807       80.08 / 82.61 / 85.75    93.03
 ============ ====== ============== ======================== ========= ======================== ===========
 
 .. end generated table
@@ -401,14 +401,14 @@ view build are given below.
 ===== ============ ============== =============== ===== ================
 Chain Clock        Input          Output          Flops Shift at 100 MHz
 ===== ============ ============== =============== ===== ================
-0     ``clk``      ``scan_in[0]`` ``scan_out[0]`` 1,491 14.91 us
+0     ``clk``      ``scan_in[0]`` ``scan_out[0]`` 1,492 14.92 us
 1     ``clk``      ``scan_in[1]`` ``scan_out[1]`` 1,490 14.90 us
 2     ``clk``      ``scan_in[2]`` ``scan_out[2]`` 1,500 15.00 us
 3     ``clk``      ``scan_in[3]`` ``scan_out[3]`` 1,490 14.90 us
 4     ``clk``      ``scan_in[4]`` ``scan_out[4]`` 1,491 14.91 us
 5     ``clk``      ``scan_in[5]`` ``scan_out[5]`` 1,490 14.90 us
 6     ``clk``      ``scan_in[6]`` ``scan_out[6]`` 1,490 14.90 us
-7     ``ring_clk`` ``scan_in[7]`` ``scan_out[7]`` 805   8.05 us
+7     ``ring_clk`` ``scan_in[7]`` ``scan_out[7]`` 807   8.07 us
 ===== ============ ============== =============== ===== ================
 
 .. end generated table
@@ -439,9 +439,9 @@ their Liberty power alone. The power of the three loads is given below.
 ================ ========== ========== ========== ==================== ===== =====================================
 Load             Cells (mW) SRAMs (mW) Total (mW) Cells, share of full Limit Activity
 ================ ========== ========== ========== ==================== ===== =====================================
-idle             1.28       12.59      13.88      6.5%                 15%   ``+test=idle``, 1243 to 16660 ns
-one comb of four 7.21       18.51      25.72      36.8%                40%   ``+test=quarter``, 7123 to 22541 ns
-full load        19.60      28.75      48.35      100%                       ``+test=workload``, 56142 to 71560 ns
+idle             1.28       12.59      13.88      6.6%                 15%   ``+test=idle``, 1243 to 16660 ns
+one comb of four 7.22       18.51      25.72      36.8%                40%   ``+test=quarter``, 7123 to 22541 ns
+full load        19.60      28.75      48.36      100%                       ``+test=workload``, 56142 to 71560 ns
 ================ ========== ========== ========== ==================== ===== =====================================
 
 .. end generated table

@@ -82,3 +82,14 @@ to release 1.1's GDS in window 16,4 gave "more in M2.A.1 (+1), M2.W.1 (+2)" and
 exit 1. It counts markers, so a marker that moves within the window while
 another of the same rule disappears would not show. The window stays listed in
 ``signoff/pending`` under ``eco-windows``.
+
+4. Retry
+========
+
+The row was tried again after sign-off's closing notes were corrected, with
+the same sign-off version (1.6d). Seeds 134 to 200 were started on the release
+1.1 layout in ``build/eco1``, on 2 threads, and each was stopped once its 77
+window files were written, about 100 s in; ``scripts/eco_windows.py``'s
+window reader then read each draw. None of the 67 drew window 21,5, so the row
+stays, with the stand-in above. These screening runs checked nothing and count
+for nothing else.

@@ -22,3 +22,4 @@ eco1,2026-12-24,c3075ff,sign-off,31.9,0,9.4,,0,8371,"whole run on the release 1.
 release1_1,2026-12-24,1adda59,sign-off,31.9,0,9.4,,0,8371,"release 1.1 from a clean checkout: make signoff OPEN on mutants only with every own check passing (3,025 s), make views (1,308 s), --release FAIL on mutants alone with record 18 of 18 (1,819 s); layouts equal to release1 and eco1"
 eco1_drc,2026-12-24,97fba45,sign-off,,,,,0,8371,"DRC of the windows that the ECO touched: 25 seeded runs and the whole run, all clean, cover 153 of 154; window 21,5 drawn by no seed of 1 to 133, make eco1-window-drc finds the same markers as release 1.0 there"
 eco2,2026-12-24,b7ac882,sign-off,31.9,0,9.4,,0,8371,"whole run on the release 1.2 metal-only layout: 27 passed, mutants 25 of 30 with the survivors of 1.0 and 1.1 (FAIL until the new configuration's pending row); frozen with base layers and M5 to M9, V4 to V8 held: 0 cells added, removed, resized or moved, 29 nets rerouted; lock at the root passes; own checks pass; DRC seeds 39 and 84 and the whole run cover all 13 touched windows"
+release1_2,2026-12-24,3f530ef,sign-off,31.9,0,9.4,,0,8371,"release 1.2 from a clean checkout: make signoff OPEN on mutants only, lock PASS at the root, every own check passing (2,589 s), make views (946 s), --release FAIL on mutants alone with record 18 of 18 (1,484 s), make eco2-drc covers all 13 touched windows; layouts equal to release1, release1_1 and eco2"

@@ -31,3 +31,19 @@ clarinet_srs_eco1,setup_slack_ns,0.031885
 clarinet_srs_eco1,synth_cells,38977
 clarinet_srs_eco1,timed_endpoints,50882
 clarinet_srs_eco1,wire_length_um,310560
+clarinet_srs_eco2,bench_power_from_ns,56142
+clarinet_srs_eco2,bench_power_to_ns,71560
+clarinet_srs_eco2,bench_region_cycles,2048
+clarinet_srs_eco2,cell_area_um2,8370.98
+clarinet_srs_eco2,core_area_um2,33641.3
+clarinet_srs_eco2,die_area_um2,35278.9
+clarinet_srs_eco2,excepted_endpoints,3144
+clarinet_srs_eco2,exceptions,10
+clarinet_srs_eco2,hold_slack_ns,0.009373
+clarinet_srs_eco2,max_delays_ns,10.941
+clarinet_srs_eco2,period_ns,0.941
+clarinet_srs_eco2,power_mw,55.3348
+clarinet_srs_eco2,setup_slack_ns,0.031885
+clarinet_srs_eco2,synth_cells,39102
+clarinet_srs_eco2,timed_endpoints,50894
+clarinet_srs_eco2,wire_length_um,310871
