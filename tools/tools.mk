@@ -180,3 +180,40 @@ define run_eco2_equivalence
 	  $(FLOW_RESULTS)/eco2_1_netlist.v > $(FLOW_RESULTS)/eco2_1_netlist_proof.v
 	$(call run_netlist_equivalence,$(ECO2_EQUIV_DIR),$(FLOW_RESULTS)/eco2_1_netlist_proof.v)
 endef
+
+# ------------------------------------------------------------------------------
+# Equivalence of release 1.3 with release 1.2
+# ------------------------------------------------------------------------------
+
+# The recovery changes flavours and drives alone, so the routed netlist is
+# compared with release 1.2's final netlist register by register, scan
+# included, with every flavour's library.
+ECO3_EQUIV_DIR := $(BUILD_REAL)/equiv_eco3
+ECO3_LIBS      := $(foreach vt,LVT RVT SLVT, \
+                    $(foreach lib,AO INVBUF OA SIMPLE, \
+                      $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(lib)_$(vt)_SS_nldm_2*.lib*))) \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                  $(MACRO_LIBS)
+
+# $(1) netlist, $(2) work folder
+define run_eco3_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(basename $(ECO3_BASE_DB)).v $(2)/in/release1_2.v
+	cp $(1) $(2)/in/$(TOP).v
+	cd $(2) && $(EQCHECK) in/release1_2.v in/$(TOP).v --top $(TOP) $(foreach lib,$(ECO3_LIBS),--lib $(lib)) \
+	  --paired --clock clk --clock ring_clk --threads $(TOOL_THREADS) --wall 1800 \
+	  --report report.json --log equiv.log > run.log 2>&1; \
+	  status=$$?; grep -hE "^(EQUIVALENT|NOT EQUIVALENT|NO ANSWER|REFUSED)" run.log || tail -5 run.log; exit $$status
+endef
+
+# The same proof on a copy with one gate of another function must fail.
+define run_eco3_equivalence_bad
+	sed '0,/AND2x2_ASAP7_75t_\(L\|R\|SL\) /s//OR2x2_ASAP7_75t_R /' $(FLOW_RESULTS)/eco3_2_route.v \
+	  > $(FLOW_RESULTS)/eco3_2_route_bad.v
+	! cmp -s $(FLOW_RESULTS)/eco3_2_route.v $(FLOW_RESULTS)/eco3_2_route_bad.v
+	if $(MAKE) --no-print-directory eco3-equiv-run-bad; then \
+	  echo "eco3-equiv-bad: FAIL the proof passed a netlist with an OR gate for an AND gate"; exit 1; \
+	else \
+	  echo "eco3-equiv-bad: PASS the proof fails on a netlist with an OR gate for an AND gate"; \
+	fi
+endef
