@@ -26,9 +26,10 @@ SIGNOFF_CORES := 4
 
 all: synth equiv
 
-# The patched trees of releases 1.1 and 1.2 (below); empty inside a tree
+# The patched trees of releases 1.1 to 1.3 (below); empty inside a tree
 ECO_TREE  ?= build/eco1
 ECO2_TREE ?= build/eco2
+ECO3_TREE ?= build/eco3
 
 include tools/tools.mk
 include flow/flow.mk
@@ -280,11 +281,12 @@ $(ECO2_TREE_STAMP):
 eco2: release1_1-check eco2-tree
 	$(MAKE) -C $(ECO2_TREE) ECO_TREE= ECO2_TREE= eco2-final eco2-picture
 
-# Release 1.2 from a clean checkout: releases 1.0 and 1.1 rebuilt and
-# checked, the ECO, the whole sign-off run in the tree, the lock check of its
-# configuration at the root, where the locked files are found, and the own
-# checks. The run's record goes back to runs/signoff.csv.
-signoff: eco2
+# Release 1.2 alone: releases 1.0 and 1.1 rebuilt and checked, the ECO, the
+# whole sign-off run in the tree, the lock check of its configuration at the
+# root, where the locked files are found, and the own checks. The run's
+# record goes back to runs/signoff.csv.
+.PHONY: signoff-release1_2
+signoff-release1_2: eco2
 	cd $(ECO2_TREE) && signoff run $(ECO2_CONFIG) -j 8 --record --out build/signoff/$(ECO2_NAME)
 	grep -h '^$(ECO2_NAME),' $(ECO2_TREE)/runs/signoff.csv > build/eco2_record.csv
 	{ grep -v '^$(ECO2_NAME),' runs/signoff.csv; cat build/eco2_record.csv; } > build/signoff.csv.new
@@ -347,3 +349,127 @@ eco2-picture: eco2-final
 	$(PICTURE_ENV) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_RESULTS)/eco2_cells.png \
 	  openroad -no_init -exit $(FLOW_DIR)/eco2_picture.tcl > $(FLOW_LOGS)/eco2_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/eco2_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Release 1.3: power recovery on release 1.2's routed database
+# ------------------------------------------------------------------------------
+
+# The function is release 1.2's, so the tree carries the same patches and
+# takes release 1.2's synthesis. The recovery swaps threshold flavours and
+# downsizes cells in place, in a third copy of the checkout, where
+# build/release1_2 stands for release 1.2's layout.
+ECO3_PATCHES     := $(ECO2_PATCHES)
+ECO3_CONFIG      := signoff/clarinet_srs_eco3.toml
+ECO3_NAME        := clarinet_srs_eco3
+RELEASE1_2_DEF   := ae7103df46d2782cf6307b4f00f3a7cff3ebf585d461dea001b286595260c280
+ECO3_TREE_STAMP  := build/eco3_tree.done.$(ECO_TREE_KEY)
+LOCK_CONFIGS     := $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG) $(ECO3_CONFIG)
+
+.PHONY: release1_2-check eco3-tree eco3 eco3-checks eco3-lock
+
+release1_2-check: release1_1-check eco2
+	@sha=$$(sha256sum $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sha" = "$(RELEASE1_2_DEF)" ]; then \
+	  echo "release1_2-check: PASS 6_final.def is release 1.2's (sha256 $$sha)"; \
+	else \
+	  echo "release1_2-check: FAIL 6_final.def has sha256 $$sha, release 1.2 has $(RELEASE1_2_DEF)"; exit 1; \
+	fi
+
+eco3-tree: $(ECO3_TREE_STAMP)
+
+$(ECO3_TREE_STAMP):
+	rm -rf $(ECO3_TREE).new && mkdir -p $(ECO3_TREE).new $(ECO3_TREE)/build
+	tar --exclude=./build --exclude=./.git -cf - . | tar -C $(ECO3_TREE).new -xf -
+	for patch in $(ECO3_PATCHES); do \
+	  patch -d $(ECO3_TREE).new -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	cd $(ECO3_TREE).new && python3 model/gen_cases.py > /dev/null
+	rsync -rlc --delete --exclude /build $(ECO3_TREE).new/ $(ECO3_TREE)/
+	rm -rf $(ECO3_TREE).new
+	ln -sfn $(BUILD_REAL)/eco2/build/flow $(ECO3_TREE)/build/release1_2
+	ln -sfn $(BUILD_REAL)/eco2/build/synth $(ECO3_TREE)/build/synth
+	rm -f build/eco3_tree.done.* && touch $@
+
+# The recovery in the tree, from release 1.2's final database to GDS
+eco3: release1_2-check eco3-tree
+	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= eco3-final eco3-picture
+
+# Release 1.3 from a clean checkout: releases 1.0 to 1.2 rebuilt and checked,
+# the recovery, the whole sign-off run in the tree with its record copied
+# back, the lock check of every configuration at the root, where the locked
+# files are found, and the own checks.
+signoff: eco3
+	cd $(ECO3_TREE) && signoff run $(ECO3_CONFIG) -j 8 --record --out build/signoff/$(ECO3_NAME)
+	grep -h '^$(ECO3_NAME),' $(ECO3_TREE)/runs/signoff.csv > build/eco3_record.csv
+	{ grep -v '^$(ECO3_NAME),' runs/signoff.csv; cat build/eco3_record.csv; } > build/signoff.csv.new
+	mv build/signoff.csv.new build/signoff.csv
+	$(MAKE) eco3-lock
+	$(MAKE) eco3-checks
+
+# The record is left in build/signoff.csv, so that the views that follow are
+# built from an unchanged checkout. make record copies it into runs/.
+.PHONY: record
+record:
+	@test -f build/signoff.csv || { echo "record: no run recorded in build/signoff.csv"; exit 1; }
+	cp build/signoff.csv runs/signoff.csv
+
+eco3-lock:
+	for config in $(LOCK_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(SIGNOFF_CORES) --only lock --out build/signoff_lock_$$name || exit 1; \
+	done
+
+eco3-checks: eco3
+	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= -k checks eco3-equiv-bad
+
+# Standard-cell power of releases 1.2 and 1.3 by one method, from each
+# release's views
+.PHONY: power-compare
+power-compare: eco3
+	$(MAKE) -C $(ECO2_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" views -o flow-final
+	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" views -o flow-final \
+	  BREAKDOWN_COMPARE=$(BUILD_REAL)/eco2/$(VIEW_DIR)/$(TOP)_power_breakdown.json
+
+# ------------------------------------------------------------------------------
+# Release 1.3 stages, run inside the tree
+# ------------------------------------------------------------------------------
+
+export ECO3_BASE_DB := build/release1_2/6_final.odb
+
+.PHONY: eco3-recover eco3-route eco3-equiv eco3-equiv-run eco3-equiv-bad eco3-final eco3-picture
+
+eco3-recover:
+	$(call run_stage,eco3_1_recover,eco3_recover,$(ECO3_BASE_DB) $(basename $(ECO3_BASE_DB)).spef $(FLOW_DIR)/eco3_timing.tcl $(FUNC_SDC))
+
+eco3-route: eco3-recover
+	$(call run_stage,eco3_2_route,eco3_route,$(FLOW_RESULTS)/eco3_1_recover.odb $(FLOW_DIR)/eco3_timing.tcl $(FUNC_SDC))
+
+# The routed netlist against release 1.2's, register by register
+eco3-equiv: eco3-route
+	@key=$$(cat $(FLOW_RESULTS)/eco3_2_route.v $(basename $(ECO3_BASE_DB)).v Makefile tools/tools.mk | sha256sum | cut -c1-16); \
+	if [ -f $(FLOW_RESULTS)/eco3_equiv.done.$$key ]; then \
+	  echo "eco3-equiv: unchanged ($$key)"; \
+	else \
+	  $(MAKE) --no-print-directory eco3-equiv-run || exit 1; \
+	  rm -f $(FLOW_RESULTS)/eco3_equiv.done.*; touch $(FLOW_RESULTS)/eco3_equiv.done.$$key; \
+	fi
+
+eco3-equiv-run:
+	$(call run_eco3_equivalence,$(FLOW_RESULTS)/eco3_2_route.v,$(ECO3_EQUIV_DIR))
+
+eco3-equiv-bad: eco3-route
+	$(run_eco3_equivalence_bad)
+
+.PHONY: eco3-equiv-run-bad
+eco3-equiv-run-bad:
+	$(call run_eco3_equivalence,$(FLOW_RESULTS)/eco3_2_route_bad.v,$(ECO3_EQUIV_DIR)_bad)
+
+eco3-final: eco3-equiv
+	$(call run_stage,6_final,finish,$(FLOW_RESULTS)/5_eco.odb $(FUNC_SDC),$(call picture,6_final) $(merge_gds))
+
+# The downsized cells alone
+eco3-picture: eco3-final
+	$(PICTURE_ENV) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_RESULTS)/eco3_cells.png \
+	  PICTURE_CELLS=$(FLOW_RESULTS)/eco3_resizes.txt \
+	  openroad -no_init -exit $(FLOW_DIR)/eco3_picture.tcl > $(FLOW_LOGS)/eco3_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/eco3_picture.log; exit 1; }

@@ -36,17 +36,25 @@ VIEW_TABLES = python3 scripts/view_tables.py --views $(VIEW_DIR) --work $(VIEW_W
 # output delays differently (34 ps on m_axis_tvalid at SS). The router
 # writes the timing models and the abstract from its own database, one
 # session for each corner.
-# In a checkout, the views are those of release 1.2, built in its patched tree
-# on its ECO layout; in a tree, or with ECO_TREE empty, those of the layout in
-# FLOW_RESULTS.
+# In a checkout, the views are those of release 1.3, built in its patched tree
+# on its recovered layout; in a tree, or with ECO_TREE empty, those of the
+# layout in FLOW_RESULTS. Views name a commit, so a checkout with changes
+# builds none.
 ifneq ($(ECO_TREE),)
 
-views: eco2
-	$(MAKE) -C $(ECO2_TREE) ECO_TREE= ECO2_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" views -o flow-final
+.PHONY: views-clean
+views-clean:
+	@if [ -n "$$(git status --porcelain 2>/dev/null)" ] || ! git rev-parse HEAD > /dev/null 2>&1; then \
+	  echo "views: FAIL the checkout has changes or no commit, so the views would name none"; \
+	  git status --short 2>/dev/null | head -10; exit 1; \
+	fi
+
+views: views-clean eco3
+	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" views -o flow-final
 
 views-doc:
-	python3 scripts/view_tables.py --views $(ECO2_TREE)/$(VIEW_DIR) --work $(ECO2_TREE)/$(VIEW_WORK) \
-	  --def $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.def --update doc/integration.rst
+	python3 scripts/view_tables.py --views $(ECO3_TREE)/$(VIEW_DIR) --work $(ECO3_TREE)/$(VIEW_WORK) \
+	  --def $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def --update doc/integration.rst
 
 else
 
@@ -76,7 +84,13 @@ views: flow-final
 	  --macros $(VIEW_MACROS) --out $(VIEW_DIR)/$(TOP)_gds.rpt
 	python3 scripts/check_power.py --simulator '$(CHECK_ACTIVITY_SIMULATOR)' --timer '$(CHECK_TIMER) {script}' \
 	  --netlist $(VIEW_DIR)/$(TOP).v --def $(FLOW_RESULTS)/6_final.def --spef $(VIEW_DIR)/$(TOP).spef \
-	  --work $(VIEW_WORK)/power --reports $(VIEW_DIR) --origin "$(VIEW_ORIGIN)"
+	  --work $(VIEW_WORK)/power --reports $(VIEW_DIR) --origin "$(VIEW_ORIGIN)" --keep
+	python3 scripts/power_breakdown.py --timer '$(CHECK_TIMER) {script}' --netlist $(VIEW_DIR)/$(TOP).v \
+	  --def $(FLOW_RESULTS)/6_final.def --spef $(VIEW_DIR)/$(TOP).spef \
+	  --vcds $(foreach load,idle quarter full,$(load)=$(VIEW_WORK)/power/$(load).vcd) \
+	  --work $(VIEW_WORK)/breakdown --out $(VIEW_DIR)/$(TOP)_power_breakdown.rpt \
+	  --json $(VIEW_DIR)/$(TOP)_power_breakdown.json --origin "$(VIEW_ORIGIN)" --reference $(VIEW_DIR) \
+	  $(if $(BREAKDOWN_COMPARE),--compare $(BREAKDOWN_COMPARE))
 	@$(VIEW_TABLES) --out $(VIEW_DIR)/$(TOP)_datasheet.rst
 	@ls -l $(VIEW_DIR)
 

@@ -46,8 +46,11 @@ def main():
         print("check-vt: FAIL no standard cells found in %s" % args.netlist)
         return 1
     share = 100.0 * flavours["SL"] / cells
-    print("  cells: %d LVT, %d RVT, %d SLVT; %d macros and %d physical cells left out"
-          % (flavours["L"], flavours["R"], flavours["SL"], flavours["macro"], flavours["physical"]))
+    print("  cells: %d LVT (%.1f%%), %d RVT (%.1f%%), %d SLVT (%.1f%%); %d macros and %d physical cells left out"
+          % (flavours["L"], 100.0 * flavours["L"] / max(1, flavours["L"] + flavours["R"] + flavours["SL"]),
+             flavours["R"], 100.0 * flavours["R"] / max(1, flavours["L"] + flavours["R"] + flavours["SL"]),
+             flavours["SL"], 100.0 * flavours["SL"] / max(1, flavours["L"] + flavours["R"] + flavours["SL"]),
+             flavours["macro"], flavours["physical"]))
     figure = "SLVT %.1f%% of %d cells, %d spare cells among them (limit %.1f%%)" % (share, cells, spares, maximum)
     if share > maximum:
         print("check-vt: FAIL %s" % figure)

@@ -17,7 +17,7 @@ CHECK_TIMER   := openroad -no_init -exit -threads $(CHECK_THREADS)
 
 .PHONY: checks check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
         check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad check-delay-writes \
-        check-delay-writes-bad check-selftest
+        check-delay-writes-bad check-selftest power-breakdown
 
 checks: check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
         check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad check-delay-writes \
@@ -99,6 +99,35 @@ check-power:
 	python3 scripts/check_power.py --simulator '$(CHECK_ACTIVITY_SIMULATOR)' \
 	  --timer '$(CHECK_TIMER) {script}' --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/power
+
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# Standard-cell power of a routed layout by group, unit, cell class and
+# threshold flavor, from the activity that the view build keeps (about 7
+# minutes). The defaults are the views of the release. The totals must match
+# the hand-off power reports when the netlist's folder holds them. A second
+# layout takes BREAKDOWN_COMPARE=<the first run's .json> for a before/after
+# table.
+BREAKDOWN_ROOT      ?= $(if $(ECO_TREE),$(ECO3_TREE)/)
+BREAKDOWN_NETLIST   ?= $(BREAKDOWN_ROOT)$(VIEW_DIR)/$(TOP).v
+BREAKDOWN_DEF       ?= $(BREAKDOWN_ROOT)$(FLOW_RESULTS)/6_final.def
+BREAKDOWN_SPEF      ?= $(BREAKDOWN_ROOT)$(VIEW_DIR)/$(TOP).spef
+BREAKDOWN_VCD_DIR   ?= $(BREAKDOWN_ROOT)$(VIEW_WORK)/power
+BREAKDOWN_OUT       ?= $(CHECK_DIR)/power_breakdown/power_breakdown.rpt
+BREAKDOWN_ORIGIN    ?= $(shell cat $(dir $(BREAKDOWN_NETLIST))$(TOP)_origin.txt 2>/dev/null)
+BREAKDOWN_REFERENCE ?= $(dir $(wildcard $(dir $(BREAKDOWN_NETLIST))$(TOP)_power_full.rpt))
+BREAKDOWN_COMPARE   ?=
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --timer '$(CHECK_TIMER) {script}' \
+	  --netlist $(BREAKDOWN_NETLIST) --def $(BREAKDOWN_DEF) --spef $(BREAKDOWN_SPEF) \
+	  --vcds idle=$(BREAKDOWN_VCD_DIR)/idle.vcd quarter=$(BREAKDOWN_VCD_DIR)/quarter.vcd \
+	  full=$(BREAKDOWN_VCD_DIR)/full.vcd --work $(dir $(BREAKDOWN_OUT))work \
+	  --out $(BREAKDOWN_OUT) --json $(basename $(BREAKDOWN_OUT)).json --origin "$(BREAKDOWN_ORIGIN)" \
+	  $(if $(BREAKDOWN_REFERENCE),--reference $(BREAKDOWN_REFERENCE)) \
+	  $(if $(BREAKDOWN_COMPARE),--compare $(BREAKDOWN_COMPARE))
 
 # ------------------------------------------------------------------------------
 # Checks seen to fail
