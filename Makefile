@@ -422,6 +422,14 @@ eco3-lock:
 eco3-checks: eco3
 	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= -k checks eco3-equiv-bad
 
+# A flavour swap changes the threshold implants in nearly every window, which
+# sign-off's sampled DRC cannot all show: the flow's deck runs over the whole
+# die of both releases and compares them rule by rule (about half an hour).
+.PHONY: eco3-drc-compare
+eco3-drc-compare: eco3
+	python3 scripts/drc_compare.py --start $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds \
+	  --final $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --work build/drc_compare_eco3 --jobs 4
+
 # Standard-cell power of releases 1.2 and 1.3 by one method, from each
 # release's views
 .PHONY: power-compare
@@ -438,8 +446,10 @@ export ECO3_BASE_DB := build/release1_2/6_final.odb
 
 .PHONY: eco3-recover eco3-route eco3-equiv eco3-equiv-run eco3-equiv-bad eco3-final eco3-picture
 
+# The scan chains are release 1.2's, and the views take their file.
 eco3-recover:
 	$(call run_stage,eco3_1_recover,eco3_recover,$(ECO3_BASE_DB) $(basename $(ECO3_BASE_DB)).spef $(FLOW_DIR)/eco3_timing.tcl $(FUNC_SDC))
+	cp $(dir $(ECO3_BASE_DB))3_place.chains $(FLOW_RESULTS)/3_place.chains
 
 eco3-route: eco3-recover
 	$(call run_stage,eco3_2_route,eco3_route,$(FLOW_RESULTS)/eco3_1_recover.odb $(FLOW_DIR)/eco3_timing.tcl $(FUNC_SDC))

@@ -26,9 +26,10 @@ step() {
   fi
 }
 
-# Release 1.0's flow rebuilds its layout, on which release 1.1 and then the
-# release 1.2 metal-only ECO are made; the checks of function and the RTL
-# proofs run on release 1.2, in its patched tree.
+# Release 1.0's flow rebuilds its layout, on which release 1.1, the release
+# 1.2 metal-only ECO and the release 1.3 power recovery are made; the checks
+# of function and the RTL proofs run on release 1.2's function, in its
+# patched tree.
 tree=build/eco2
 step tree       make eco2-tree
 step model      bash -c "cd $tree && python3 model/test_model.py"
@@ -36,8 +37,8 @@ step function   make function
 step flow-check make flow-check
 step equiv      make equiv-place
 step early      make early-place
-step eco        make eco2
-step frozen     bash -c "cd $tree && signoff run signoff/clarinet_srs_eco2.toml -j 4 --only frozen,equiv,crossings --out build/signoff_frozen"
+step eco        make eco3
+step frozen     bash -c "cd build/eco3 && signoff run signoff/clarinet_srs_eco3.toml -j 4 --only frozen,equiv,crossings --out build/signoff_frozen"
 step mutants    make -C $tree ECO_TREE= ECO2_TREE= mutant-trace
 step gate-hold  make -C $tree ECO_TREE= ECO2_TREE= check-gate-hold check-gate-hold-bad
 step taps       make -C $tree ECO_TREE= ECO2_TREE= check-window-taps check-window-taps-bad
