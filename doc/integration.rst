@@ -659,3 +659,21 @@ AO22            1          35
 XOR2            0          36
 scan flop       3          69
 =============== ========== ==========
+
+11. Release 1.3 layout
+======================
+
+Release 1.3 lowers standard-cell power on release 1.2's layout with the same
+function. Cells change threshold flavour, and 655 buffers and inverters step
+down in drive at their old origins, with their nets routed again on M2 to M4.
+No cell is added, removed or moved, and the clock tree's cells and the clock
+gates are release 1.2's. Sign-off's frozen check of release 1.3 holds, against
+release 1.2's final DEF, the port list, the logic, the clock tree, the place of
+every cell, the pin shapes and order, the outline, and every wire, via and
+fill shape on M5 to M9 and the vias V4 to V8 (specification, section 16).
+
+The LEF abstract, the pins, the outline and the supply connection of release
+1.2 serve release 1.3 unchanged, and so do the scan order and the spare
+inventory of section 10. The GDS (the threshold implant layers and M1 to M4
+with V1 to V3), the netlist, the SPEF, the timing models and the power reports
+are new, and are taken from release 1.3's own views.

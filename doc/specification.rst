@@ -1565,3 +1565,183 @@ The change touched 13 DRC windows, in columns 4 and 5 and rows 9 to 15, by
 rerouted nets alone. ``make eco2-drc`` runs sign-off's DRC with seeds 39 and
 84, which with the whole run's own draw check all 13, and
 ``scripts/eco_windows.py`` fails while one is left out.
+
+16. Release 1.3 power recovery
+==============================
+
+Release 1.3 recovers standard-cell power on release 1.2's routed database
+without a change of function, placement or clock tree. Cells change threshold
+flavour where their paths have the slack for it, and cells of drive x3 and up
+step down in drive in place. The function, the RTL and the tests are release
+1.2's, and release 1.2's database is rebuilt by make and checked by its DEF
+hash (sha256 ``ae7103df46d2782c``) before the change.
+
+16.1 Analysis
+-------------
+
+``scripts/power_breakdown.py`` reports the standard-cell power of a routed
+layout at TT for the three loads of the views' activity runs, by group, by
+unit and by cell class, and the leakage by flavour at TT and at SS (0.63 V,
+100 C), from the final netlist and its extracted SPEF. The view build runs it
+on each release, so every figure before and after comes from the same method.
+Release 1.2 at full load gives the split below.
+
+================================== ======= =========== ======
+Class                              Cells   Power (mW)  Share
+================================== ======= =========== ======
+clock tree buffers and inverters   364     4.00        20.4%
+clock gates                        1,778   1.76        9.0%
+flops                              11,247  6.08        31.0%
+combinational logic                21,071  4.96        25.3%
+buffers and inverters off the tree 12,380  2.81        14.3%
+================================== ======= =========== ======
+
+Leakage is 0.5% of full-load power at TT, but 733 uW at SS, of which LVT cells
+give 436 uW and SLVT cells, 8.3% of the cells, 266 uW. Dynamic power is where
+the full-load target lies: the flops' clock pins and internal nodes draw 5.25
+mW of internal power, and the off-tree buffers draw mostly switching power of
+their wires. The recovery may therefore touch the flops, the logic and the
+buffers off the tree. The clock tree's buffers and inverters and the clock
+gates keep their cells, so that insertion delay (at most 350 ps) and port skew
+keep their figures. Spare cells keep theirs, so that the spare inventory of
+section 14.6 stands. Taps, fill and decaps have no Liberty view and carry no
+power in the analysis.
+
+16.2 Settings
+-------------
+
+``flow/eco3_recover.tcl`` sets these values at its top.
+
+===================== ========= ===============================================
+Setting               Value     Reason
+===================== ========= ===============================================
+setup floor, SS       15 ps     room for later ECOs; the flow's timer reads
+                                release 1.2's worst path 9 ps below sign-off,
+                                so the floor errs on the safe side
+hold floor, FF        5 ps      flat timing at the top reads hold 4 to 6 ps
+                                worse than the block alone
+flavour order         RVT, LVT  slowest first; SLVT cells fall back to LVT
+class order           flops,    flops carry most LVT leakage and internal
+                      SLVT, LVT power; SLVT cells leak most per cell
+resized drives        x3 and up x1 and x2 cells save little per net routed
+output slew           1.5 times the fanout's internal power grows with its
+                                input slew
+===================== ========= ===============================================
+
+A cell takes the slowest flavour at which the worst path through each of its
+pins keeps the setup floor at SS and the hold floor at FF, and at which the
+design's worst setup and hold slack keep them too, since a slower edge also
+reaches paths that merge with the cell's own at a later gate. Flops are judged
+by the same rule, so the launch, capture and hold slack of each flop decides
+its flavour: 11,152 of the 11,247 flops take RVT. Timing is read on release
+1.2's extracted wires, since a flavour swap changes no wire.
+
+A downsized cell keeps its origin and steps to the smallest drive of its family
+that is no wider and keeps both floors and the slew rule. Only cells whose nets
+lie on M1 to M4 qualify, so that M5 and above keep release 1.2's shapes.
+``flow/eco3_route.tcl`` takes up the wires of their nets and routes them again
+on M2 to M4 with every other net held, and the finish stage fills the gaps as
+the flow fills. On the new extraction, a swapped cell whose paths fell below a
+floor takes its old flavour back, and the stage fails if any changed cell or
+endpoint is left under 15 ps.
+
+16.3 Results
+------------
+
+The table gives the changes of run eco3.
+
+====================== ======= ===============================================
+Change                 Cells   Detail
+====================== ======= ===============================================
+flops, LVT to RVT      11,152  95 flops keep LVT; 7 went back after routing
+logic, LVT to RVT      3,056
+logic, SLVT to RVT     1,982
+logic, SLVT to LVT     640     1,333 SLVT cells stay
+downsized              655     583 buffers, 72 inverters; 1,677 cells left out
+                               with a net above M4
+====================== ======= ===============================================
+
+The power breakdown of each release's views gives the figures below. Full-load
+power at TT falls by 0.61 mW (3.1%), mostly in the flops (0.33 mW) and the
+logic (0.23 mW), and leakage at SS falls by 64%. The idle and quarter loads
+are 6.3% and 36.7% of the new full load.
+
+=================================== ============ ============ ============
+Figure                              Release 1.2  Release 1.3  Target
+=================================== ============ ============ ============
+standard cells, full load, TT       19.60 mW     18.99 mW     19.01 mW
+flops, full load, TT                6.08 mW      5.75 mW
+leakage at SS, all cells            733 uW       262 uW       440 uW
+leakage at SS, LVT / RVT / SLVT     436 / 31 /   113 / 82 /
+                                    266 uW       66 uW
+cells LVT / RVT / SLVT              20,264 /     6,696 /
+                                    23,176 /     39,366 /
+                                    3,955        1,333
+=================================== ============ ============ ============
+
+The endpoint slack histogram at SS, on the flow's extraction, is below. No
+endpoint lies within 15 ps of zero before or after.
+
+=============== ============ ============
+Setup slack     Release 1.2  Release 1.3
+=============== ============ ============
+under 0 ps      0            0
+0 to 15 ps      0            0
+15 to 30 ps     17           1,560
+30 to 50 ps     103          1,365
+50 to 100 ps    1,335        5,240
+100 to 200 ps   8,394        9,660
+200 ps and over 29,363       21,387
+=============== ============ ============
+
+16.4 Sign-off
+-------------
+
+Release 1.3 has a sign-off configuration of its own,
+``clarinet_srs_eco3.toml``, run in ``build/eco3``. It includes the limits file
+and block settings of the earlier releases, keeps release 1.2's crossing entry,
+and adds a ``[frozen]`` table against release 1.2's final DEF
+(``build/release1_2/6_final.def``) with cells added, removed and moved as goals
+of at most 0. Cells resized and nets rerouted are recorded. The fill cells
+that fill the downsized cells' gaps are not counted as added cells.
+
+============= =========================================================
+Item          Held against release 1.2
+============= =========================================================
+ports         the port list
+logic         the same logic, sizes and flavours aside
+clock_tree    the clock tree's cells, places and sinks
+placement     no cell moved or removed
+pins          the pin shapes
+pin_order     the edge and order of the pins
+outline       the die and the core
+layers        every wire, via and fill shape on M5, M6, M7, M8, M9 and
+              the vias V4, V5, V6, V7 and V8
+============= =========================================================
+
+``base_layers`` is left out, since a flavour swap changes the threshold
+implants and a downsized cell the base layers under it. The lock check does
+not apply in the tree, so ``make signoff`` runs the lock check of every
+configuration at the project's root. Sign-off's DRC samples 77 of the die's
+384 windows, and a flavour swap changes the implants in nearly all of them,
+so ``make eco3-drc-compare`` runs the flow's deck over the whole die of both
+releases and compares them rule by rule. That deck checks the implant layers
+only for overlap (rule ``VT.AUX.2``) and has no width or spacing rule for
+them.
+
+Run eco3 gives the figures below beside run eco2's.
+
+=================================== =============== =============== ==========
+Figure                              Release 1.2     Release 1.3     Limit
+=================================== =============== =============== ==========
+setup slack, func SS                +31.9 ps        +17.6 ps        0
+hold slack, func FF                 +9.4 ps         +14.4 ps        0
+port skew, ``clk``, FF              12.5 ps         12.5 ps         47.05 ps
+insertion delay, SS (own check)     320.1 ps        320.1 ps        350 ps
+static IR drop, VDD                 0.48%           0.48%           2%
+SLVT share (own check)              8.3%            2.8%            28%
+idle / quarter of full load         6.5% / 36.8%    6.3% / 36.7%    15% / 40%
+cells added, removed, moved         0, 0, 0         0, 0, 0         0 each
+cells resized                       0               17,366
+nets routed again                   29              952
+=================================== =============== =============== ==========

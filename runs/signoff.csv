@@ -47,3 +47,19 @@ clarinet_srs_eco2,setup_slack_ns,0.031885
 clarinet_srs_eco2,synth_cells,39102
 clarinet_srs_eco2,timed_endpoints,50894
 clarinet_srs_eco2,wire_length_um,310871
+clarinet_srs_eco3,bench_power_from_ns,56142
+clarinet_srs_eco3,bench_power_to_ns,71560
+clarinet_srs_eco3,bench_region_cycles,2048
+clarinet_srs_eco3,cell_area_um2,8355.42
+clarinet_srs_eco3,core_area_um2,33641.3
+clarinet_srs_eco3,die_area_um2,35278.9
+clarinet_srs_eco3,excepted_endpoints,3144
+clarinet_srs_eco3,exceptions,10
+clarinet_srs_eco3,hold_slack_ns,0.014386
+clarinet_srs_eco3,max_delays_ns,10.941
+clarinet_srs_eco3,period_ns,0.941
+clarinet_srs_eco3,power_mw,54.9715
+clarinet_srs_eco3,setup_slack_ns,0.017615
+clarinet_srs_eco3,synth_cells,39102
+clarinet_srs_eco3,timed_endpoints,50894
+clarinet_srs_eco3,wire_length_um,310805
