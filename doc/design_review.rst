@@ -240,14 +240,14 @@ the release 1.3 power recovery.
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
 | 1.3-2   | minor    | The pending row ``limits:cells`` gave      | Each pending row carries the figures of  | run eco3 (size check)    |
 |         |          | release 1.0's cell figures (38,774 logic   | the release that it stands for;          |                          |
-|         |          | and 46,678 placed) after releases 1.1 and | ``limits:cells`` gives releases 1.2 and  |                          |
+|         |          | and 46,678 placed) after releases 1.1 and  | ``limits:cells`` gives releases 1.2 and  |                          |
 |         |          | 1.2 had changed them.                      | 1.3 (39,092 logic, 47,395 placed).       |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
 | 1.3-3   | serious  | A swap or resize judged on the slack of    | Each change is also held to the design's | stage checks of          |
 |         |          | its own cell's pins misses paths that      | worst setup and hold slack, and after    | eco3_1_recover and       |
 |         |          | merge with its slower edge at a later      | routing the stage times the new          | eco3_2_route, run eco3;  |
-|         |          | gate. In a trial of the recovery, 41       | extraction, takes back the swaps whose   | fails with a floor of    |
-|         |          | changed cells and 5 endpoints fell under   | paths fell under a floor and fails if    | -30 ps                   |
+|         |          | gate. In a trial of the recovery, 41       | extraction, takes back the swaps whose   | seen to fail with a      |
+|         |          | changed cells and 5 endpoints fell under   | paths fell under a floor and fails if    | floor of -30 ps          |
 |         |          | the 15 ps floor that way.                  | any change or endpoint is still under it |                          |
 |         |          |                                            | (specification, section 16.2).           |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
@@ -255,11 +255,11 @@ the release 1.3 power recovery.
 |         |          | other hold and setup times, and smaller    | cells, flops take a flavour by their own | own clock check)         |
 |         |          | clock pins that move their leaves'         | launch, capture and hold slack, and a 5  |                          |
 |         |          | arrival, so a flavour swap can break hold  | ps hold floor holds at every change.     |                          |
-|         |          | at FF or move insertion and port skew.     | Hold at FF rose from 9.4 to 14.4 ps,     |                          |
+|         |          | at FF or move insertion and port skew.     | Hold at FF rose from 9.4 to 14.4 ps, and |                          |
 |         |          |                                            | insertion stays 320.1 ps.                |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
 | 1.3-5   | moderate | A flavour swap changes the threshold       | The flow's DRC deck runs over the whole  | not yet covered: the     |
 |         |          | implant layers in nearly every DRC window, | die on both releases' GDS and compares   | whole-die comparison has |
-|         |          | which sign-off's sampled windows cannot    | them rule by rule (``make                | not run on release 1.3   |
-|         |          | all show.                                  | eco3-drc-compare``).                     |                          |
+|         |          | which sign-off's sampled windows cannot    | them rule by rule (``make                | not finished on release  |
+|         |          | all show.                                  | eco3-drc-compare``).                     | 1.3                      |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+

@@ -3,9 +3,9 @@
 .. Whole run on the release 1.3 power recovery
 .. =============================================================================
 
-================================================
+=================================================
 eco3: whole run on the release 1.3 power recovery
-================================================
+=================================================
 
 Release 1.3 recovers standard-cell power on release 1.2's routed database
 (specification, section 16). In the working checkout, with the files that
@@ -88,24 +88,24 @@ under 0 ps      0            0
 The table compares the whole runs eco2 and eco3 and the own checks on each
 layout.
 
-=================================== =============== =============== ==========
-Figure                              Release 1.2     Release 1.3     Limit
-=================================== =============== =============== ==========
-setup slack, func SS                +31.9 ps        +17.6 ps        0
-hold slack, func FF                 +9.4 ps         +14.4 ps        0
-setup slack, shift SS               +4,700 ps       +4,694 ps       0
-port skew, ``clk``                  12.5 ps         12.5 ps         47.05 ps
-insertion delay, SS (own check)     320.1 ps        320.1 ps        350 ps
-clock slew                          29.9 ps         29.7 ps
-static IR drop, VDD                 0.48%           0.48%           2%
-sign-off power (own activity, TT)   55.33 mW        54.97 mW
-  of which standard cells           11.18 mW        10.82 mW
-SLVT share (own check)              8.3%            2.8%            28%
-flops behind clock gates            98.4%           98.4%           90%
-cell area                           8,371 um2       8,355 um2
-lines / branches covered            97.1% / 93.5%   97.1% / 93.5%   90% / 90%
-setup / hold, flow extraction       +23.0 / +9.6 ps +15.0 / +14.5 ps
-=================================== =============== =============== ==========
+==================================== ================ ================ ==========
+Figure                               Release 1.2      Release 1.3      Limit
+==================================== ================ ================ ==========
+setup slack, func SS                 +31.9 ps         +17.6 ps         0
+hold slack, func FF                  +9.4 ps          +14.4 ps         0
+setup slack, shift SS                +4,700 ps        +4,694 ps        0
+port skew, ``clk``                   12.5 ps          12.5 ps          47.05 ps
+insertion delay, SS (own check)      320.1 ps         320.1 ps         350 ps
+clock slew                           29.9 ps          29.7 ps
+static IR drop, VDD                  0.48%            0.48%            2%
+sign-off power, TT, own activity     55.33 mW         54.97 mW
+standard cells in sign-off power     11.18 mW         10.82 mW
+SLVT share (own check)               8.3%             2.8%             28%
+flops behind clock gates             98.4%            98.4%            90%
+cell area                            8,371 um2        8,355 um2
+lines / branches covered             97.1% / 93.5%    97.1% / 93.5%    90% / 90%
+setup / hold, flow extraction        +23.0 / +9.6 ps  +15.0 / +14.5 ps
+==================================== ================ ================ ==========
 
 4. Power
 ========
