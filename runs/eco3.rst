@@ -162,9 +162,10 @@ eco2).
 
 - Release 1.3 has not been built from a clean checkout, and ``make views``,
   the release run and the datasheet's tables have not run on it.
-- The whole-die DRC comparison of releases 1.2 and 1.3 was started and
-  stopped unfinished, at about a fifth of its 140 tile runs, when the session's
-  time ran out. On releases 1.1 and 1.2 it found 12 markers of M4.S.5 at new
+- The whole-die DRC comparison of releases 1.2 and 1.3 was started twice
+  and stopped unfinished both times, the second time after 39 of its 140
+  tile runs, all of them on release 1.2's tiles, when the session's time ran
+  out. No marker of release 1.3 has been compared. On releases 1.1 and 1.2 it found 12 markers of M4.S.5 at new
   places along release 1.2's rerouted nets, a rule that stock blocks break
   too and that sign-off does not judge. Sign-off's DRC passed on its 77
   windows.
