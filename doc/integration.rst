@@ -34,7 +34,7 @@ other figure names the run it comes from.
 
 .. begin generated table: origin
 
-The generated tables of this document come from the views of run release1_2, layout 6_final.def (sha256 ae7103df46d2782c) in build/flow of commit 3f530ef-dirty.
+The generated tables of this document come from the views of run eco3, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit 7e84442.
 
 .. end generated table
 
@@ -210,16 +210,16 @@ listed below.
 
 .. begin generated table: reference
 
-============ ====== ========= =========================== ==================================================================
+============ ====== ========= =========================== ===================================================
 Clock        Corner Mean (ps) Reference early / late (ps) Reference register
-============ ====== ========= =========================== ==================================================================
-``clk``      SS     242.0     221.2 / 262.8               ``u_ifft.u_stage2.g_array.u_delay.g_array.entry[8][32]$_DFFE_PP_``
-``clk``      TT     179.3     163.9 / 194.8               ``u_reorder.entry[48][31]$_DFFE_PP_``
-``clk``      FF     144.4     132.5 / 156.2               ``u_back_end.u_accum.g_slot[17].value[15]$_DFFE_PP_``
-``ring_clk`` SS     140.0     127.9 / 152.1               ``u_ring.hop_entry[20][3]$_DFFE_PP_``
-``ring_clk`` TT     103.3     95.2 / 111.4                ``u_ring.u_drop_shadow.value[1]$_DFFE_PP_``
-``ring_clk`` FF     82.6      75.8 / 89.4                 ``u_ring.map_entry[3][6]$_DFFE_PP_``
-============ ====== ========= =========================== ==================================================================
+============ ====== ========= =========================== ===================================================
+``clk``      SS     241.7     222.6 / 260.8               ``u_ingress.low_beat[45]$_DFFE_PP_``
+``clk``      TT     179.1     164.4 / 193.8               ``u_back_end.u_shift_sep.even_sum_q[18]$_DFFE_PP_``
+``clk``      FF     144.2     132.0 / 156.4               ``u_reorder.entry[35][2]$_DFFE_PP_``
+``ring_clk`` SS     139.8     128.6 / 151.1               ``u_ring.u_drop_shadow.value[2]$_DFFE_PP_``
+``ring_clk`` TT     103.2     94.6 / 111.7                ``u_ring.hop_entry[55][2]$_DFFE_PP_``
+``ring_clk`` FF     82.5      75.8 / 89.2                 ``u_ring.hop_entry[39][0]$_DFFE_PP_``
+============ ====== ========= =========================== ===================================================
 
 .. end generated table
 
@@ -249,16 +249,16 @@ scan path into its register.
 =================== ============ ======================= ============================== =============================
 Interface           Clock        Mode, reading           Least setup slack, ps (corner) Least hold slack, ps (corner)
 =================== ============ ======================= ============================== =============================
-ingress             ``clk``      ``func``, as read       +80.1 (SS)                     +49.9 (FF)
-egress              ``clk``      ``func``, as read       +104.4 (SS)                    +18.8 (FF)
-ring                ``ring_clk`` ``func``, as read       +4,700.3 (SS)                  +16.0 (FF)
-scan, chains 0 to 6 ``clk``      ``func``, as read       +252.4 (SS)                    +32.7 (FF)
-scan, chain 7       ``ring_clk`` ``func``, as read       +5,627.3 (SS)                  +21.6 (FF)
-ingress             ``clk``      ``shift``, scan_en free +8,968.1 (SS)                  +54.3 (FF)
-egress              ``clk``      ``shift``, scan_en free +8,992.3 (SS)                  +23.2 (FF)
-ring                ``ring_clk`` ``shift``, scan_en free +4,698.6 (SS)                  +18.0 (FF)
-scan, chains 0 to 6 ``clk``      ``shift``, scan_en free +5,516.7 (SS)                  +37.1 (FF)
-scan, chain 7       ``ring_clk`` ``shift``, scan_en free +5,629.0 (SS)                  +23.6 (FF)
+ingress             ``clk``      ``func``, as read       +64.3 (SS)                     +31.6 (FF)
+egress              ``clk``      ``func``, as read       +59.8 (SS)                     +25.7 (FF)
+ring                ``ring_clk`` ``func``, as read       +4,694.3 (SS)                  +19.2 (FF)
+scan, chains 0 to 6 ``clk``      ``func``, as read       +276.3 (SS)                    +18.4 (FF)
+scan, chain 7       ``ring_clk`` ``func``, as read       +5,589.6 (SS)                  +19.9 (FF)
+ingress             ``clk``      ``shift``, scan_en free +8,952.1 (SS)                  +36.3 (FF)
+egress              ``clk``      ``shift``, scan_en free +8,945.9 (SS)                  +30.4 (FF)
+ring                ``ring_clk`` ``shift``, scan_en free +4,691.8 (SS)                  +21.2 (FF)
+scan, chains 0 to 6 ``clk``      ``shift``, scan_en free +5,538.9 (SS)                  +23.1 (FF)
+scan, chain 7       ``ring_clk`` ``shift``, scan_en free +5,592.1 (SS)                  +21.8 (FF)
 =================== ============ ======================= ============================== =============================
 
 .. end generated table
@@ -280,9 +280,9 @@ model are given below, at the least clock slew and load of its tables.
 ====== ============= ======================= ====================== ============================= ================== ================== =================
 Corner Conditions    File                    clk period, least (ps) clk tree path, min / max (ps) Latest output (ps) Largest setup (ps) Largest hold (ps)
 ====== ============= ======================= ====================== ============================= ================== ================== =================
-SS     0.63 V, 100 C ``clarinet_srs_SS.lib`` 909.5                  160.1 / 290.0                 569.5              255.8              169.4
-TT     0.70 V, 25 C  ``clarinet_srs_TT.lib`` 650.5                  125.1 / 222.3                 420.9              153.2              129.2
-FF     0.77 V, 0 C   ``clarinet_srs_FF.lib`` 572.3                  104.4 / 183.4                 336.6              117.2              110.3
+SS     0.63 V, 100 C ``clarinet_srs_SS.lib`` 923.7                  160.0 / 289.8                 707.4              275.9              157.7
+TT     0.70 V, 25 C  ``clarinet_srs_TT.lib`` 706.9                  125.0 / 222.1                 501.1              184.3              125.1
+FF     0.77 V, 0 C   ``clarinet_srs_FF.lib`` 604.0                  104.4 / 183.3                 382.9              133.9              104.0
 ====== ============= ======================= ====================== ============================= ================== ================== =================
 
 .. end generated table
@@ -306,12 +306,12 @@ the largest late arrival, which the insertion cap counts.
 ============ ====== ============== ======================== ========= ======================== ===========
 Clock        Corner Port registers Min / mean / max (ps)    All sinks Min / mean / max (ps)    Latest (ps)
 ============ ====== ============== ======================== ========= ======================== ===========
-``clk``      SS     224            233.99 / 241.23 / 252.22 10,452    186.83 / 241.96 / 299.56 322.30
-``clk``      TT     224            172.74 / 178.59 / 190.76 10,452    142.20 / 179.31 / 222.16 238.37
-``clk``      FF     224            138.32 / 143.83 / 156.85 10,452    116.28 / 144.36 / 179.60 192.53
-``ring_clk`` SS     685            136.31 / 139.97 / 143.93 807       136.31 / 140.01 / 144.98 156.74
-``ring_clk`` TT     685            100.43 / 103.25 / 106.68 807       100.43 / 103.30 / 106.96 115.73
-``ring_clk`` FF     685            80.08 / 82.54 / 85.62    807       80.08 / 82.61 / 85.75    93.03
+``clk``      SS     224            233.71 / 240.95 / 251.81 10,452    186.72 / 241.65 / 299.29 322.14
+``clk``      TT     224            172.52 / 178.35 / 190.58 10,452    142.11 / 179.06 / 221.92 238.21
+``clk``      FF     224            138.14 / 143.62 / 156.69 10,452    116.24 / 144.15 / 179.39 192.35
+``ring_clk`` SS     685            136.22 / 139.79 / 143.89 807       136.22 / 139.83 / 144.95 156.56
+``ring_clk`` TT     685            100.24 / 103.10 / 106.65 807       100.24 / 103.16 / 106.94 115.59
+``ring_clk`` FF     685            79.92 / 82.41 / 85.59    807       79.92 / 82.49 / 85.74    92.89
 ============ ====== ============== ======================== ========= ======================== ===========
 
 .. end generated table
@@ -439,9 +439,9 @@ their Liberty power alone. The power of the three loads is given below.
 ================ ========== ========== ========== ==================== ===== =====================================
 Load             Cells (mW) SRAMs (mW) Total (mW) Cells, share of full Limit Activity
 ================ ========== ========== ========== ==================== ===== =====================================
-idle             1.28       12.59      13.88      6.6%                 15%   ``+test=idle``, 1243 to 16660 ns
-one comb of four 7.22       18.51      25.72      36.8%                40%   ``+test=quarter``, 7123 to 22541 ns
-full load        19.60      28.75      48.36      100%                       ``+test=workload``, 56142 to 71560 ns
+idle             1.20       12.59      13.80      6.3%                 15%   ``+test=idle``, 1243 to 16660 ns
+one comb of four 6.98       18.51      25.48      36.7%                40%   ``+test=quarter``, 7123 to 22541 ns
+full load        18.99      28.75      47.75      100%                       ``+test=workload``, 56142 to 71560 ns
 ================ ========== ========== ========== ==================== ===== =====================================
 
 .. end generated table

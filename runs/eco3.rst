@@ -160,8 +160,10 @@ eco2).
 6. Not checked
 ==============
 
-- Release 1.3 has not been built from a clean checkout, and ``make views``,
-  the release run and the datasheet's tables have not run on it.
+- Release 1.3 has not been built from a clean checkout with an empty build,
+  and the release run has not run on it. ``make views`` ran from the clean
+  commit 7e84442 on this run's build (1,613 s): its views name that commit,
+  give the same power figures, and the datasheet's tables come from them.
 - The whole-die DRC comparison of releases 1.2 and 1.3 was started twice
   and stopped unfinished both times, the second time after 39 of its 140
   tile runs, all of them on release 1.2's tiles, when the session's time ran
