@@ -423,12 +423,24 @@ eco3-checks: eco3
 	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= -k checks eco3-equiv-bad
 
 # A flavour swap changes the threshold implants in nearly every window, which
-# sign-off's sampled DRC cannot all show: the flow's deck runs over the whole
-# die of both releases and compares them rule by rule (about half an hour).
-.PHONY: eco3-drc-compare
+# sign-off's sampled DRC cannot all show. Seeded sign-off DRC runs, as for
+# release 1.2, and the flow's deck over the whole die of both releases,
+# compared rule by rule (140 tile runs: about 65 minutes at 8 jobs, over
+# two hours at 4).
+ECO3_DRC_SEEDS := 39 84
+DRC_COMPARE_JOBS ?= 4
+
+.PHONY: eco3-drc eco3-drc-compare
+eco3-drc: eco3
+	for seed in $(ECO3_DRC_SEEDS); do \
+	  (cd $(ECO3_TREE) && signoff run $(ECO3_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff_drc_$$seed) || exit 1; \
+	done
+	$(MAKE) eco3-drc-compare
+
 eco3-drc-compare: eco3
 	python3 scripts/drc_compare.py --start $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds \
-	  --final $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --work build/drc_compare_eco3 --jobs 4
+	  --final $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --work build/drc_compare_eco3 \
+	  --jobs $(DRC_COMPARE_JOBS)
 
 # Standard-cell power of releases 1.2 and 1.3 by one method, from each
 # release's views

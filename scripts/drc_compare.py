@@ -278,6 +278,16 @@ def marker_key(item, report):
     return tuple(key)
 
 
+# new markers listed for each rule that got worse
+LISTED = 40
+
+
+def marker_centre(key):
+    points = [point for _, shape in key for point in shape]
+    return ((min(x for x, _ in points) + max(x for x, _ in points)) / 200000,
+            (min(y for _, y in points) + max(y for _, y in points)) / 200000)
+
+
 def read_report(report, core):
     """Rules of a report and the places of their markers inside the core."""
     root = ElementTree.parse(report).getroot()
@@ -298,9 +308,7 @@ def read_report(report, core):
                                % (report, rule, item.findtext("cell"), top))
         key = marker_key(item, report)
         if core:
-            points = [point for _, shape in key for point in shape]
-            x = (min(x for x, _ in points) + max(x for x, _ in points)) / 200000
-            y = (min(y for _, y in points) + max(y for _, y in points)) / 200000
+            x, y = marker_centre(key)
             if not (core[0] <= x < core[2] and core[1] <= y < core[3]):
                 continue
         markers[rule][key] += 1
@@ -474,8 +482,14 @@ def main():
         say("  No rule of the deck checks the width, spacing or enclosure of an implant layer.")
     say()
 
-    # verdict
+    # verdict, with the places of the new markers
     worse = [row for row in rows if row[3] > row[2] or row[4]]
+    for name, _, _, _, new, rule in sorted(worse):
+        places = sorted(marker_centre(key) for key in (final[rule] - start[rule]))
+        say("New markers of %s (%d, the first %d by place, um)" % (name, new, min(new, LISTED)))
+        for x, y in places[:LISTED]:
+            say("  %10.3f %10.3f" % (x, y))
+        say()
     if worse:
         return finish(1, "drc-compare: FAIL worse in the final release: %s" % ", ".join(
             "%s (%d to %d markers, %d at new places)" % (row[0], row[2], row[3], row[4]) for row in sorted(worse)))
