@@ -192,6 +192,16 @@ eco1-checks: eco1
 # on it in both releases.
 ECO_DRC_WINDOWS := 21,5
 
+# Which windows sign-off's DRC draws for further seeds, in search of one that
+# draws window 21,5; the runs are stopped once their windows are written.
+ECO1_DRAW_SEEDS ?= 201-240
+
+.PHONY: eco1-window-draws
+eco1-window-draws: eco1
+	python3 scripts/drc_window_draws.py --tree $(ECO_TREE) --config $(ECO_CONFIG) \
+	  --def $(ECO_TREE)/$(FLOW_RESULTS)/6_final.def --window $(ECO_DRC_WINDOWS) \
+	  --seeds $(ECO1_DRAW_SEEDS) --work build/eco1_window_draws
+
 .PHONY: eco1-window-drc
 eco1-window-drc: eco1
 	python3 scripts/eco_window_drc.py --def $(FLOW_RESULTS)/6_final.def \
