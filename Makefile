@@ -436,16 +436,17 @@ eco3-checks: eco3
 # sign-off's sampled DRC cannot all show. Seeded sign-off DRC runs, as for
 # release 1.2, and the flow's deck over the whole die of both releases,
 # compared rule by rule (140 tile runs: about 65 minutes at 8 jobs, over
-# two hours at 4).
+# two hours at 4). make -j 2 eco3-drc runs the two side by side.
 ECO3_DRC_SEEDS := 39 84
 DRC_COMPARE_JOBS ?= 4
 
-.PHONY: eco3-drc eco3-drc-compare
-eco3-drc: eco3
+.PHONY: eco3-drc eco3-drc-seeds eco3-drc-compare
+eco3-drc: eco3-drc-seeds eco3-drc-compare
+
+eco3-drc-seeds: eco3
 	for seed in $(ECO3_DRC_SEEDS); do \
 	  (cd $(ECO3_TREE) && signoff run $(ECO3_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff_drc_$$seed) || exit 1; \
 	done
-	$(MAKE) eco3-drc-compare
 
 eco3-drc-compare: eco3
 	python3 scripts/drc_compare.py --start $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds \
