@@ -233,8 +233,8 @@ the release 1.3 power recovery.
 +=========+==========+============================================+==========================================+==========================+
 | 1.3-1   | moderate | The hand-off views of release 1.2 name     | ``make signoff`` leaves the run's record | ``make views`` (its      |
 |         |          | commit 3f530ef-dirty, since ``make         | in ``build/signoff.csv``, ``make views`` | checkout check); run     |
-|         |          | signoff`` had written the run's rows into  | fails on a checkout with changes or no   | release1_3 not yet run   |
-|         |          | ``runs/signoff.csv`` before ``make views`` | commit, and ``make record`` copies the   |                          |
+|         |          | signoff`` had written the run's rows into  | fails on a checkout with changes or no   | release1_3 (views name   |
+|         |          | ``runs/signoff.csv`` before ``make views`` | commit, and ``make record`` copies the   | commit f556dee)          |
 |         |          | ran, so an integrator cannot trace them to | record into ``runs/`` after the views.   |                          |
 |         |          | a commit.                                  |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+

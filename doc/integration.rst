@@ -34,7 +34,7 @@ other figure names the run it comes from.
 
 .. begin generated table: origin
 
-The generated tables of this document come from the views of run eco3, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit 7e84442.
+The generated tables of this document come from the views of run release1_3, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit f556dee.
 
 .. end generated table
 

@@ -1724,12 +1724,14 @@ implants and a downsized cell the base layers under it. The lock check does
 not apply in the tree, so ``make signoff`` runs the lock check of every
 configuration at the project's root. Sign-off's DRC samples 77 of the die's
 384 windows, and a flavour swap changes the implants in nearly all of them,
-so ``make eco3-drc-compare`` runs the flow's deck over the whole die of both
-releases and compares them rule by rule. That deck checks the implant layers
+so ``make eco3-drc`` runs seeded sign-off DRC as for release 1.2 and, through
+``make eco3-drc-compare``, the flow's deck over the whole die of both releases,
+compared rule by rule. That deck checks the implant layers
 only for overlap (rule ``VT.AUX.2``) and has no width or spacing rule for
 them.
 
-Run eco3 gives the figures below beside run eco2's.
+Run eco3 gives the figures below beside run eco2's; run release1_3, from a
+clean checkout of commit f556dee, gives the same layout and figures.
 
 =================================== =============== =============== ==========
 Figure                              Release 1.2     Release 1.3     Limit

@@ -25,3 +25,5 @@ eco2,2026-12-24,b7ac882,sign-off,31.9,0,9.4,,0,8371,"whole run on the release 1.
 release1_2,2026-12-24,3f530ef,sign-off,31.9,0,9.4,,0,8371,"release 1.2 from a clean checkout: make signoff OPEN on mutants only, lock PASS at the root, every own check passing (2,589 s), make views (946 s), --release FAIL on mutants alone with record 18 of 18 (1,484 s), make eco2-drc covers all 13 touched windows; layouts equal to release1, release1_1 and eco2"
 eco3,2026-12-24,ae36c64,sign-off,17.6,0,14.4,,0,8355,"whole run on the release 1.3 power recovery in the working tree: 27 passed, mutants 25 of 30 with the survivors of 1.0 to 1.2 (FAIL until the new configuration's pending row); 16,830 cells swapped and 655 downsized, frozen with logic, clock tree and placement held and M5 to M9, V4 to V8 unchanged: 0 cells added, removed or moved, 17,366 resized, 952 nets rerouted; full load 18.99 mW at TT against 19.60"
 ci13,2026-12-24,ba4a2e3,continuous integration,,,,,,,"clean clone with an empty HOME: 12 steps passed, 0 failed, 1,236 s of steps, 20.6 minutes in all, release 1.3 built with its frozen, equivalence and crossing checks"
+release1_3,2026-12-24,f556dee,sign-off,17.6,0,14.4,,0,8355,"release 1.3 from a clean checkout: make signoff OPEN on mutants only, lock PASS at the root for all four configurations, every own check passing (2,738 s), make views naming the clean commit (1,296 s), record equal to the committed one, --release FAIL on mutants alone with record 18 of 18 (2,152 s); layout equal to eco3 (DEF b8c35513f148cb29)"
+mutants15,2026-12-24,90c4cda,sign-off,,,,,,,"mutants check alone tried again on release 1.0 (1.6d unchanged, -j 4): 25 of 30 with the same survivors, 494 s"
