@@ -198,6 +198,8 @@ ECO1_DRAW_SEEDS ?= 201-240
 
 .PHONY: eco1-window-draws
 eco1-window-draws: eco1
+	python3 scripts/eco_windows.py --start $(FLOW_RESULTS)/6_final.def --final $(ECO_TREE)/$(FLOW_RESULTS)/6_final.def \
+	  --runs $(ECO_TREE)/build/signoff/$(ECO_NAME) --selftest build/eco_windows_selftest
 	python3 scripts/drc_window_draws.py --tree $(ECO_TREE) --config $(ECO_CONFIG) \
 	  --def $(ECO_TREE)/$(FLOW_RESULTS)/6_final.def --window $(ECO_DRC_WINDOWS) \
 	  --seeds $(ECO1_DRAW_SEEDS) --work build/eco1_window_draws

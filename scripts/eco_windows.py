@@ -93,32 +93,81 @@ def touched_windows(start, final):
     return grid, cells, nets
 
 
-def checked_windows(run, grid):
-    """Windows that one sign-off DRC run checked. Each window's GDS holds the
-    cells that touch it whole, but wires and vias clipped to the window and a
-    margin, so the window is the middle of the layers no larger than that."""
+# Layers of wires and vias above M1. Sign-off writes each window's file with
+# every shape that touches the window and a margin, whole, and the nearest tap
+# cell, which draws nothing above M1.
+WIRE_LAYERS = (20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90)
+MARGIN_UM = 0.6
+
+
+def window_of(path, grid):
+    """The one window whose box with the margin touches every wire and via of
+    a window file."""
     import klayout.db as kdb
 
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    lefts, rights, bottoms, tops = [], [], [], []
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        if info.layer not in WIRE_LAYERS or info.datatype != 0:
+            continue
+        shapes = top.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            box = shapes.shape().dbbox().transformed(shapes.dtrans())
+            lefts.append(box.left)
+            rights.append(box.right)
+            bottoms.append(box.bottom)
+            tops.append(box.top)
+            shapes.next()
+    if not lefts:
+        raise ValueError("%s holds no wire or via" % path)
+    # a window touches every shape if its box with the margin reaches the
+    # rightmost left edge and the leftmost right edge, and so in y
+    tolerance = 0.001
+    fits = [(column, row) for column in range(grid.columns) for row in range(grid.rows)
+            if column * grid.width - MARGIN_UM <= min(rights) + tolerance
+            and (column + 1) * grid.width + MARGIN_UM >= max(lefts) - tolerance
+            and row * grid.height - MARGIN_UM <= min(tops) + tolerance
+            and (row + 1) * grid.height + MARGIN_UM >= max(bottoms) - tolerance]
+    if len(fits) != 1:
+        raise ValueError("%s: %d windows touch all of its %d wires and vias" % (path, len(fits), len(lefts)))
+    return fits[0]
+
+
+def checked_windows(run, grid):
+    """Windows that one sign-off DRC run checked."""
     paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
     if not paths:
         raise ValueError("%s holds no DRC window" % run)
-    limit = max(grid.width, grid.height) + 2.0
-    found = set()
-    for path in paths:
-        layout = kdb.Layout()
-        layout.read(path)
-        top = layout.top_cell()
-        clipped = kdb.DBox()
-        for layer in layout.layer_indexes():
-            box = top.dbbox_per_layer(layer)
-            if not box.empty() and box.width() <= limit and box.height() <= limit:
-                clipped += box
-        if clipped.empty():
-            raise ValueError("%s has no clipped layer" % path)
-        found.add(grid.window(clipped.center().x, clipped.center().y))
+    found = set(window_of(path, grid) for path in paths)
     if len(found) != len(paths):
         raise ValueError("%s: %d window files give %d windows" % (run, len(paths), len(found)))
     return found
+
+
+def selftest(run, grid, work):
+    """A window file with one more M5 shape far from its window must fail."""
+    import klayout.db as kdb
+
+    path = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))[0]
+    column, row = window_of(path, grid)
+    layout = kdb.Layout()
+    layout.read(path)
+    far_x = (column + 5 if column + 5 < grid.columns else column - 5) * grid.width
+    layout.top_cell().shapes(layout.layer(50, 0)).insert(
+        kdb.DBox(far_x, row * grid.height, far_x + 0.5, row * grid.height + 0.024))
+    os.makedirs(work, exist_ok=True)
+    bad = os.path.join(work, "window_far_shape.gds")
+    layout.write(bad)
+    try:
+        window_of(bad, grid)
+    except ValueError as error:
+        print("eco-windows: selftest PASS a window file with an M5 shape 5 windows away fails: %s" % error)
+        return 0
+    print("eco-windows: selftest FAIL a window file with an M5 shape 5 windows away was read as a window")
+    return 1
 
 
 def main():
@@ -126,7 +175,11 @@ def main():
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--runs", nargs="*", default=[], help="sign-off output folders of DRC runs")
+    parser.add_argument("--selftest", help="work folder: check that a bad window file of the first run fails")
     args = parser.parse_args()
+    if args.selftest:
+        units, die, _, _ = read_def(args.final)
+        return selftest(args.runs[0], Grid(units, die), args.selftest)
 
     grid, cells, nets = touched_windows(args.start, args.final)
     touched = set(cells) | set(nets)
