@@ -188,9 +188,28 @@ eco1-checks: eco1
 
 # Sign-off's DRC draws its windows towards the densest. Of the windows that
 # the ECO touched, this one, in the channel beside history SRAM 2's pins, was
-# drawn by none of seeds 1 to 133 (run record eco1_drc); the flow's deck runs
-# on it in both releases.
+# drawn by none of seeds 1 to 200, and seed 235 draws it (run record eco1_drc);
+# the flow's deck runs on it in both releases.
 ECO_DRC_WINDOWS := 21,5
+
+# Sign-off DRC of release 1.1 with the seeds that cover the windows that the
+# ECO touched (run record eco1_drc; seed 235 draws window 21,5), and the check
+# that they are covered. make eco1-drc-seeds ECO1_DRC_RUN="235" runs one seed.
+ECO1_DRC_SEEDS := 1 6 10 13 20 21 22 23 28 31 32 34 35 39 41 42 46 51 58 63 68 72 84 104 107 235
+ECO1_DRC_RUN   ?= $(ECO1_DRC_SEEDS)
+
+.PHONY: eco1-drc eco1-drc-seeds eco1-drc-windows
+eco1-drc: eco1-drc-seeds
+	$(MAKE) eco1-drc-windows
+
+eco1-drc-seeds: eco1
+	for seed in $(ECO1_DRC_RUN); do \
+	  (cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff_drc_$$seed) || exit 1; \
+	done
+
+eco1-drc-windows:
+	python3 scripts/eco_windows.py --start $(FLOW_RESULTS)/6_final.def --final $(ECO_TREE)/$(FLOW_RESULTS)/6_final.def \
+	  --runs $(foreach seed,$(ECO1_DRC_SEEDS),$(ECO_TREE)/build/signoff_drc_$(seed)) $(ECO_TREE)/build/signoff/$(ECO_NAME)
 
 # Which windows sign-off's DRC draws for further seeds, in search of one that
 # draws window 21,5; the runs are stopped once their windows are written.
@@ -449,6 +468,17 @@ eco3-drc-seeds: eco3
 	for seed in $(ECO3_DRC_SEEDS); do \
 	  (cd $(ECO3_TREE) && signoff run $(ECO3_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff_drc_$$seed) || exit 1; \
 	done
+
+# The comparison seen to fail: release 1.2 against a copy with three shapes
+# that break the deck (over two hours at 4 jobs)
+.PHONY: eco3-drc-compare-bad
+eco3-drc-compare-bad: eco3
+	mkdir -p build/drc_compare_bad
+	$(PYTHON_EXE) scripts/drc_inject.py $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds build/drc_compare_bad/6_final_injected.gds
+	if python3 scripts/drc_compare.py --start $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds \
+	  --final build/drc_compare_bad/6_final_injected.gds --top $(TOP) --work build/drc_compare_bad/run \
+	  --jobs $(DRC_COMPARE_JOBS); then echo "drc-compare-bad: FAIL the comparison passed a GDS with injected shapes"; exit 1; \
+	else echo "drc-compare-bad: PASS the comparison fails on a GDS with injected shapes"; fi
 
 eco3-drc-compare: eco3
 	python3 scripts/drc_compare.py --start $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds \

@@ -258,8 +258,12 @@ the release 1.3 power recovery.
 |         |          | at FF or move insertion and port skew.     | Hold at FF rose from 9.4 to 14.4 ps, and |                          |
 |         |          |                                            | insertion stays 320.1 ps.                |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 1.3-5   | moderate | A flavour swap changes the threshold       | The flow's DRC deck runs over the whole  | not yet covered: the     |
-|         |          | implant layers in nearly every DRC window, | die on both releases' GDS and compares   | whole-die comparison has |
-|         |          | which sign-off's sampled windows cannot    | them rule by rule (``make                | not finished on release  |
-|         |          | all show.                                  | eco3-drc-compare``).                     | 1.3                      |
+| 1.3-5   | moderate | A flavour swap changes the threshold       | Seeded sign-off DRC as before, and the   | run eco3_drc: seeds 39   |
+|         |          | implant layers in nearly every DRC window, | flow's DRC deck over the whole die of    | and 84 pass; no implant  |
+|         |          | which sign-off's sampled windows cannot    | both releases' GDS, compared rule by     | marker; the comparison   |
+|         |          | all show.                                  | rule and by place (``make eco3-drc``).   | fails on 30 new markers  |
+|         |          |                                            | The deck checks the implants only for    | of two stock M4 classes, |
+|         |          |                                            | overlap.                                 | a layer that only the    |
+|         |          |                                            |                                          | rerouted nets change     |
+|         |          |                                            |                                          | (open)                   |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+

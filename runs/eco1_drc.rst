@@ -93,3 +93,48 @@ window files were written, about 100 s in; ``scripts/eco_windows.py``'s
 window reader then read each draw. None of the 67 drew window 21,5, so the row
 stays, with the stand-in above. These screening runs checked nothing and count
 for nothing else.
+
+5. Second retry and the window reader
+=====================================
+
+The row was tried again after sign-off's closing notes were corrected once
+more, with the same sign-off version (1.6d). ``scripts/drc_window_draws.py``
+(``make eco1-window-draws``, commit ded1e49) started seeds 201 to 240 on the
+release 1.1 layout in ``build/eco1``, in two series of 20 side by side on 2
+threads each, stopped each run once its 77 window files were written, and read
+each draw. Seed 235 drew window 21,5; none of the other 39 did.
+
+An earlier start of the same search stopped at seed 232 with "77 window files
+give 76 windows". The reader of ``eco_windows.py`` took every layer no larger
+than a window as clipped to it, but sign-off writes each shape that touches a
+window and its 0.6 um margin whole, and at the die's edges and beside the
+SRAMs small cell layers further out moved the box to a neighbour. The reader
+now takes the one window whose box with the margin touches every wire and via
+of the file, and fails if none or several do; a window file with one more M5
+shape five windows away fails it (``eco_windows.py --selftest``, run by ``make
+eco1-window-draws``). Read again with it, 9 of the 26 runs above had named 1
+to 3 windows wrongly, each a neighbour of the right one, but the closing lines
+of section 2 stay the same: 153 of the 154 touched windows were checked and
+window 21,5 was not. The draws of seeds 134 to 200 in section 4 were read
+with the earlier reader, and their files are gone; the four runs in release
+1.2's tree (``build/eco2``) read the same with both readers.
+
+Seed 235 then ran in full (``make eco1-drc-seeds ECO1_DRC_RUN=235``, 1,143 s
+on 3 threads) and passed, with no marker beyond the rules that stock blocks
+break::
+
+  PASS  drc          3 of 3 items passed, 1028 s
+          note: 81336 markers lie in 15 rules that stock blocks break too, and are not judged
+
+With seed 235 among the runs, the check of section 2 passes, read with the new
+reader (``make eco1-drc-windows``, 1,236 s)::
+
+  eco-windows: 60 of 384 windows (9.585 x 9.585 um) hold new cells, 154 rerouted nets, 154 either
+  eco-windows: build/eco1/build/signoff_drc_235 checked 77 windows, 54 of them touched
+  eco-windows: build/eco1/build/signoff/clarinet_srs_eco1 checked 77 windows, 47 of them touched
+  eco-windows: PASS all 154 touched windows checked
+
+Every window that release 1.1 touched has now passed sign-off's DRC, and the
+pending row ``eco-windows`` is taken off the list. ``make eco1-drc`` runs all
+26 seeds of this record and the check; it has not run as one command, since
+25 of its seeds ran before it was written (section 2).
