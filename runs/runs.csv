@@ -29,3 +29,4 @@ release1_3,2026-12-24,f556dee,sign-off,17.6,0,14.4,,0,8355,"release 1.3 from a c
 mutants15,2026-12-24,90c4cda,sign-off,,,,,,,"mutants check alone tried again on release 1.0 (1.6d unchanged, -j 4): 25 of 30 with the same survivors, 494 s"
 eco3_drc,2026-12-24,6cc225b,sign-off,,,,,0,8355,"DRC of release 1.3: sign-off DRC with seeds 39 and 84 passes; the flow's deck over the whole die of releases 1.2 and 1.3 finds no implant marker and fails on 28 new M4.S.5 and 2 new M4.S.3 markers (stock classes, M4 changed only on rerouted nets), 307,931 markers before and 307,919 after"
 eco1_drc2,2026-12-24,ded1e49,sign-off,,,,,0,8371,"second retry of the eco-windows row: draws of seeds 201 to 240 read with a window reader that no longer names a neighbour at the die's edges; seed 235 draws window 21,5 and passes sign-off DRC, so all 154 windows that release 1.1 touched are checked and the row is closed"
+ci15,2026-12-25,4511d9b,continuous integration,,,,,,,"clean clone with an empty HOME and an empty build folder, no other run on the machine: 12 steps passed, 0 failed, 1,315 s (21.9 minutes)"
