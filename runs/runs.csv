@@ -30,3 +30,4 @@ mutants15,2026-12-24,90c4cda,sign-off,,,,,,,"mutants check alone tried again on 
 eco3_drc,2026-12-24,6cc225b,sign-off,,,,,0,8355,"DRC of release 1.3: sign-off DRC with seeds 39 and 84 passes; the flow's deck over the whole die of releases 1.2 and 1.3 finds no implant marker and fails on 28 new M4.S.5 and 2 new M4.S.3 markers (stock classes, M4 changed only on rerouted nets), 307,931 markers before and 307,919 after"
 eco1_drc2,2026-12-24,ded1e49,sign-off,,,,,0,8371,"second retry of the eco-windows row: draws of seeds 201 to 240 read with a window reader that no longer names a neighbour at the die's edges; seed 235 draws window 21,5 and passes sign-off DRC, so all 154 windows that release 1.1 touched are checked and the row is closed"
 ci15,2026-12-25,4511d9b,continuous integration,,,,,,,"clean clone with an empty HOME and an empty build folder, no other run on the machine: 12 steps passed, 0 failed, 1,315 s (21.9 minutes)"
+mutants16,2026-12-25,fd9ac8e,sign-off,,,,,,,"mutants check alone tried again on releases 1.1 and 1.2 in their trees (1.6d unchanged, -j 4 each, side by side): 25 of 30 in both with survivors 2, 4, 9, 25 and 26, 441 s each"
