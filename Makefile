@@ -255,7 +255,7 @@ eco1-equiv-run:
 	$(run_eco1_equivalence)
 
 eco1-place: eco1-equiv
-	$(call run_stage,eco1_2_place,eco1_place,$(FLOW_RESULTS)/eco1_1_netlist.odb $(FUNC_SDC))
+	$(call run_stage,eco1_2_place,eco1_place,$(FLOW_RESULTS)/eco1_1_netlist.odb $(FUNC_SDC) $(FLOW_DIR)/spares.tcl)
 
 eco1-route: eco1-place
 	$(call run_stage,eco1_3_route,eco1_route,$(FLOW_RESULTS)/eco1_2_place.odb $(FUNC_SDC))
@@ -394,7 +394,7 @@ ECO3_CONFIG      := signoff/clarinet_srs_eco3.toml
 ECO3_NAME        := clarinet_srs_eco3
 RELEASE1_2_DEF   := ae7103df46d2782cf6307b4f00f3a7cff3ebf585d461dea001b286595260c280
 ECO3_TREE_STAMP  := build/eco3_tree.done.$(ECO_TREE_KEY)
-LOCK_CONFIGS     := $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG) $(ECO3_CONFIG)
+LOCK_CONFIGS      = $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG) $(ECO3_CONFIG) $(GRADE_CONFIG)
 
 .PHONY: release1_2-check eco3-tree eco3 eco3-checks eco3-lock
 
@@ -425,17 +425,22 @@ $(ECO3_TREE_STAMP):
 eco3: release1_2-check eco3-tree
 	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= eco3-final eco3-picture
 
-# Release 1.3 from a clean checkout: releases 1.0 to 1.2 rebuilt and checked,
-# the recovery, the whole sign-off run in the tree with its record copied
-# back, the lock check of every configuration at the root, where the locked
-# files are found, and the own checks.
-signoff: eco3
+# Both products from a clean checkout: releases 1.0 to 1.2 rebuilt and
+# checked, release 1.3's recovery and the 1.2 GHz grade, the whole sign-off
+# run of each in its tree with the records copied back, the lock check of
+# every configuration at the root, where the locked files are found, and the
+# own checks of both.
+signoff: eco3 grade
 	cd $(ECO3_TREE) && signoff run $(ECO3_CONFIG) -j 8 --record --out build/signoff/$(ECO3_NAME)
 	grep -h '^$(ECO3_NAME),' $(ECO3_TREE)/runs/signoff.csv > build/eco3_record.csv
-	{ grep -v '^$(ECO3_NAME),' runs/signoff.csv; cat build/eco3_record.csv; } > build/signoff.csv.new
+	cd $(GRADE_TREE) && signoff run $(GRADE_CONFIG) -j 8 --record --out build/signoff/$(GRADE_NAME)
+	grep -h '^$(GRADE_NAME),' $(GRADE_TREE)/runs/signoff.csv > build/grade_record.csv
+	{ grep -v -e '^$(ECO3_NAME),' -e '^$(GRADE_NAME),' runs/signoff.csv; \
+	  cat build/eco3_record.csv build/grade_record.csv; } > build/signoff.csv.new
 	mv build/signoff.csv.new build/signoff.csv
 	$(MAKE) eco3-lock
 	$(MAKE) eco3-checks
+	$(MAKE) grade-checks
 
 # The record is left in build/signoff.csv, so that the views that follow are
 # built from an unchanged checkout. make record copies it into runs/.
@@ -484,6 +489,46 @@ eco3-drc-compare: eco3
 	python3 scripts/drc_compare.py --start $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds \
 	  --final $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --work build/drc_compare_eco3 \
 	  --jobs $(DRC_COMPARE_JOBS)
+
+# Nets at the new M4 markers of release 1.3. The trace reads the outputs of
+# eco3-drc-compare as they stand and does not run it again, so it has no
+# prerequisite (about one minute).
+DRC_TRACE_LAYOUTS := \
+  --start-def $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.def \
+  --final-def $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def \
+  --rerouted  $(ECO3_TREE)/$(FLOW_RESULTS)/eco3_changed_nets.txt
+
+.PHONY: eco3-drc-trace eco3-drc-trace-bad
+eco3-drc-trace:
+	python3 scripts/drc_trace.py --compare build/drc_compare_eco3 $(DRC_TRACE_LAYOUTS) \
+	  --start-gds $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds --final-gds $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.gds \
+	  --top $(TOP) --out build/drc_trace
+
+# The trace seen to fail twice: one listed M4.S.5 marker moved to the die's
+# corner, where no wire lies, in the list and in the tile reports that hold
+# it, and release 1.2's GDS given as the final one's
+eco3-drc-trace-bad:
+	rm -rf build/drc_trace/bad build/drc_trace/bad_gds
+	mkdir -p build/drc_trace/bad/compare
+	sed 's/^ *14\.501 *90\.072$$/       1.201      1.500/' build/drc_compare_eco3/drc_compare.rpt \
+	  > build/drc_trace/bad/compare/drc_compare.rpt
+	for report in build/drc_compare_eco3/*.lyrdb; do \
+	  if grep -q '(14.5,90.072;14.501,90.072)' $$report; then \
+	    sed 's/(14.5,90.072;14.501,90.072)/(1.2,1.5;1.202,1.5)/' $$report > build/drc_trace/bad/compare/$$(basename $$report); \
+	  else ln -s $(BUILD_REAL)/drc_compare_eco3/$$(basename $$report) build/drc_trace/bad/compare/; fi; \
+	done
+	grep -q '^ *1\.201 *1\.500$$' build/drc_trace/bad/compare/drc_compare.rpt
+	if python3 scripts/drc_trace.py --compare build/drc_trace/bad/compare $(DRC_TRACE_LAYOUTS) \
+	  --out build/drc_trace/bad; then echo "drc-trace-bad: FAIL the trace passed a marker where no wire lies"; exit 1; \
+	elif grep -q "^drc-trace: FAIL no wire or via of the final release touches place 1 " build/drc_trace/bad/drc_trace.rpt; then \
+	  echo "drc-trace-bad: PASS the trace fails on a marker where no wire lies"; \
+	else echo "drc-trace-bad: FAIL the trace failed for another reason"; exit 1; fi
+	if python3 scripts/drc_trace.py --compare build/drc_compare_eco3 $(DRC_TRACE_LAYOUTS) \
+	  --final-gds $(ECO2_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --out build/drc_trace/bad_gds; then \
+	  echo "drc-trace-bad: FAIL the trace passed release 1.2's GDS as release 1.3's"; exit 1; \
+	elif grep -q "^drc-trace: FAIL the final GDS differs from the DEF on M4 " build/drc_trace/bad_gds/drc_trace.rpt; then \
+	  echo "drc-trace-bad: PASS the trace fails on release 1.2's GDS given as release 1.3's"; \
+	else echo "drc-trace-bad: FAIL the trace failed for another reason"; exit 1; fi
 
 # Standard-cell power of releases 1.2 and 1.3 by one method, from each
 # release's views
@@ -538,3 +583,125 @@ eco3-picture: eco3-final
 	  PICTURE_CELLS=$(FLOW_RESULTS)/eco3_resizes.txt \
 	  openroad -no_init -exit $(FLOW_DIR)/eco3_picture.tcl > $(FLOW_LOGS)/eco3_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/eco3_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Release 2.0: the 1.2 GHz grade, a new layout in release 1.3's place
+# ------------------------------------------------------------------------------
+
+# Release 1.2's function at 833 ps, laid out anew from synthesis in a fourth
+# copy of the checkout, with release 1.2's patches and the grade's clock.
+# build/release1_3 stands for release 1.3's layout, whose pins the grade
+# takes. The grade's flow settings are in flow/grade1200.mk.
+GRADE_TREE       ?= build/grade1200
+GRADE_PATCHES    := $(ECO2_PATCHES) eco/grade1200.patch
+GRADE_CONFIG     := signoff/clarinet_srs_1200.toml
+GRADE_NAME       := clarinet_srs_1200
+RELEASE1_3_DEF   := b8c35513f148cb2990e97fed185a61f267e57181d4d69dcc262553082730fbe7
+GRADE_TREE_STAMP := build/grade1200_tree.done.$(ECO_TREE_KEY)
+
+.PHONY: release1_3-check grade-tree grade grade-checks grade-lock signoff-grade
+
+release1_3-check: release1_2-check eco3
+	@sha=$$(sha256sum $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sha" = "$(RELEASE1_3_DEF)" ]; then \
+	  echo "release1_3-check: PASS 6_final.def is release 1.3's (sha256 $$sha)"; \
+	else \
+	  echo "release1_3-check: FAIL 6_final.def has sha256 $$sha, release 1.3 has $(RELEASE1_3_DEF)"; exit 1; \
+	fi
+
+grade-tree: $(GRADE_TREE_STAMP)
+
+$(GRADE_TREE_STAMP):
+	rm -rf $(GRADE_TREE).new && mkdir -p $(GRADE_TREE).new $(GRADE_TREE)/build
+	tar --exclude=./build --exclude=./.git -cf - . | tar -C $(GRADE_TREE).new -xf -
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_TREE).new -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	cd $(GRADE_TREE).new && python3 model/gen_cases.py > /dev/null
+	rsync -rlc --delete --exclude /build $(GRADE_TREE).new/ $(GRADE_TREE)/
+	rm -rf $(GRADE_TREE).new
+	ln -sfn $(BUILD_REAL)/eco3/build/flow $(GRADE_TREE)/build/release1_3
+	rm -f build/grade1200_tree.done.* && touch $@
+
+# Synthesis at 833 ps, the layout to GDS, then release 1.3's threshold
+# recovery on it, all in the tree
+grade: release1_3-check grade-tree
+	$(MAKE) -C $(GRADE_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= GRADE=1200 grade-final
+
+# The grade alone: its whole sign-off run in the tree, with the record left
+# in build/signoff_grade.csv, the lock check at the root and the own checks
+signoff-grade: grade
+	cd $(GRADE_TREE) && signoff run $(GRADE_CONFIG) -j 8 --record --out build/signoff/$(GRADE_NAME)
+	grep -h '^$(GRADE_NAME),' $(GRADE_TREE)/runs/signoff.csv > build/grade_record.csv
+	$(MAKE) grade-lock
+	$(MAKE) grade-checks
+
+grade-lock:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock --out build/signoff_lock_$(GRADE_NAME)
+
+# The own checks of the layout: four-state, scan flush, insertion, gating,
+# SLVT share and power ratios. The RTL proofs are release 1.2's, run in its
+# tree.
+grade-checks: grade
+	$(MAKE) -C $(GRADE_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= GRADE=1200 -k \
+	  check-fourstate check-scan check-clock check-gating check-vt check-power eco3-equiv-bad
+
+# The grade through placement, with the constraint, macro, supply and
+# floorplan checks, the proof of the placed netlist against the RTL and the
+# early sign-off of the placed layout (continuous integration)
+.PHONY: grade-placed
+grade-placed: release1_3-check grade-tree
+	$(MAKE) -C $(GRADE_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= GRADE=1200 grade-placed-checks
+
+# ------------------------------------------------------------------------------
+# Grade stages, run inside the tree
+# ------------------------------------------------------------------------------
+
+ifneq ($(GRADE),)
+include flow/grade$(GRADE).mk
+endif
+
+.PHONY: grade-layout grade-final
+
+grade-layout:
+	$(MAKE) flow-final FLOW_RESULTS=$(GRADE_LAYOUT)
+
+grade-final: grade-layout
+	$(MAKE) eco3-final eco3-picture ECO3_BASE_DB=$(GRADE_LAYOUT)/6_final.odb
+
+.PHONY: grade-placed-checks
+grade-placed-checks:
+	$(MAKE) flow-check equiv-place early-place FLOW_RESULTS=$(GRADE_LAYOUT) CONFIG=$(GRADE_CONFIG)
+
+# ------------------------------------------------------------------------------
+# Pictures of the documents
+# ------------------------------------------------------------------------------
+
+# Release 1.3's whole layout for the README and its downsized cells for the
+# release history. The viewer writes full-colour PNGs of 0.4 to 1.7 MB, so both
+# are cut to a 256-colour palette without dither, and the cells picture, which
+# its script draws 1400 pixels wide, is halved first. Metadata are stripped so
+# that a rerun gives the same bytes. Neither may reach DOC_PICTURE_LIMIT, and
+# doc/ is written only once both are within it.
+DOC_PICTURE_DIR   := build/doc_pictures
+DOC_PICTURE_LIMIT ?= 204800
+DOC_PICTURES      := layout_small layout_eco3_small
+
+.PHONY: doc-pictures
+doc-pictures: eco3
+	mkdir -p $(DOC_PICTURE_DIR)
+	$(PICTURE_ENV) PICTURE_DEF=$(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(DOC_PICTURE_DIR)/layout_full.png \
+	  PICTURE_WIDTH=640 openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(DOC_PICTURE_DIR)/layout_full.log 2>&1 \
+	  || { tail -20 $(DOC_PICTURE_DIR)/layout_full.log; exit 1; }
+	magick $(DOC_PICTURE_DIR)/layout_full.png -strip -alpha off +dither -colors 256 \
+	  PNG8:$(DOC_PICTURE_DIR)/layout_small.png
+	magick $(ECO3_TREE)/$(FLOW_RESULTS)/eco3_cells.png -strip -alpha off -resize 700x +dither -colors 256 \
+	  PNG8:$(DOC_PICTURE_DIR)/layout_eco3_small.png
+	@for picture in $(DOC_PICTURES); do \
+	  size=$$(stat -c %s $(DOC_PICTURE_DIR)/$$picture.png); \
+	  if [ $$size -ge $(DOC_PICTURE_LIMIT) ]; then \
+	    echo "doc-pictures: FAIL $$picture.png has $$size bytes, the limit is $(DOC_PICTURE_LIMIT)"; exit 1; \
+	  fi; \
+	  echo "doc-pictures: $$picture.png has $$size bytes"; \
+	done
+	for picture in $(DOC_PICTURES); do cp $(DOC_PICTURE_DIR)/$$picture.png doc/$$picture.png; done

@@ -239,7 +239,10 @@ report_clock_latency
 # Timing repair
 # -----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 10
+# A layout that must keep a floor of setup slack for a later stage sets
+# SETUP_MARGIN.
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

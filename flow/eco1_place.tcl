@@ -368,136 +368,20 @@ close $chain_file
 # places are chosen on a 5 um grid of logic-cell counts, each time where the
 # most cells lie within 20 um that no group yet covers, until every cell is
 # covered. Binning adds at most 3.5 um, so no logic cell is more than about
-# 25 um from a group. The kit has no 2:1 mux cell: AO22 with one of the
-# group's inverters on the select builds one.
-set spare_group {
-  TIELOx1_ASAP7_75t_L  tie
-  NAND2x1_ASAP7_75t_L  nand2_0
-  NAND2x1_ASAP7_75t_L  nand2_1
-  NOR2x1_ASAP7_75t_L   nor2_0
-  NOR2x1_ASAP7_75t_L   nor2_1
-  INVx1_ASAP7_75t_L    inv_0
-  INVx1_ASAP7_75t_L    inv_1
-  BUFx2_ASAP7_75t_L    buf
-  AOI22x1_ASAP7_75t_L  aoi22
-  OAI22x1_ASAP7_75t_L  oai22
-  AO22x1_ASAP7_75t_L   ao22
-  XOR2x1_ASAP7_75t_L   xor2
-  SDFHx1_ASAP7_75t_L   flop_0
-  SDFHx1_ASAP7_75t_L   flop_1
-}
+# 25 um from a group.
+source $::env(FLOW_DIR)/spares.tcl
 set spare_bin    5000
 set spare_reach  20000
 
-set bins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|TIE)} [$master getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict incr bins [list [expr {$x / $spare_bin}] [expr {$y / $spare_bin}]]
-}
-
-set reach_bins [expr {$spare_reach / $spare_bin}]
-set covers {}
-foreach bin [dict keys $bins] {
-  lassign $bin bx by
-  set near {}
-  for {set dx -$reach_bins} {$dx <= $reach_bins} {incr dx} {
-    for {set dy -$reach_bins} {$dy <= $reach_bins} {incr dy} {
-      set other [list [expr {$bx + $dx}] [expr {$by + $dy}]]
-      if {$dx * $dx + $dy * $dy <= $reach_bins * $reach_bins && [dict exists $bins $other]} {
-        lappend near $other
-      }
-    }
-  }
-  dict set covers $bin $near
-}
-
-set uncovered $bins
-set spare_places {}
-while {[dict size $uncovered] > 0} {
-  set best ""
-  set best_gain 0
-  foreach bin [lsort [dict keys $covers]] {
-    set gain 0
-    foreach other [dict get $covers $bin] {
-      if {[dict exists $uncovered $other]} {
-        incr gain [dict get $uncovered $other]
-      }
-    }
-    if {$gain > $best_gain} {
-      set best $bin
-      set best_gain $gain
-    }
-  }
-  foreach other [dict get $covers $best] {
-    dict unset uncovered $other
-  }
-  lappend spare_places $best
-}
-
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set spare_count 0
-set group 0
-foreach bin $spare_places {
-  lassign $bin bx by
-  set x [expr {$bx * $spare_bin + $spare_bin / 2}]
-  set y [expr {$by * $spare_bin + $spare_bin / 2}]
-  set prefix [format "spare_%02d" $group]
-  set tie_net [odb::dbNet_create $block ${prefix}_low]
-  foreach {master_name role} $spare_group {
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$role]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {$role eq "tie" && [$iterm isOutputSignal]} {
-        $iterm connect $tie_net
-      } elseif {$role ne "tie" && [$iterm isInputSignal]} {
-        $iterm connect $tie_net
-      }
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
-    incr spare_count
-  }
-  incr group
-}
-puts "eco: $spare_count spare cells in $group groups"
+set spare_places [spare_places $block $spare_bin $spare_reach]
+set group [add_spare_groups $block $spare_places $spare_bin]
+puts "eco: [expr {$group * [llength $spare_group] / 2}] spare cells in $group groups"
 
 hold_base_cells
 detailed_placement
 release_base_cells
 
-# Reach of the groups, as placed
-set group_places {}
-for {set index 0} {$index < $group} {incr index} {
-  set members {}
-  foreach {master_name role} $spare_group {
-    lappend members [$block findInst [format "spare_%02d_%s" $index $role]]
-  }
-  lappend group_places [centre $members]
-}
-set farthest 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|TIE)} [$master getName]] || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  set nearest -1
-  lassign [$inst getLocation] x y
-  foreach place $group_places {
-    lassign $place px py
-    set reach [expr {hypot($x - $px, $y - $py)}]
-    if {$nearest < 0 || $reach < $nearest} {
-      set nearest $reach
-    }
-  }
-  set farthest [expr {max($farthest, $nearest)}]
-}
+set farthest [spare_reach $block $group]
 puts [format "eco: every logic cell within %.1f um of a spare group" [expr {$farthest / 1000.0}]]
 
 # -----------------------------------------------------------------------------

@@ -109,7 +109,11 @@ for {set round 1} {$round <= 5} {incr round} {
     lassign $swap name old new
     set cell [get_cells $name]
     if {[cell_slack $cell max] < $slack_floor || [cell_slack $cell min] < $hold_floor} {
-      replace_cell $cell $old
+      # A cell that was downsized too keeps its new drive, whose pins the
+      # wires now reach, and takes back only its old flavour.
+      regexp {_ASAP7_75t_(L|R|SL)$} $old -> old_flavor
+      regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> base
+      replace_cell $cell ${base}_ASAP7_75t_$old_flavor
       incr undone
     } else {
       lappend kept_swaps $swap
@@ -121,6 +125,24 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
 }
+
+# A downsized cell below a floor keeps its drive, whose pins the wires now
+# reach, and takes the next faster flavour (RVT, LVT, SLVT) instead.
+set faster_flavors {R L SL}
+set hastened 0
+foreach resize $resizes {
+  set cell [get_cells [lindex $resize 0]]
+  while {[cell_slack $cell max] < $slack_floor || [cell_slack $cell min] < $hold_floor} {
+    regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> base flavor
+    set next [lindex $faster_flavors [expr {[lsearch $faster_flavors $flavor] + 1}]]
+    if {$next eq ""} {
+      break
+    }
+    replace_cell $cell ${base}_ASAP7_75t_$next
+    incr hastened
+  }
+}
+puts "eco3: $hastened flavour steps on downsized cells below a floor"
 
 set problems {}
 foreach change [concat $swaps $resizes] {

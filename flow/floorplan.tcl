@@ -173,34 +173,68 @@ tapcell \
 # Pins
 # =============================================================================
 
-# Ingress on the west edge and egress on the east edge, both above the SRAM
-# row, where their logic is. The north edge takes the ring and scan ports,
-# with clk and rst_n at its middle for the root of the tree.
-set band_y0 [expr {$core_y0 + 84.0 + $halo + 2.0}]
-set band_y1 [expr {$core_y1 - 2.0}]
-set middle_x [expr {$die_width / 2}]
-
-place_pin -pin_name clk   -layer M5 -location [list $middle_x $die_height] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle_x + 2.0}] $die_height] -force_to_die_boundary
-
-# Chains 0 to 6 are stitched in seven strips of equal flop count from west to
-# east, so each pair of scan pins stands over the middle of its strip.
-for {set chain 0} {$chain < 7} {incr chain} {
-  set x [expr {$core_x0 + ($chain + 0.5) * $core_width / 7}]
-  place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list [expr {$x - 1.0}] $die_height] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 1.0}] $die_height] -force_to_die_boundary
+# A layout that replaces another in the same place (PIN_DEF) takes every
+# signal pin from that layout's DEF, with its layer, size and place, so that
+# both share one LEF.
+proc place_pins_from_def {def_file} {
+  set stream [open $def_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "no PINS section in $def_file"
+  }
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set placed 0
+  foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $pins] {
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -pin_size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+    incr placed
+  }
+  set signals 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "$def_file places $placed signal pins, the design has $signals"
+  }
+  puts "floorplan: $placed pins placed as in $def_file"
 }
-place_pin -pin_name scan_en -layer M5 -location [list [expr {$middle_x - 2.0}] $die_height] -force_to_die_boundary
 
-set ingress [get_ports {s_axis_*}]
-set egress  [get_ports {m_axis_*}]
-set ring    [get_ports {ring_* scan_in[7] scan_out[7]}]
+if {[info exists ::env(PIN_DEF)]} {
+  place_pins_from_def $::env(PIN_DEF)
+} else {
+  # Ingress on the west edge and egress on the east edge, both above the SRAM
+  # row, where their logic is. The north edge takes the ring and scan ports,
+  # with clk and rst_n at its middle for the root of the tree.
+  set band_y0 [expr {$core_y0 + 84.0 + $halo + 2.0}]
+  set band_y1 [expr {$core_y1 - 2.0}]
+  set middle_x [expr {$die_width / 2}]
 
-set_io_pin_constraint -pin_names $ingress -region "left:$band_y0-$band_y1"
-set_io_pin_constraint -pin_names $egress  -region "right:$band_y0-$band_y1"
-set_io_pin_constraint -pin_names $ring    -region "top:[expr {0.08 * $die_width}]-[expr {0.42 * $die_width}]"
+  place_pin -pin_name clk   -layer M5 -location [list $middle_x $die_height] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle_x + 2.0}] $die_height] -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+  # Chains 0 to 6 are stitched in seven strips of equal flop count from west to
+  # east, so each pair of scan pins stands over the middle of its strip.
+  for {set chain 0} {$chain < 7} {incr chain} {
+    set x [expr {$core_x0 + ($chain + 0.5) * $core_width / 7}]
+    place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list [expr {$x - 1.0}] $die_height] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 1.0}] $die_height] -force_to_die_boundary
+  }
+  place_pin -pin_name scan_en -layer M5 -location [list [expr {$middle_x - 2.0}] $die_height] -force_to_die_boundary
+
+  set ingress [get_ports {s_axis_*}]
+  set egress  [get_ports {m_axis_*}]
+  set ring    [get_ports {ring_* scan_in[7] scan_out[7]}]
+
+  set_io_pin_constraint -pin_names $ingress -region "left:$band_y0-$band_y1"
+  set_io_pin_constraint -pin_names $egress  -region "right:$band_y0-$band_y1"
+  set_io_pin_constraint -pin_names $ring    -region "top:[expr {0.08 * $die_width}]-[expr {0.42 * $die_width}]"
+
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}
 
 # =============================================================================
 # Power grid

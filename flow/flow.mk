@@ -19,7 +19,18 @@ NUM_CORES    ?= 8
 NETLIST      ?= $(SYNTH_DIR)/$(TOP).v
 NETLIST_STEP ?= synth
 
+# A layout that replaces another in its place takes that one's pins (PIN_DEF)
+# and may carry spare groups (SPARE_GROUPS) and a wider setup margin in the
+# repairs of the tree and routing stages (SETUP_MARGIN, ps). Only the grade
+# sets them.
+PIN_DEF      ?=
+SPARE_GROUPS ?=
+SETUP_MARGIN ?=
+
 FLOW_ENV = \
+  $(if $(PIN_DEF),PIN_DEF=$(PIN_DEF)) \
+  $(if $(SPARE_GROUPS),SPARE_GROUPS=$(SPARE_GROUPS)) \
+  $(if $(SETUP_MARGIN),SETUP_MARGIN=$(SETUP_MARGIN)) \
   FLOW_DIR=$(FLOW_DIR) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   DESIGN_NAME=$(TOP) \
@@ -106,10 +117,10 @@ endef
 # -----------------------------------------------------------------------------
 
 flow-floorplan: $(NETLIST_STEP)
-	$(call run_stage,2_floorplan,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl)
+	$(call run_stage,2_floorplan,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(PIN_DEF))
 
 flow-place: flow-floorplan
-	$(call run_stage,3_place,place,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) $(FLOW_DIR)/scan.tcl,$(call picture,3_place))
+	$(call run_stage,3_place,place,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl,$(call picture,3_place))
 
 flow-cts: flow-place
 	$(call run_stage,4_cts,cts,$(FLOW_RESULTS)/3_place.odb $(FUNC_SDC))

@@ -27,6 +27,25 @@ stitch_scan_chains $results/3_place.chains
 global_placement -density $density -timing_driven -routability_driven -skip_initial_place
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# A layout that carries spare groups (SPARE_GROUPS) places them as release
+# 1.1's inventory was placed: 5 um bins, 20 um reach. They join no scan chain,
+# since the chains are stitched above, and their tie nets are kept out of
+# repair, so that each group's inputs stay on its own tie cell.
+if {[info exists ::env(SPARE_GROUPS)]} {
+  source $::env(FLOW_DIR)/spares.tcl
+  set spare_bin   5000
+  set spare_reach 20000
+  set spare_groups [add_spare_groups $block [spare_places $block $spare_bin $spare_reach] $spare_bin]
+  for {set group 0} {$group < $spare_groups} {incr group} {
+    [$block findNet [format "spare_%02d_low" $group]] setDoNotTouch 1
+  }
+  puts "place: $spare_groups spare groups of [expr {[llength $spare_group] / 2}] cells"
+}
+
+# -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 
@@ -43,8 +62,24 @@ set scan_en_net [[$block findBTerm scan_en] getNet]
 puts "scan_en drives [llength [$scan_en_net getITerms]] pins after repair"
 
 detailed_placement
+
+# Legal spare groups are held where they are, since nothing pulls them
+# towards the logic that they serve.
+if {[info exists ::env(SPARE_GROUPS)]} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 improve_placement
 check_placement -verbose
+
+if {[info exists ::env(SPARE_GROUPS)]} {
+  puts [format "place: every logic cell within %.1f um of a spare group" \
+    [expr {[spare_reach $block $spare_groups] / 1000.0}]]
+}
 
 # -----------------------------------------------------------------------------
 # Reports

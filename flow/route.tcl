@@ -25,7 +25,10 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair on the routes' parasitics, then route the changed nets again
-repair_timing -setup -setup_margin 5
+# A layout that must keep a floor of setup slack for a later stage sets
+# SETUP_MARGIN.
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 5}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental

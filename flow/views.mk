@@ -36,10 +36,11 @@ VIEW_TABLES = python3 scripts/view_tables.py --views $(VIEW_DIR) --work $(VIEW_W
 # output delays differently (34 ps on m_axis_tvalid at SS). The router
 # writes the timing models and the abstract from its own database, one
 # session for each corner.
-# In a checkout, the views are those of release 1.3, built in its patched tree
-# on its recovered layout; in a tree, or with ECO_TREE empty, those of the
-# layout in FLOW_RESULTS. Views name a commit, so a checkout with changes
-# builds none.
+# In a checkout, the views are those of release 1.3 and of the 1.2 GHz grade,
+# each built in its tree on its recovered layout; in a tree, or with ECO_TREE
+# empty, those of the layout in FLOW_RESULTS. Views name a commit, so a
+# checkout with changes builds none. The grade's power breakdown sets release
+# 1.3's beside its own.
 ifneq ($(ECO_TREE),)
 
 .PHONY: views-clean
@@ -49,8 +50,11 @@ views-clean:
 	  git status --short 2>/dev/null | head -10; exit 1; \
 	fi
 
-views: views-clean eco3
+views: views-clean eco3 grade
 	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" views -o flow-final
+	$(MAKE) -C $(GRADE_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= GRADE=1200 VIEW_COMMIT="$(VIEW_COMMIT)" \
+	  VIEW_RUN="$(VIEW_RUN)" BREAKDOWN_COMPARE=$(BUILD_REAL)/eco3/$(VIEW_DIR)/$(TOP)_power_breakdown.json \
+	  views -o flow-final
 
 views-doc:
 	python3 scripts/view_tables.py --views $(ECO3_TREE)/$(VIEW_DIR) --work $(ECO3_TREE)/$(VIEW_WORK) \
