@@ -134,8 +134,8 @@ ae7103df46d2782c), and the traced chain lengths equal the scan check's.
 ===================
 
 - The first proof, on the netlist as it stands, ended undecided after 13
-  minutes: eqcheck found no relation between the registers, since the used
-  spare flops do not carry their RTL registers' names. The same proof on a
+  minutes: the equivalence checker found no relation between the registers,
+  since the used spare flops do not carry their RTL registers' names. The same proof on a
   copy with the three flops renamed passed in a minute, and the equivalence
   stage now reads such a copy. Sign-off's own equivalence pairs them unaided.
 - The first choice of nets took the read data at ``ring_out_data[5]``'s input
