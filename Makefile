@@ -653,6 +653,18 @@ grade-checks: grade
 grade-placed: release1_3-check grade-tree
 	$(MAKE) -C $(GRADE_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= GRADE=1200 grade-placed-checks
 
+# Release 1.2's routed layout timed at the grade's clock, with the endpoints
+# below 0 ps by unit and path type and the budgets of the specification,
+# section 17 (about 2 minutes a reading). GRADE_PERIOD=941 reads it at the
+# product's clock, and GRADE_SCAN_EN=free as the flow does.
+.PHONY: grade-budget
+grade-budget: eco2
+	mkdir -p build/grade_plan
+	GRADE_LAYOUT=$(ECO2_TREE)/$(FLOW_RESULTS) GRADE_OUT=build/grade_plan \
+	  openroad -no_init -exit -threads 4 scripts/grade_budget.tcl > build/grade_plan/grade_budget.log 2>&1 \
+	  || { tail -20 build/grade_plan/grade_budget.log; exit 1; }
+	tail -1 build/grade_plan/grade_budget.log
+
 # ------------------------------------------------------------------------------
 # Grade stages, run inside the tree
 # ------------------------------------------------------------------------------
@@ -667,7 +679,7 @@ grade-layout:
 	$(MAKE) flow-final FLOW_RESULTS=$(GRADE_LAYOUT)
 
 grade-final: grade-layout
-	$(MAKE) eco3-final eco3-picture ECO3_BASE_DB=$(GRADE_LAYOUT)/6_final.odb
+	$(MAKE) eco3-final eco3-picture
 
 .PHONY: grade-placed-checks
 grade-placed-checks:

@@ -1747,3 +1747,228 @@ cells added, removed, moved         0, 0, 0         0, 0, 0         0 each
 cells resized                       0               17,366
 nets routed again                   29              952
 =================================== =============== =============== ==========
+
+17. 1.2 GHz speed grade
+=======================
+
+The 1.2 GHz grade is release 1.2's block closed at a ``clk`` period of 833 ps at
+SS. It keeps release 1.2's function, outline and pins, and its layout is built
+anew from a synthesis at the grade's clock. The plan below rests on release
+1.2's routed layout (run record release1_2), timed at the grade's clock.
+
+17.1 Targets
+------------
+
+The grade's targets are listed below. Every other limit is release 1.2's.
+
+=============================== ========================= ========================
+Item                            Release 1.2               1.2 GHz grade
+=============================== ========================= ========================
+``clk`` period at SS            941 ps (1.0625 GHz)       833 ps (1.2 GHz)
+setup / hold uncertainty        28 / 8 ps                 28 / 8 ps
+on-chip variation derate        5%, SRAMs a further 10%   5%, SRAMs a further 10%
+ingress / egress port delay     330 / 470 ps              330 / 470 ps
+ring port delay                 4 ns                      4 ns
+insertion delay at SS           at most 350 ps            at most 350 ps
+SLVT share of cells             at most 28%               at most 28%
+function, outline and pins      release 1.2               as release 1.2
+=============================== ========================= ========================
+
+17.2 Release 1.2 at 833 ps
+--------------------------
+
+``scripts/grade_budget.tcl`` times a routed layout at SS with a copy of the
+functional constraints at the trial period, read as sign-off reads them (tree
+built, ``scan_en`` held at 0), and fails when a driver with loads has no
+extracted wire. It lists every setup endpoint below 0 ps by unit (the
+top-level instance) and path type, and writes the budgets of section 17.3 and
+the trial of section 17.5.
+
+The histogram below is this script's reading of release 1.2's routed layout
+(run record release1_2) with the flow's extraction, and at 833 ps also with
+OpenROAD's extraction, which sign-off uses.
+
+=============== ============ ============ ====================
+Setup slack     941 ps       833 ps       833 ps, OpenROAD RC
+=============== ============ ============ ====================
+under 0 ps      0            777          650
+0 to 15 ps      0            264          295
+15 to 30 ps     10           205          231
+30 to 50 ps     103          177          201
+50 to 100 ps    523          325          335
+100 to 200 ps   1,066        2,634        2,436
+200 ps and over 23,745       21,065       21,299
+worst           +23.4 ps     -84.6 ps     -76.1 ps
+=============== ============ ============ ====================
+
+Each column counts 25,447 endpoints. The worst slack at 941 ps is within
+0.4 ps of the +23.0 ps that run eco3 records for release 1.2 on the flow's
+extraction. Run eco3's histogram (section 16.3) counts 39,212 endpoints,
+because the flow leaves ``scan_en`` free and so times the scan inputs too.
+Read that way, this script counts 38,475, with 10, 103 and 1,452 in the 15 to
+30, 30 to 50 and 50 to 100 ps bins against the record's 17, 103 and 1,335. The
+rest of the difference lies between the two timers and was not traced.
+
+17.3 Budgets at 833 ps
+----------------------
+
+The budgets of section 9 are recomputed below from the worst path of each kind
+on release 1.2's routed layout (run record release1_2) at 833 ps, with the
+flow's extraction. Figures are in ps and carry the derates. Start is the
+clock-to-output of the launching register or macro, and skew is the capture
+clock, with its reconvergence credit, less the launch clock. The slack is
+805 ps (period less setup uncertainty) plus skew less the other figures.
+
+=================================== ====== ====== ====== ====== ====== ====== =======
+Path                                Levels Start  Logic  Wires  Setup  Skew   Slack
+=================================== ====== ====== ====== ====== ====== ====== =======
+IFFT delay macro to write register  15     239.8  551.1  2.2    29.9   +49.4  +31.4
+LS multiplier, first stage          18     64.8   764.6  3.5    24.1   -14.6  -66.7
+LS multiplier, second stage         20     89.1   665.2  4.3    25.0   -17.1  +4.4
+accumulator add and saturation      12     84.2   513.5  14.3   36.2   -23.5  +133.3
+accumulator operand read            5      70.4   247.1  2.1    17.6   -21.1  +446.7
+history SRAM address                13     74.5   653.0  16.4   50.0   -59.2  -48.1
+history SRAM chip enable            14     83.0   617.1  6.4    50.0   -50.5  -2.0
+IFFT delay macro write data         21     80.3   600.8  3.6    50.0   -64.7  +5.5
+history SRAM read data              15     239.8  483.7  7.7    23.4   +0.2   +50.5
+=================================== ====== ====== ====== ====== ====== ====== =======
+
+The other SRAM inputs keep at least 159.0 ps (corner-turn chip enable), and the
+other SRAM outputs at least 418.7 ps (corner-turn read data). Placed logic is
+far slower than section 9 estimated. Without the derate, the IFFT first stage
+takes 527 ps of logic and wire against 305 ps, so its 312 ps margin at 941 ps,
+or 204 ps at 833 ps, is 31 ps. The first LS multiplier stage takes 728 ps
+against 500 ps, and the accumulator add 489 ps against 320 ps. Wires are 2 to
+16 ps of these paths, so each is bound by its logic.
+
+The port paths are given below in the terms of section 9.1. Inside is 833 ps
+less the outside delay and the 28 ps uncertainty, and used is inside less the
+slack. The delays count from a reference register near the mean clock arrival,
+at 260.5 ps on this layout, so insertion delay itself costs nothing, but a
+port register or gate clocked before the reference loses the difference on its
+inputs. The clock column gives that arrival.
+
+=========================== ======= ====== ====== ======== ======
+Port path                   Outside Inside Used   Slack    Clock
+=========================== ======= ====== ====== ======== ======
+west inputs to registers    330     475    505.7  -30.7    229.7
+west output                 330     475    374.9  +100.1   255.0
+east input to report gate   470     335    344.4  -9.4     190.6
+east outputs                470     335    253.8  +81.2    255.0
+=========================== ======= ====== ====== ======== ======
+
+17.4 Endpoints short of 833 ps
+------------------------------
+
+The 777 endpoints below 0 ps of release 1.2's routed layout (run record
+release1_2) at 833 ps, with the flow's extraction, fall into the groups below.
+The clock column is the median of capture less launch clock arrival over the
+group's register starts, without the reconvergence credit.
+
+================= ====================== ==== ====== ====== ====== ==========================================
+Unit              Path type              Ends Worst  Median Clock  Paths
+================= ====================== ==== ====== ====== ====== ==========================================
+``u_ifft``        register to register   652  -84.6  -31.8  -48.2  butterflies of stages 2 and 3 into their
+                                                                   registers, from the index registers of
+                                                                   stage 1 and twiddle 2 (486), and twiddle
+                                                                   multipliers 2 and 4 (166)
+``u_back_end``    register to register   55   -80.4  -24.5  -38.6  shift separation, mostly squarer products
+                                                                   (37), report queue head to the history's
+                                                                   pending flags (14), others (4)
+``u_ls_estimate`` register to register   52   -66.7  -42.4  -46.4  first LS multiplier stage
+``u_back_end``    register to SRAM input 15   -48.1  -27.5  -65.9  report queue head to history SRAM address
+                                                                   and chip enable
+``u_ingress``     input port to register 2    -30.7  -13.7         ``s_axis_tvalid`` to ``ready`` and
+                                                                   ``count``
+``u_back_end``    clock-gate enable      1    -9.4   -9.4          ``m_axis_tready`` to the report's gate
+================= ====================== ==== ====== ====== ====== ==========================================
+
+With OpenROAD's extraction the same six groups hold 650 endpoints. With
+``scan_en`` free, as the flow reads the constraints, 28 more fall short by up
+to 9.9 ps. They run from ``scan_en`` to the scan enables of 18 ring registers
+and 9 ring clock gates, which the crossing bound limits to one compute period,
+and to the LS estimate's unit gate. Sign-off does not time them in functional
+mode.
+
+17.5 Closure
+------------
+
+The script also tries threshold alone. For six rounds, every logic cell on the
+worst path of each endpoint below 0 ps takes its SLVT twin, with flops, clock
+gates and hold buffers kept and the wires unchanged. On release 1.2's routed
+layout (run record release1_2) at 833 ps this swaps 2,079 cells, raises the
+SLVT share from 8.3% to 12.7%, and leaves 112 endpoints at down to -41.3 ps,
+98 in ``u_ifft`` and 14 in the LS multiplier. Hold at FF was not checked in
+the trial. Each group is expected to close as given below.
+
+===================== ================================ =============================================
+Group                 Closure                          Reason
+===================== ================================ =============================================
+``u_ifft`` stages 2   clock arrival, synthesis at the  The stage-1 index registers that start 390 of
+and 3                 grade's clock                    these paths are clocked at 290 ps, 70 ps after
+                                                       the register they feed on the median path.
+                                                       The select fans out to 36 loads ahead of
+                                                       adders whose carries ripple through
+                                                       full-adder cells. The trial leaves 37 ends.
+``u_ifft`` twiddles   synthesis at the grade's clock,  The partial products take 17 levels with 8 ps
+                      SLVT by slack                    of wire. The trial leaves 61 ends.
+``u_back_end``        SLVT by slack                    The trial closes all 55.
+register to register
+``u_ls_estimate``     synthesis at the grade's clock,  The first stage takes 765 ps of logic in 18
+                      SLVT by slack                    levels. The trial leaves 14 ends.
+history SRAM inputs   SLVT by slack, sizing            The trial closes all 15. Each address bit ends
+                                                       in release 1.1's clear gate, an x1 cell that
+                                                       drives the macro pin in 74 ps. A later macro
+                                                       clock is bounded by the history read data
+                                                       (+50.5 ps) and the macros' 50 ps hold.
+``u_ingress`` ports   clock arrival                    The ingress registers are clocked 31 ps before
+                                                       the reference, and six of the path's 12 cells
+                                                       are hold buffers. The trial also closes both.
+report gate enable    sizing                           ``m_axis_tready`` reaches the gate through an
+                                                       x1 inverter driving ten loads at 141 ps slew.
+===================== ================================ =============================================
+
+Placement is no lever here, because these paths carry 2 to 33 ps of wire.
+Release 1.2 uses 320.1 ps of the 350 ps insertion cap, so clock arrival can
+move the named registers earlier but the latest sinks only about 30 ps later.
+
+17.6 Implementation settings
+----------------------------
+
+The grade is built by release 1.0's flow in a tree of its own, with release
+1.1's and 1.2's patches and a third that sets the clock to 833 ps (in the
+functional constraints, ``design.json`` and the four-state bench). The
+settings that differ from release 1.0's flow are listed below, one place per
+stage, and they all stand in ``flow/grade1200.mk``. Nothing else of the flow
+changes, and releases 1.0 to 1.3 rebuild with their DEF hashes.
+
+=============== ================================ ============================================
+Stage           Setting                          Reason
+=============== ================================ ============================================
+synthesis       constraints at 833 ps            The adders and multipliers of the IFFT, the
+                                                 LS estimate and the shift separation are
+                                                 built for the shorter cycle, with SLVT where
+                                                 synthesis needs it (13.5% of its cells).
+floorplan       every signal pin from release    The grade drops into release 1.3's place with
+                1.3's final DEF (``PIN_DEF``)    the same LEF. Outline, SRAM row, rows and
+                                                 grid are computed as before and come out the
+                                                 same.
+placement       spare groups as section 14.6     Later changes to the grade can be metal-only.
+                (``SPARE_GROUPS``), held once    The groups are placed after timed placement
+                legal                            from the bins of section 14.6, join no chain,
+                                                 and are held after legalisation, since
+                                                 nothing pulls them towards their logic.
+tree, routing   setup repair 20 ps above the     The recovery of section 16 swaps a cell only
+                target (``SETUP_MARGIN``), in    while the design's worst setup slack keeps
+                place of 10 and 5 ps             its 15 ps floor. With the stock margins the
+                                                 first layout with release 1.3's pins ended
+                                                 at +12.7 ps, and the recovery swapped
+                                                 nothing.
+recovery        section 16's stages and floors   Leakage and internal power as in release
+                on the grade's routed layout     1.3.
+=============== ================================ ============================================
+
+Clock arrival and sizing were not set by hand. Synthesis at the grade's clock
+and the flow's own repair closed every group of section 17.4, so the tree
+keeps section 9.5's plan and the insertion cap.
+

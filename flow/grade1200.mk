@@ -20,3 +20,6 @@ SETUP_MARGIN := 20
 
 # Layout ahead of the threshold recovery, which writes build/flow
 GRADE_LAYOUT := build/layout
+
+# Recovery: release 1.3's stages start from the grade's own layout
+ECO3_BASE_DB := $(GRADE_LAYOUT)/6_final.odb
