@@ -653,6 +653,19 @@ grade-checks: grade
 grade-placed: release1_3-check grade-tree
 	$(MAKE) -C $(GRADE_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= GRADE=1200 grade-placed-checks
 
+# The grade's power limits seen to fail: the breakdown of its views judged
+# again against limits below its figures (a few seconds, once make views has
+# built them)
+.PHONY: grade-power-bad
+grade-power-bad:
+	cd $(GRADE_TREE) && if python3 scripts/power_breakdown.py --reuse --netlist $(VIEW_DIR)/$(TOP).v \
+	  --def $(FLOW_RESULTS)/6_final.def --spef $(VIEW_DIR)/$(TOP).spef \
+	  --vcds $(foreach load,idle quarter full,$(load)=$(VIEW_WORK)/power/$(load).vcd) \
+	  --work $(VIEW_WORK)/breakdown --out build/power_bad/power_breakdown.rpt \
+	  --max-full-mw 20 --max-leakage-uw 300; then \
+	  echo "grade-power-bad: FAIL the breakdown passed limits below its figures"; exit 1; \
+	else echo "grade-power-bad: PASS the breakdown fails on limits below its figures"; fi
+
 # Release 1.2's routed layout timed at the grade's clock, with the endpoints
 # below 0 ps by unit and path type and the budgets of the specification,
 # section 17 (about 2 minutes a reading). GRADE_PERIOD=941 reads it at the

@@ -23,3 +23,8 @@ GRADE_LAYOUT := build/layout
 
 # Recovery: release 1.3's stages start from the grade's own layout
 ECO3_BASE_DB := $(GRADE_LAYOUT)/6_final.odb
+
+# Views: the power breakdown fails above the grade's targets, standard-cell
+# power at full load and TT (release 1.2's 19.60 mW scaled to 1.2 GHz) and
+# leakage at SS (release 1.2's)
+BREAKDOWN_LIMITS := --max-full-mw 22.1 --max-leakage-uw 733

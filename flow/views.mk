@@ -94,7 +94,7 @@ views: flow-final
 	  --vcds $(foreach load,idle quarter full,$(load)=$(VIEW_WORK)/power/$(load).vcd) \
 	  --work $(VIEW_WORK)/breakdown --out $(VIEW_DIR)/$(TOP)_power_breakdown.rpt \
 	  --json $(VIEW_DIR)/$(TOP)_power_breakdown.json --origin "$(VIEW_ORIGIN)" --reference $(VIEW_DIR) \
-	  $(if $(BREAKDOWN_COMPARE),--compare $(BREAKDOWN_COMPARE))
+	  $(if $(BREAKDOWN_COMPARE),--compare $(BREAKDOWN_COMPARE)) $(BREAKDOWN_LIMITS)
 	@$(VIEW_TABLES) --out $(VIEW_DIR)/$(TOP)_datasheet.rst
 	@ls -l $(VIEW_DIR)
 

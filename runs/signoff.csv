@@ -63,3 +63,19 @@ clarinet_srs_eco3,setup_slack_ns,0.017615
 clarinet_srs_eco3,synth_cells,39102
 clarinet_srs_eco3,timed_endpoints,50894
 clarinet_srs_eco3,wire_length_um,310805
+clarinet_srs_1200,bench_power_from_ns,52871
+clarinet_srs_1200,bench_power_to_ns,66520
+clarinet_srs_1200,bench_region_cycles,2048
+clarinet_srs_1200,cell_area_um2,8548.39
+clarinet_srs_1200,core_area_um2,33641.3
+clarinet_srs_1200,die_area_um2,35278.9
+clarinet_srs_1200,excepted_endpoints,3144
+clarinet_srs_1200,exceptions,10
+clarinet_srs_1200,hold_slack_ns,0.010116
+clarinet_srs_1200,max_delays_ns,10.833
+clarinet_srs_1200,period_ns,0.833
+clarinet_srs_1200,power_mw,58.341
+clarinet_srs_1200,setup_slack_ns,0.014166
+clarinet_srs_1200,synth_cells,39758
+clarinet_srs_1200,timed_endpoints,50886
+clarinet_srs_1200,wire_length_um,312205

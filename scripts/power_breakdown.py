@@ -675,6 +675,10 @@ def main():
     parser.add_argument("--reference", default="",
                         help="folder of check_power's hand-off reports that the totals must match")
     parser.add_argument("--compare", default="", help="figures of an earlier run, for a before/after table")
+    parser.add_argument("--max-full-mw", type=float, default=None,
+                        help="limit on standard-cell power at full load and TT")
+    parser.add_argument("--max-leakage-uw", type=float, default=None,
+                        help="limit on standard-cell leakage at SS")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--reuse", action="store_true", help="judge the timer logs of an earlier run again")
     args = parser.parse_args()
@@ -702,12 +706,26 @@ def main():
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=1, sort_keys=True)
     full = figures["loads"]["full"]
-    print("power-breakdown: PASS full load %.4f mW of standard cells at TT (check_power %.4f mW), "
-          "leakage %.2f uW at TT and %.2f uW at SS; report %s (%.0f s)"
-          % (1e3 * full["total_w"], 1e3 * full["cells_w"],
+    full_mw = 1e3 * full["total_w"]
+    leakage_ss_uw = 1e6 * sum(entry[2] for entry in figures["flavors"].values())
+    over = []
+    if args.max_full_mw is not None and full_mw > args.max_full_mw:
+        over.append("full load %.4f mW over its limit of %g mW" % (full_mw, args.max_full_mw))
+    if args.max_leakage_uw is not None and leakage_ss_uw > args.max_leakage_uw:
+        over.append("leakage at SS %.2f uW over its limit of %g uW" % (leakage_ss_uw, args.max_leakage_uw))
+    limits = ""
+    if args.max_full_mw is not None or args.max_leakage_uw is not None:
+        limits = " (limits %s mW and %s uW)" % (
+            "none" if args.max_full_mw is None else "%g" % args.max_full_mw,
+            "none" if args.max_leakage_uw is None else "%g" % args.max_leakage_uw)
+    print("power-breakdown: %s full load %.4f mW of standard cells at TT (check_power %.4f mW), "
+          "leakage %.2f uW at TT and %.2f uW at SS%s; report %s (%.0f s)"
+          % ("FAIL" if over else "PASS", full_mw, 1e3 * full["cells_w"],
              1e6 * sum(entry[1] for entry in figures["flavors"].values()),
-             1e6 * sum(entry[2] for entry in figures["flavors"].values()), args.out, time.time() - started))
-    return 0
+             leakage_ss_uw, limits, args.out, time.time() - started))
+    for problem in over:
+        print("power-breakdown: %s" % problem)
+    return 1 if over else 0
 
 
 if __name__ == "__main__":
