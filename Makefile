@@ -653,6 +653,15 @@ grade-checks: grade
 grade-placed: release1_3-check grade-tree
 	$(MAKE) -C $(GRADE_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= GRADE=1200 grade-placed-checks
 
+# The flow's DRC deck over the whole die of the grade's layout before and
+# after the threshold recovery, which routes the downsized cells' nets again
+# (140 tile runs, over two hours at 4 jobs)
+.PHONY: grade-drc-compare
+grade-drc-compare: grade
+	python3 scripts/drc_compare.py --start $(GRADE_TREE)/build/layout/6_final.gds \
+	  --final $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --work build/drc_compare_grade \
+	  --jobs $(DRC_COMPARE_JOBS)
+
 # The grade's power limits seen to fail: the breakdown of its views judged
 # again against limits below its figures (a few seconds, once make views has
 # built them)

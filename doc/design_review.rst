@@ -267,3 +267,133 @@ the release 1.3 power recovery.
 |         |          |                                            |                                          | rerouted nets change     |
 |         |          |                                            |                                          | (open)                   |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+
+7. Release 2.0, the 1.2 GHz grade
+=================================
+
+The findings below were made on release 1.3's record (commit f556dee) and on
+the grade's first builds.
+
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| ID      | Severity | Failing case                               | Fix, or reason for none                  | Covered by               |
++=========+==========+============================================+==========================================+==========================+
+| 2.0-1   | minor    | The README had grown to 318 lines with     | The README gives the design, one small   | ``make doc-pictures``    |
+|         |          | four layout pictures, one of them 1.6 MB,  | picture of the current layout, the       | (fails on a picture of   |
+|         |          | so the current products' targets and       | current products' targets and the        | 200 kB or more)          |
+|         |          | status lay below the history of every      | status. History, ECO pictures and        |                          |
+|         |          | release.                                   | earlier targets are in the release       |                          |
+|         |          |                                            | history document.                        |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-2   | moderate | Release 1.3's whole-die DRC comparison     | Each place is traced to its nets from    | run eco3_drc, section 4; |
+|         |          | listed 30 new M4 markers at 15 places, and | both databases. At every place a net     | ``make eco3-drc-trace``  |
+|         |          | their cause, the nets that the recovery    | that the recovery routed again has a new | and ``make eco3-drc-     |
+|         |          | routed again, was reasoned, not traced.    | M4 patch, pad or wire end facing an      | trace-bad``              |
+|         |          |                                            | unchanged shape. The markers stay (stock |                          |
+|         |          |                                            | classes, open).                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-3   | serious  | The recovery's routed check took back a    | A swap taken back after routing keeps    | stage check of           |
+|         |          | swap of a buffer that had also been        | the downsized drive and restores only    | eco3_2_route and the     |
+|         |          | downsized by restoring its old master, so  | the old flavour, and a downsized cell    | finish stage's           |
+|         |          | the new wires missed its larger pins. On   | below a floor steps to a faster flavour. | extraction, run grade1;  |
+|         |          | the grade's first recovery net1554 was     | Release 1.3's DEF hash is unchanged.     | ``make                   |
+|         |          | left open, and the finish stage's          |                                          | release1_3-check``       |
+|         |          | extraction stopped on it.                  |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-4   | serious  | The recovery swaps a cell only while the   | The grade's tree and routing repairs aim | stage check of           |
+|         |          | design's worst setup slack keeps its 15 ps | 20 ps above the target                   | eco3_1_recover, run      |
+|         |          | floor. The grade's first layout with       | (``SETUP_MARGIN``, section 17.6). Its    | grade1                   |
+|         |          | release 1.3's pins ended at +12.7 ps in    | layout then reached the recovery at      |                          |
+|         |          | the flow's timer, and the recovery swapped | +51.3 ps.                                |                          |
+|         |          | nothing.                                   |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+
+The plan of section 17 of the specification was then reviewed apart from its
+writing, against the requirements and the grade's first build (commit
+451e3fc, run grade1), with timing of the layouts before and after the
+recovery at SS and FF. The findings and their fixes are listed below.
+
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| ID      | Severity | Failing case                               | Fix, or reason for none                  | Covered by               |
++=========+==========+============================================+==========================================+==========================+
+| 2.0-R1  | moderate | Section 17.1 set no power target, so the   | Both targets are in section 17.1,        | ``make views``           |
+|         |          | grade's limits of 733 uW of standard-cell  | measured by the views' power breakdown,  | (breakdown limits), runs |
+|         |          | leakage at SS and 22.1 mW of full-load     | which fails above them in the grade's    | grade1 and release2_0;   |
+|         |          | standard-cell power at TT were judged by   | view build. Lifting the M4 rule of the   | ``make grade-power-bad`` |
+|         |          | no check and no stated method. The views'  | recovery was tried and read 0.05 mW more |                          |
+|         |          | breakdown reads 22.01 mW, 0.09 mW under    | (section 17.7), so the rule stays. The   |                          |
+|         |          | the limit, and the own power check, on the | 20 ps repair margin stays, since the     |                          |
+|         |          | flow's extraction, 22.24 mW. Leakage at SS | recovery needs the room; trimming it was |                          |
+|         |          | is 337 uW after the recovery and about     | not tried.                               |                          |
+|         |          | 1,086 uW before it, at 17.5% SLVT.         |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-R2  | moderate | The SRAM views are typical only and carry  | None in this release. The specification  | not yet covered (no SS   |
+|         |          | a 10% derate (section 9). The kit's own    | times the SRAMs from their one view with | view of the SRAMs        |
+|         |          | flops are 1.40 (LVT) to 1.46 (RVT) times   | a 10% derate, as for releases 1.0 to     | exists)                  |
+|         |          | slower at SS than at TT, which would add   | 1.3, and sign-off marks these paths as   |                          |
+|         |          | at least 65 ps to the 218 ps SRAM clock-   | estimates. An 80 ps floor on SRAM paths  |                          |
+|         |          | to-output beyond the derate. After the     | would cost swaps on those paths only,    |                          |
+|         |          | recovery 45 SRAM-launched and 8 SRAM-      | since the layout before the recovery     |                          |
+|         |          | captured endpoints are under 65 ps, among  | meets it. The risk is listed open.       |                          |
+|         |          | them the IFFT first stage (delay macro to  |                                          |                          |
+|         |          | ``out_i[16]``, +18.6 ps) and the history   |                                          |                          |
+|         |          | read (+18.0 ps). Release 1.3 reads +16.6   |                                          |                          |
+|         |          | ps on the same IFFT path at 941 ps.        |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-R3  | moderate | The recovery swaps 20,361 flavours over    | The flow's deck runs over the whole die  | run grade1, section 4    |
+|         |          | the whole die and routes 1,726 nets again  | of the grade's layout before and after   |                          |
+|         |          | on M2 to M4, and sign-off's DRC checks 77  | the recovery, compared rule by rule      |                          |
+|         |          | of the 384 windows. In release 1.3 the     | (``make grade-drc-compare``).            |                          |
+|         |          | same kind of change left 30 new M4 markers |                                          |                          |
+|         |          | that only the whole-die comparison found.  |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-R4  | minor    | Section 16.2 sets the 15 ps setup floor on | None. Sign-off's limit is 0 ps and the   | sign-off slack check,    |
+|         |          | the flow's timer. On the grade sign-off    | floor is the recovery's own guard.       | run grade1               |
+|         |          | reads 0.8 ps lower than the flow, +14.2 ps | Section 17.7 gives the gap on the grade. |                          |
+|         |          | at SS against the recovery's +15.0 ps.     |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-R5  | minor    | Section 14.6 covers every logic cell       | Not in this release. The groups are      | place stage log (figure  |
+|         |          | within about 20 um of a spare group (21.2  | placed before port buffering and design  | only), not yet covered   |
+|         |          | um at most in release 1.1). The grade      | repair, and placing them after would     |                          |
+|         |          | places 39 groups, and its place log gives  | change the layout. Section 17.7 gives    |                          |
+|         |          | 29.7 um: the port buffer of ``scan_in[0]`` | the figure, and the item is listed open. |                          |
+|         |          | lies 29.7 um from group 17, and 109 logic  |                                          |                          |
+|         |          | cells lie beyond 21.2 um, most of them     |                                          |                          |
+|         |          | hold, port and repair buffers.             |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-R6  | minor    | The grade's whole sign-off run gave FAIL   | A pending row gives the figure, the      | run grade1; ``make       |
+|         |          | on ``mutants:all`` alone, 25 of 30 caught, | survivors' reasons and the own stand-    | signoff``                |
+|         |          | with the survivors of releases 1.0 to 1.3, | ins, as for release 1.3, and section     |                          |
+|         |          | and ``signoff/pending`` had no row for     | 17.8 gives the grade's sign-off.         |                          |
+|         |          | ``clarinet_srs_1200``.                     |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 2.0-R7  | minor    | The integration notes gave release 1.3's   | The integration datasheet gives each     | ``make views-doc``       |
+|         |          | port figures: inside shares of 583 and 443 | product's figures from its own views and |                          |
+|         |          | ps, 376.4 ps outside the scan ports and a  | says that the SoC must balance ``clk``   |                          |
+|         |          | mean ``clk`` arrival of 241.7 ps at SS.    | again when it takes the grade in.        |                          |
+|         |          | The grade's are 475, 335, 333.2 and 227.7  |                                          |                          |
+|         |          | ps. An SoC that keeps release 1.3's clock  |                                          |                          |
+|         |          | balance captures the grade's inputs 14.0   |                                          |                          |
+|         |          | ps early, and ``m_axis_tready`` to         |                                          |                          |
+|         |          | ``skid_valid`` falls from +21.5 to about   |                                          |                          |
+|         |          | +7.5 ps at SS.                             |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+
+The cases below were worked through the plan and showed no fault.
+
+- Hold at FF after the grade's sizing and SLVT: sign-off reads +10.1 ps, no
+  endpoint is under 10 ps, and the SRAM inputs keep +17.2 ps over their 50 ps
+  hold.
+- Port budgets in absolute time: at SS the west inputs keep +112.0 ps, the
+  east input +21.5 ps, the west output +63.5 ps and the east outputs +93.9
+  ps, with 18.6 ps of port skew against 41.65 ps.
+- Scan ports at 40% of the period: 333.2 ps outside in functional mode, and at
+  least 4.6 ns in shift mode.
+- Insertion cap: 310.4 ps at most at SS against 350 ps, with no clock arrival
+  set by hand.
+- SLVT share: 17.5% before the recovery and 5.2% after, against 28%.
+- Floorplan and pins: the grade's LEF equals release 1.3's, and routing ends
+  with no violation.
+- Crossings and the ring clock: the one-period bound leaves +389.7 ps from
+  ``ring_clk`` to ``clk`` and +657.7 ps back at SS.
+- Power ratios (6.0% idle, 36.3% quarter load), static IR drop (0.51%) and
+  throughput (2,048 cycles a region).

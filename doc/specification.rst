@@ -1771,8 +1771,15 @@ ingress / egress port delay     330 / 470 ps              330 / 470 ps
 ring port delay                 4 ns                      4 ns
 insertion delay at SS           at most 350 ps            at most 350 ps
 SLVT share of cells             at most 28%               at most 28%
+standard cells, full load, TT   19.60 mW (result)         at most 22.1 mW
+standard-cell leakage, SS       733 uW (result)           at most 733 uW
 function, outline and pins      release 1.2               as release 1.2
 =============================== ========================= ========================
+
+The full-load target is release 1.2's figure scaled by 1200/1062.5, so the
+grade spends no more energy a region. Both power figures come from the power
+breakdown of the hand-off views, as release 1.3's, whose script fails above
+these limits in the grade's view build.
 
 17.2 Release 1.2 at 833 ps
 --------------------------
@@ -1972,3 +1979,56 @@ Clock arrival and sizing were not set by hand. Synthesis at the grade's clock
 and the flow's own repair closed every group of section 17.4, so the tree
 keeps section 9.5's plan and the insertion cap.
 
+17.7 Results
+------------
+
+The grade's first build (run record grade1, commit 451e3fc) gives the figures
+below. Timing is sign-off's, and power comes from the breakdown of the
+hand-off views.
+
+================================ ============== ==================== ==========================
+Figure                           Release 1.3    1.2 GHz grade        Target of the grade
+================================ ============== ==================== ==========================
+setup slack at SS                +17.6 ps       +14.2 ps             0 ps or more
+hold slack at FF                 +14.4 ps       +10.1 ps             0 ps or more
+clock insertion, largest         320.1 ps       310.4 ps             350 ps at most
+placed cells                     47,395         48,956               (size check)
+logic cells from synthesis       39,092         39,673               (size check)
+SLVT share                       2.8%           5.2%                 28% at most
+flops behind clock gates         98.4%          98.4%                90% at least
+standard cells, full load, TT    18.99 mW       22.01 mW             22.1 mW at most
+standard-cell leakage, SS        262 uW         337 uW               733 uW at most
+idle and quarter load, of full   6.3%, 36.7%    6.0%, 36.3%          15% and 40% at most
+spare groups                     36             39                   (section 14.6)
+================================ ============== ==================== ==========================
+
+Before the recovery the grade's layout kept at least 50 ps of setup slack on
+every endpoint in the flow's timer (worst +51.3 ps), and 17.5% of its cells
+were SLVT. The recovery swapped 20,361 cells and downsized 1,098, and its
+leakage at SS fell from about 1,086 uW (design review, finding 2.0-R1) to 337
+uW. The full-load margin is 0.09 mW. Sign-off reads the worst setup path 0.8
+ps below the flow's timer (+14.2 against +15.0 ps), so the recovery's 15 ps
+floor leaves about 14 ps at sign-off. The own power check, which reads the flow's extraction instead of the
+views', gives 22.24 mW for the same layout.
+
+Downsizing also the 1,921 cells whose nets run above M4, with their nets
+routed again up to M7, was tried on the same layout: 2,333 cells were
+downsized, but 549 swaps went back after routing, and the own power check
+read 22.30 mW, 0.05 mW more. The grade keeps release 1.3's rule.
+
+Every logic cell lies within 29.7 um of a spare group, against 21.2 um in
+release 1.1. The groups are placed before the port buffers and the design
+repair, and the farthest cells are such buffers (design review, finding
+2.0-R5).
+
+17.8 Sign-off
+-------------
+
+The grade's configuration ``signoff/clarinet_srs_1200.toml`` includes its
+locked limits, which equal release 1.0's but for the 833 ps period, and the
+block file. Its frozen table starts from release 1.3's final database and
+keeps the ports, pins, pin order and outline, so the grade drops into release
+1.3's place with the same LEF. The whole run of grade1 passed 27 checks, the
+frozen check among them, and failed on mutants alone, at 25 of 30 with the
+survivors of releases 1.0 to 1.3. The pending row
+``clarinet_srs_1200:mutants:all`` carries that figure.
