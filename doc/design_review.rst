@@ -339,7 +339,7 @@ recovery at SS and FF. The findings and their fixes are listed below.
 |         |          | read (+18.0 ps). Release 1.3 reads +16.6   |                                          |                          |
 |         |          | ps on the same IFFT path at 941 ps.        |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 2.0-R3  | moderate | The recovery swaps 20,361 flavours over    | The flow's deck runs over the whole die  | run grade1, section 4    |
+| 2.0-R3  | moderate | The recovery swaps 20,361 flavours over    | The flow's deck runs over the whole die  | run grade1, section 5    |
 |         |          | the whole die and routes 1,726 nets again  | of the grade's layout before and after   |                          |
 |         |          | on M2 to M4, and sign-off's DRC checks 77  | the recovery, compared rule by rule      |                          |
 |         |          | of the 384 windows. In release 1.3 the     | (``make grade-drc-compare``).            |                          |

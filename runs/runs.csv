@@ -31,3 +31,5 @@ eco3_drc,2026-12-24,6cc225b,sign-off,,,,,0,8355,"DRC of release 1.3: sign-off DR
 eco1_drc2,2026-12-24,ded1e49,sign-off,,,,,0,8371,"second retry of the eco-windows row: draws of seeds 201 to 240 read with a window reader that no longer names a neighbour at the die's edges; seed 235 draws window 21,5 and passes sign-off DRC, so all 154 windows that release 1.1 touched are checked and the row is closed"
 ci15,2026-12-25,4511d9b,continuous integration,,,,,,,"clean clone with an empty HOME and an empty build folder, no other run on the machine: 12 steps passed, 0 failed, 1,315 s (21.9 minutes)"
 mutants16,2026-12-25,fd9ac8e,sign-off,,,,,,,"mutants check alone tried again on releases 1.1 and 1.2 in their trees (1.6d unchanged, -j 4 each, side by side): 25 of 30 in both with survivors 2, 4, 9, 25 and 26, 441 s each"
+eco3_drc_trace,2026-12-25,c46d2f5,sign-off,,,,,,,"release 1.3's 30 new M4 markers of the whole-die comparison traced to their nets: at each of 15 places a rerouted net's new patch, pad or wire end faces an unchanged shape; the trace fails on a marker where no wire lies and on the wrong GDS"
+grade1,2026-12-25,451e3fc,sign-off,14.2,0,10.1,,0,8548,"1.2 GHz grade, first whole run: 27 passed, mutants failed at 25 of 30 (row added after), frozen against release 1.3 passes; views' breakdown 22.01 mW full load, 337 uW leakage at SS"
