@@ -1975,6 +1975,11 @@ recovery        section 16's stages and floors   Leakage and internal power as i
                 on the grade's routed layout     1.3.
 =============== ================================ ============================================
 
+The recovery's routed check was mended on the grade's first build. A swap
+that it takes back keeps the cell's downsized drive, whose pins the new wires
+reach, and a downsized cell under a floor steps to a faster flavour (design
+review, finding 2.0-3). Release 1.3's final DEF is unchanged by both.
+
 Clock arrival and sizing were not set by hand. Synthesis at the grade's clock
 and the flow's own repair closed every group of section 17.4, so the tree
 keeps section 9.5's plan and the insertion cap.
