@@ -15,6 +15,16 @@ edge. Behaviour at the ports is given in the Clarinet-SRS interface document,
 and the floorplan and budgets in the Clarinet-SRS specification, sections 8 to
 12.
 
+The block comes as two products with one outline, one set of pins and one LEF
+abstract. Release 1.3 is closed at a ``clk`` period of 941 ps (1.0625 GHz) at
+SS, and the 1.2 GHz grade (release 2.0) at 833 ps. The grade has release 1.2's
+function, which release 1.3 keeps, laid out anew in release 1.3's outline and
+pins (specification, section 17). Either product therefore fills the same place
+in the SoC floorplan with the same pin access and supply connection. The Liberty
+timing models, the stand-alone constraints, the netlist, the SPEF, the GDS, the
+power reports and the scan order differ, and each product has its own. Section
+12 gives what changes for an SoC that takes the grade.
+
 Release 1.1 changes one thing in the block's function: every bit of every report
 beat is now defined. In release 1.0 (commit d333e04) a history word that had not
 been written since reset was undefined, so the data beats and the trailer sum of
@@ -29,12 +39,24 @@ release 1.0 cell in place (section 9).
 
 The tables between ``begin generated table`` and ``end generated table``
 markers are written by ``make views-doc`` from the views that ``make views``
-built, and the sentence below names the layout and commit of that build. Every
-other figure names the run it comes from.
+built in each product's tree, and the table below names the layout and commit
+of each build. Where a figure differs between the products, its table has a
+column for each product or is given once for each. The outline, the pins, the
+layers and the supply grid are given once, because ``make views-doc`` fails
+unless both products agree in them (section 1.5). Every other figure names the
+run it comes from. The grade's views are still those of its working build of
+commit 451e3fc (run grade1).
 
 .. begin generated table: origin
 
-The generated tables of this document come from the views of run release1_3, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit f556dee.
+The generated tables of this document come from the views of the builds below.
+
+============= ======================================================================================================= ===========================
+Product       Views                                                                                                   LEF sha256, first 16 digits
+============= ======================================================================================================= ===========================
+release 1.3   run eco3, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit 7e84442                  582149d8742767da
+1.2 GHz grade run grade1, layout 6_final.def (sha256 d76115ab99b8b5d8) in build/flow of commit 451e3fc, working build 582149d8742767da
+============= ======================================================================================================= ===========================
 
 .. end generated table
 
@@ -167,35 +189,65 @@ straps only at the north and south edges is not covered by that figure. The
 block's 2% per rail counts from these pins, and the SoC's own drop down to them
 must fit in the SoC's share of the supply budget.
 
+1.5 One abstract for both products
+----------------------------------
+
+Release 1.3 and the grade have the same LEF abstract. ``make views-doc``
+compares the two products before it reads their other views, and fails on the
+first difference. The two ``clarinet_srs.lef`` files must agree in size, in
+every pin with its direction, layers and shapes, and in the obstructions, and
+then in every statement line, with comment lines left out. The two final DEFs
+must agree in die area, rows, and the place, direction and shapes of every pin,
+supply pins included. In the views of release 1.3 (run eco3) and of the grade's
+working build of commit 451e3fc (run grade1) the two files are identical byte
+for byte, and the origin table above gives the sha256 of each.
+
 2. Port timing
 ==============
 
 2.1 Budgets
 -----------
 
-The budgets below are those of the specification, section 9.1. The outside
-share must hold the neighbour's clock-to-output or setup, the SoC's wires and
-buffers, and any difference between the neighbour's clock arrival and the
-block's.
+The budgets are those of the specification, sections 9.1 and 17.1. The
+table below takes them from each product's stand-alone constraints at SS, in
+``func`` and ``shift`` mode. The outside share must hold the neighbour's
+clock-to-output or setup, the SoC's wires and buffers, and any difference
+between the neighbour's clock arrival and the block's.
 
-===================== ============== ====== ======== ======== ============================
-Ports                 Clock          Edge   Outside  Inside   Neighbour
-===================== ============== ====== ======== ======== ============================
-``s_axis_*``          ``clk``        west   330 ps   583 ps   front-end FFT
-``m_axis_*``          ``clk``        east   470 ps   443 ps   report aggregator
-``ring_in_*``         ``ring_clk``   north  4 ns     5.8 ns   previous instance or master
-``ring_out_*``        ``ring_clk``   north  4 ns     5.8 ns   next instance or master
-``scan_*``, shift     chain's clock  north  4 ns     5.8 ns   test controller
-===================== ============== ====== ======== ======== ============================
+.. begin generated table: budgets
 
-The inside share is the period less the outside delay and the setup
-uncertainty. The functional ports keep their delays in shift mode, where both
-clocks run at 10 ns. In functional mode the scan ports have 40% of their chain
-clock's period outside the block (376.4 ps on ``clk``). Inputs, clocks included,
-are timed with a ``BUFx4_ASAP7_75t_L`` driver and outputs with 4 fF of load,
-10 fF on ``m_axis_*``. The asynchronous resets are bounded to one period of
-their own clock, and paths between ``clk`` and ``ring_clk`` to one ``clk``
-period.
+====================================== ========= ============= ===== =========================== =========== ============= =========== =============
+\                                                                                                Outside                   Inside
+------------------------------------------------------------------------------------------------ ------------------------- -------------------------
+Ports                                  Mode      Clock         Edge  Neighbour                   release 1.3 1.2 GHz grade release 1.3 1.2 GHz grade
+====================================== ========= ============= ===== =========================== =========== ============= =========== =============
+``s_axis_*``                           ``func``  ``clk``       west  front-end FFT               330 ps      330 ps        583 ps      475 ps
+``m_axis_*``                           ``func``  ``clk``       east  report aggregator           470 ps      470 ps        443 ps      335 ps
+``ring_in_*``                          ``func``  ``ring_clk``  north previous instance or master 4 ns        4 ns          5.8 ns      5.8 ns
+``ring_out_*``                         ``func``  ``ring_clk``  north next instance or master     4 ns        4 ns          5.8 ns      5.8 ns
+``scan_*``, chains 0 to 6, ``scan_en`` ``func``  ``clk``       north test controller             376.4 ps    333.2 ps      536.6 ps    471.8 ps
+``scan_*``, chain 7                    ``func``  ``ring_clk``  north test controller             4 ns        4 ns          5.8 ns      5.8 ns
+``scan_*``, ``scan_en``                ``shift`` chain's clock north test controller             4 ns        4 ns          5.8 ns      5.8 ns
+====================================== ========= ============= ===== =========================== =========== ============= =========== =============
+
+.. end generated table
+
+The outside delays of the functional ports are absolute times, equal in both
+products: 330 ps on the west edge, 470 ps on the east edge and 4 ns on the north
+edge. A neighbour therefore keeps its budget when the grade takes release 1.3's
+place. The inside share is the period less the outside delay and the setup
+uncertainty (28 ps on ``clk``, 200 ps on ``ring_clk`` and in shift mode). At the
+grade's 833 ps it is 475 ps at the west edge and 335 ps at the east edge, 108 ps
+less than in release 1.3, in the views of release 1.3 (run eco3) and of the
+grade's working build of commit 451e3fc (run grade1). In functional mode the
+scan ports and ``scan_en`` have 40% of their chain clock's period outside the
+block, which on ``clk`` is 376.4 ps in release 1.3 and 333.2 ps in the grade.
+The functional ports keep their delays in shift mode, where both clocks run at
+10 ns, and ``make views-doc`` fails if a shift file gives one of them another
+delay. Inputs, clocks included, are timed with a ``BUFx4_ASAP7_75t_L`` driver
+and outputs with 4 fF of load, 10 fF on ``m_axis_*``. The asynchronous resets
+are bounded to one period of their own clock, and paths between ``clk`` and
+``ring_clk`` to one ``clk`` period.
 
 2.2 Reference point
 -------------------
@@ -206,22 +258,59 @@ command's helper, which picks the register nearest the mean at each corner. The
 hand-off constraints (``clarinet_srs_MODE_CORNER.sdc``) stand alone and hold the
 reference register's early and late arrival as numbers, one file for each mode
 and corner, so an SoC timer reads them without the helper. The values are
-listed below.
+listed below, with the grade's mean less release 1.3's.
 
 .. begin generated table: reference
 
-============ ====== ========= =========================== ===================================================
-Clock        Corner Mean (ps) Reference early / late (ps) Reference register
-============ ====== ========= =========================== ===================================================
-``clk``      SS     241.7     222.6 / 260.8               ``u_ingress.low_beat[45]$_DFFE_PP_``
-``clk``      TT     179.1     164.4 / 193.8               ``u_back_end.u_shift_sep.even_sum_q[18]$_DFFE_PP_``
-``clk``      FF     144.2     132.0 / 156.4               ``u_reorder.entry[35][2]$_DFFE_PP_``
-``ring_clk`` SS     139.8     128.6 / 151.1               ``u_ring.u_drop_shadow.value[2]$_DFFE_PP_``
-``ring_clk`` TT     103.2     94.6 / 111.7                ``u_ring.hop_entry[55][2]$_DFFE_PP_``
-``ring_clk`` FF     82.5      75.8 / 89.2                 ``u_ring.hop_entry[39][0]$_DFFE_PP_``
-============ ====== ========= =========================== ===================================================
+============ ====== =========== ============= ========== ============= =============
+\                   Mean (ps)                            Reference early / late (ps)
+------------------- ------------------------------------ ---------------------------
+Clock        Corner release 1.3 1.2 GHz grade difference release 1.3   1.2 GHz grade
+============ ====== =========== ============= ========== ============= =============
+``clk``      SS     241.7       227.7         -14.0      222.6 / 260.8 206.6 / 248.8
+``clk``      TT     179.1       169.0         -10.1      164.4 / 193.8 154.6 / 183.3
+``clk``      FF     144.2       136.4         -7.8       132.0 / 156.4 125.4 / 147.3
+``ring_clk`` SS     139.8       135.5         -4.3       128.6 / 151.1 122.8 / 148.2
+``ring_clk`` TT     103.2       100.4         -2.7       94.6 / 111.7  91.4 / 109.5
+``ring_clk`` FF     82.5        80.7          -1.7       75.8 / 89.2   73.7 / 87.7
+============ ====== =========== ============= ========== ============= =============
 
 .. end generated table
+
+The reference registers of each product are given below.
+
+.. begin generated table: reference_registers
+
+============ ====== =================================================== ==================================================================
+\                   Reference register
+------------------- ----------------------------------------------------------------------------------------------------------------------
+Clock        Corner release 1.3                                         1.2 GHz grade
+============ ====== =================================================== ==================================================================
+``clk``      SS     ``u_ingress.low_beat[45]$_DFFE_PP_``                ``u_back_end.u_accum.g_slot[15].value[32]$_DFFE_PP_``
+``clk``      TT     ``u_back_end.u_shift_sep.even_sum_q[18]$_DFFE_PP_`` ``u_ifft.u_stage5.g_array.u_delay.g_array.entry[0][26]$_DFFE_PP_``
+``clk``      FF     ``u_reorder.entry[35][2]$_DFFE_PP_``                ``u_back_end.u_report.wide_total[15]$_DFFE_PP_``
+``ring_clk`` SS     ``u_ring.u_drop_shadow.value[2]$_DFFE_PP_``         ``u_ring.map_entry[23][4]$_DFFE_PP_``
+``ring_clk`` TT     ``u_ring.hop_entry[55][2]$_DFFE_PP_``               ``u_ring.map_entry[3][0]$_DFFE_PP_``
+``ring_clk`` FF     ``u_ring.hop_entry[39][0]$_DFFE_PP_``               ``u_ring.map_entry[3][4]$_DFFE_PP_``
+============ ====== =================================================== ==================================================================
+
+.. end generated table
+
+The grade's flops are clocked earlier than release 1.3's. In the views of
+release 1.3 (run eco3) and of the grade's working build of commit 451e3fc (run
+grade1), the mean ``clk`` arrival at SS is 241.7 ps in release 1.3 and 227.7 ps
+in the grade, 14.0 ps earlier (10.1 ps at TT and 7.8 ps at FF). An SoC that
+takes the grade must therefore balance its ``clk`` again against the grade's
+own mean.
+
+An SoC that keeps release 1.3's clock balance clocks the grade 14.0 ps ahead
+of the front-end FFT and the report aggregator at SS. Each input on ``clk``
+then loses that much setup margin, and each output on ``clk`` gains that much
+setup margin and loses that much hold margin at its neighbour. The egress input
+``m_axis_tready`` is hit hardest. In the grade it has the least setup slack of
+the east edge, +27.4 ps at SS in section 2.3, so only 13.4 ps would remain with
+the report aggregator using its whole 470 ps. The grade's ingress inputs keep
+more than 100 ps at SS.
 
 In shift mode OpenSTA passes no clock through a clock gate whose test enable is
 held at 1, so there the helper's mean counts only the flops outside clock
@@ -237,29 +326,31 @@ run.
 2.3 Slack at the ports
 ----------------------
 
-The slacks below come from the committed constraints, read with the helper in
-OpenROAD on the view build's layout and parasitics at SS, TT and FF. Each is the
-least over the interface's ports and the three corners. The shift-mode slacks
-are taken with ``scan_en`` free after reading, so that the ports behind clock
-gates are timed (section 2.2), and each is the lesser of the functional and the
-scan path into its register.
+The slacks below come from each product's committed constraints, read with the
+helper in OpenROAD on the view build's layout and parasitics at SS, TT and FF.
+Each is the least over the interface's ports and the three corners. The
+shift-mode slacks are taken with ``scan_en`` free after reading, so that the
+ports behind clock gates are timed (section 2.2), and each is the lesser of the
+functional and the scan path into its register.
 
 .. begin generated table: port_slack
 
-=================== ============ ======================= ============================== =============================
-Interface           Clock        Mode, reading           Least setup slack, ps (corner) Least hold slack, ps (corner)
-=================== ============ ======================= ============================== =============================
-ingress             ``clk``      ``func``, as read       +64.3 (SS)                     +31.6 (FF)
-egress              ``clk``      ``func``, as read       +59.8 (SS)                     +25.7 (FF)
-ring                ``ring_clk`` ``func``, as read       +4,694.3 (SS)                  +19.2 (FF)
-scan, chains 0 to 6 ``clk``      ``func``, as read       +276.3 (SS)                    +18.4 (FF)
-scan, chain 7       ``ring_clk`` ``func``, as read       +5,589.6 (SS)                  +19.9 (FF)
-ingress             ``clk``      ``shift``, scan_en free +8,952.1 (SS)                  +36.3 (FF)
-egress              ``clk``      ``shift``, scan_en free +8,945.9 (SS)                  +30.4 (FF)
-ring                ``ring_clk`` ``shift``, scan_en free +4,691.8 (SS)                  +21.2 (FF)
-scan, chains 0 to 6 ``clk``      ``shift``, scan_en free +5,538.9 (SS)                  +23.1 (FF)
-scan, chain 7       ``ring_clk`` ``shift``, scan_en free +5,592.1 (SS)                  +21.8 (FF)
-=================== ============ ======================= ============================== =============================
+=================== ============ ======================= ============= ================ =========== =================
+\                                                        Least setup slack, ps (corner) Least hold slack, ps (corner)
+-------------------------------------------------------- ------------------------------ -----------------------------
+Interface           Clock        Mode, reading           release 1.3   1.2 GHz grade    release 1.3 1.2 GHz grade
+=================== ============ ======================= ============= ================ =========== =================
+ingress             ``clk``      ``func``, as read       +64.3 (SS)    +64.9 (SS)       +31.6 (FF)  +10.1 (FF)
+egress              ``clk``      ``func``, as read       +59.8 (SS)    +27.4 (SS)       +25.7 (FF)  +23.3 (FF)
+ring                ``ring_clk`` ``func``, as read       +4,694.3 (SS) +4,618.2 (SS)    +19.2 (FF)  +16.6 (FF)
+scan, chains 0 to 6 ``clk``      ``func``, as read       +276.3 (SS)   +266.2 (SS)      +18.4 (FF)  +10.7 (FF)
+scan, chain 7       ``ring_clk`` ``func``, as read       +5,589.6 (SS) +5,637.6 (SS)    +19.9 (FF)  +22.3 (FF)
+ingress             ``clk``      ``shift``, scan_en free +8,952.1 (SS) +9,066.6 (SS)    +36.3 (FF)  +14.2 (FF)
+egress              ``clk``      ``shift``, scan_en free +8,945.9 (SS) +9,015.6 (SS)    +30.4 (FF)  +27.3 (FF)
+ring                ``ring_clk`` ``shift``, scan_en free +4,691.8 (SS) +4,618.7 (SS)    +21.2 (FF)  +18.5 (FF)
+scan, chains 0 to 6 ``clk``      ``shift``, scan_en free +5,538.9 (SS) +5,587.6 (SS)    +23.1 (FF)  +14.8 (FF)
+scan, chain 7       ``ring_clk`` ``shift``, scan_en free +5,592.1 (SS) +5,638.1 (SS)    +21.8 (FF)  +24.1 (FF)
+=================== ============ ======================= ============= ================ =========== =================
 
 .. end generated table
 
@@ -273,7 +364,8 @@ without ``set_driving_cell``, so the SoC's own drivers count once, and with
 constraints are in the arcs. The router leaves exceptions with ``-to`` out of a
 model, which can make it tighter than the block. Here these are the crossings
 between ``clk`` and ``ring_clk``, which lie inside the block. Figures of each
-model are given below, at the least clock slew and load of its tables.
+model are given below, at the least clock slew and load of its tables, first for
+release 1.3.
 
 .. begin generated table: models
 
@@ -287,8 +379,24 @@ FF     0.77 V, 0 C   ``clarinet_srs_FF.lib`` 604.0                  104.4 / 183.
 
 .. end generated table
 
+The grade's models are listed below.
+
+.. begin generated table: models_2
+
+====== ============= ======================= ====================== ============================= ================== ================== =================
+Corner Conditions    File                    clk period, least (ps) clk tree path, min / max (ps) Latest output (ps) Largest setup (ps) Largest hold (ps)
+====== ============= ======================= ====================== ============================= ================== ================== =================
+SS     0.63 V, 100 C ``clarinet_srs_SS.lib`` 820.5                  142.5 / 284.5                 594.5              216.5              149.2
+TT     0.70 V, 25 C  ``clarinet_srs_TT.lib`` 655.0                  107.8 / 210.7                 415.1              151.6              119.0
+FF     0.77 V, 0 C   ``clarinet_srs_FF.lib`` 572.6                  88.4 / 169.6                  314.4              119.3              101.4
+====== ============= ======================= ====================== ============================= ================== ================== =================
+
+.. end generated table
+
 The clock-to-output and the setup and hold figures count from the ``clk`` pin
-of the block, so they include the insertion delay of section 3.
+of the block, so they include the insertion delay of section 3. An SoC must
+time each product with its own models and constraints, because the models of
+one product do not bound the other.
 
 3. Clock latency
 ================
@@ -299,7 +407,8 @@ table gives the latency from the clock pin at each corner. Sinks are flop and
 SRAM clock pins, and clock gates are not sinks. Each sink's latency is taken
 midway between its early and late arrival, with the 5% derate, and the port
 registers are those on the paths of the clocked data ports. The last column is
-the largest late arrival, which the insertion cap counts.
+the largest late arrival, which the insertion cap counts. Release 1.3's latency
+is given first.
 
 .. begin generated table: latency
 
@@ -316,11 +425,29 @@ Clock        Corner Port registers Min / mean / max (ps)    All sinks Min / mean
 
 .. end generated table
 
+The grade's latency is given below.
+
+.. begin generated table: latency_2
+
+============ ====== ============== ======================== ========= ======================== ===========
+Clock        Corner Port registers Min / mean / max (ps)    All sinks Min / mean / max (ps)    Latest (ps)
+============ ====== ============== ======================== ========= ======================== ===========
+``clk``      SS     224            218.14 / 236.62 / 246.29 10,452    165.79 / 227.64 / 290.14 311.91
+``clk``      TT     224            159.74 / 175.52 / 181.51 10,452    122.56 / 168.95 / 211.88 227.64
+``clk``      FF     224            127.38 / 141.76 / 147.22 10,452    98.42 / 136.34 / 168.76  181.18
+``ring_clk`` SS     684            130.83 / 135.67 / 139.80 807       130.83 / 135.51 / 139.80 151.76
+``ring_clk`` TT     684            97.45 / 100.55 / 104.05  807       97.45 / 100.44 / 104.05  112.60
+``ring_clk`` FF     684            77.48 / 80.82 / 83.82    807       77.48 / 80.75 / 83.82    90.85
+============ ====== ============== ======================== ========= ======================== ===========
+
+.. end generated table
+
 The specification caps the ``clk`` insertion delay at 350 ps at every flop and
-SRAM clock pin at SS. The project's own insertion check read 320.0 ps at most in
-runs signoff5 and signoff6, and ``make views`` fails when the SS latest of the table exceeds
-the cap. ``ring_clk`` has no cap. The earliest sinks of ``clk`` are SRAM clock
-pins, and no SRAM is a port register.
+SRAM clock pin at SS in both products. The project's own insertion check read
+320.0 ps at most for release 1.3 in runs signoff5 and signoff6, and 310.4 ps for
+the grade in run grade1. ``make views`` and ``make views-doc`` fail when the SS
+latest of a product's table exceeds the cap. ``ring_clk`` has no cap. The
+earliest sinks of ``clk`` are SRAM clock pins, and no SRAM is a port register.
 
 4. Resets
 =========
@@ -350,9 +477,10 @@ without its last beat. A request from the ring domain that waits when the reset
 ends is then served.
 
 The hop history is cleared in the 256 ``clk`` cycles after the compute reset
-ends (about 0.24 us), and a compute reset during that time starts the clear
-again. Every port accepts transfers during the clear, and ingress, commits,
-snapshots and base-sequence writes are served as usual. The clear cannot delay
+ends (about 0.24 us in release 1.3 and 0.21 us in the grade), and a compute
+reset during that time starts the clear again. Every port accepts transfers
+during the clear, and ingress, commits, snapshots and base-sequence writes are
+served as usual. The clear cannot delay
 a report, because the first history write after a compute reset comes at least
 1,567 cycles after its end (interface document, section 6.1). A report of a
 port whose hops were not all written since the last compute reset carries zero
@@ -393,23 +521,25 @@ the value of the commit before the compute reset.
 
 Scan is full, with eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 6 hold the compute domain's flops and chain 7 the ring domain's, so no
-chain crosses a clock domain and none has a lock-up latch. The chains of the
-view build are given below.
+chain crosses a clock domain and none has a lock-up latch. The chains of both
+view builds are given below.
 
 .. begin generated table: chains
 
-===== ============ ============== =============== ===== ================
-Chain Clock        Input          Output          Flops Shift at 100 MHz
-===== ============ ============== =============== ===== ================
-0     ``clk``      ``scan_in[0]`` ``scan_out[0]`` 1,492 14.92 us
-1     ``clk``      ``scan_in[1]`` ``scan_out[1]`` 1,490 14.90 us
-2     ``clk``      ``scan_in[2]`` ``scan_out[2]`` 1,500 15.00 us
-3     ``clk``      ``scan_in[3]`` ``scan_out[3]`` 1,490 14.90 us
-4     ``clk``      ``scan_in[4]`` ``scan_out[4]`` 1,491 14.91 us
-5     ``clk``      ``scan_in[5]`` ``scan_out[5]`` 1,490 14.90 us
-6     ``clk``      ``scan_in[6]`` ``scan_out[6]`` 1,490 14.90 us
-7     ``ring_clk`` ``scan_in[7]`` ``scan_out[7]`` 807   8.07 us
-===== ============ ============== =============== ===== ================
+===== ============ ============== =============== =========== ============= =========== =============
+\                                                 Flops                     Shift at 100 MHz
+------------------------------------------------- ------------------------- -------------------------
+Chain Clock        Input          Output          release 1.3 1.2 GHz grade release 1.3 1.2 GHz grade
+===== ============ ============== =============== =========== ============= =========== =============
+0     ``clk``      ``scan_in[0]`` ``scan_out[0]`` 1,492       1,492         14.92 us    14.92 us
+1     ``clk``      ``scan_in[1]`` ``scan_out[1]`` 1,490       1,492         14.90 us    14.92 us
+2     ``clk``      ``scan_in[2]`` ``scan_out[2]`` 1,500       1,492         15.00 us    14.92 us
+3     ``clk``      ``scan_in[3]`` ``scan_out[3]`` 1,490       1,492         14.90 us    14.92 us
+4     ``clk``      ``scan_in[4]`` ``scan_out[4]`` 1,491       1,492         14.91 us    14.92 us
+5     ``clk``      ``scan_in[5]`` ``scan_out[5]`` 1,490       1,492         14.90 us    14.92 us
+6     ``clk``      ``scan_in[6]`` ``scan_out[6]`` 1,490       1,491         14.90 us    14.91 us
+7     ``ring_clk`` ``scan_in[7]`` ``scan_out[7]`` 807         807           8.07 us     8.07 us
+===== ============ ============== =============== =========== ============= =========== =============
 
 .. end generated table
 
@@ -419,6 +549,10 @@ load takes as many cycles as the longest chain has flops. Every clock gate takes
 drives no other test control. In functional mode ``scan_en`` must be held low.
 Each scan flop passes its inverted output to the next, so a bit reaches
 ``scan_out`` inverted once for every flop of its chain.
+
+The grade's chains are stitched anew, so its scan order differs from release
+1.3's. A load of the grade takes 1,492 shift cycles against 1,500, and test
+patterns made for one product do not serve the other.
 
 The stitching writes the scan order into the flow's ``3_place.chains``, which is
 handed off as ``clarinet_srs.chains``. It lists each chain's flops from
@@ -431,8 +565,9 @@ name against the scan flops of the final netlist.
 The reports hold the power at TT (0.70 V, 25 C) of the final netlist with its
 extracted parasitics. The activity of each load comes from a run of the
 testbench on that netlist, with regions offered at one per 2,048 cycles at the
-ingress, and the quarter load has one comb of four occupied. The SRAM column is
-their Liberty power alone. The power of the three loads is given below.
+ingress, and the quarter load has one comb of four occupied. Each product runs
+at its own ``clk`` period. The SRAM column is their Liberty power alone. The
+power of release 1.3 at the three loads is given below.
 
 .. begin generated table: power
 
@@ -446,13 +581,27 @@ full load        18.99      28.75      47.75      100%                       ``+
 
 .. end generated table
 
+The grade's power is given below.
+
+.. begin generated table: power_2
+
+================ ========== ========== ========== ==================== ===== =====================================
+Load             Cells (mW) SRAMs (mW) Total (mW) Cells, share of full Limit Activity
+================ ========== ========== ========== ==================== ===== =====================================
+idle             1.33       14.08      15.41      6.0%                 15%   ``+test=idle``, 1243 to 14890 ns
+one comb of four 8.00       20.76      28.75      36.3%                40%   ``+test=quarter``, 7123 to 20771 ns
+full load        22.01      32.33      54.34      100%                       ``+test=workload``, 52871 to 66520 ns
+================ ========== ========== ========== ==================== ===== =====================================
+
+.. end generated table
+
 The limits are the specification's two ratios of standard-cell power, which the
-project's own power check holds.
+project's own power check holds in both products.
 
 Sign-off charges each SRAM its Liberty power plus the fixed power of the
 specification (section 10). The table below applies that rule to the view
 build's own full-load run, in which each SRAM of a kind is given the mean of
-its kind.
+its kind, first for release 1.3 and then for the grade.
 
 .. begin generated table: macro_power
 
@@ -467,8 +616,24 @@ total                                                                    51.55
 
 .. end generated table
 
-Sign-off's own activity gives the SRAMs less, 44.1 mW together, and these are
-the currents that its IR analysis took in run signoff6, per instance as below.
+The grade's SRAM power is given below.
+
+.. begin generated table: macro_power_2
+
+===================== ===== ======================= ========== ========= ==========
+SRAM                  Count Liberty, full load (mW) Fixed (mW) Each (mW) Total (mW)
+===================== ===== ======================= ========== ========= ==========
+``fakeram_256x128``   7     3.28                    3.0        6.28      43.95
+``fakeram7_256x32``   1     3.17                    1.0        4.17      4.17
+``fakeregfile_32x46`` 1     6.21                    0.8        7.01      7.01
+total                                                                    55.13
+===================== ===== ======================= ========== ========= ==========
+
+.. end generated table
+
+For release 1.3, sign-off's own activity gives the SRAMs less, 44.1 mW
+together, and these are the currents that its IR analysis took in run
+signoff6, per instance as below.
 
 ========================================== ===== =========
 SRAM instances                             Count Each (mW)
@@ -486,7 +651,9 @@ per rail. The worst node on both rails is the IFFT delay memory's supply pin,
 at the end of the longest path from the M9 straps. The flow's own analysis of
 the same layout, at SS with default activity, read 0.85% (run record
 ir_readings), so the grid keeps its margin at about three times the bench's
-cell activity.
+cell activity. Sign-off's ir check of the grade passed in run grade1 (run
+record grade1), but its readings were not carried into this document, so the
+figures of this paragraph are release 1.3's alone.
 
 7. Estimates
 ============
@@ -498,8 +665,9 @@ further 10% derate. The figures below rest on it and are estimates:
 - any slack or model arc of a path that starts or ends at an SRAM, at every
   corner, including the minimum period of a model where its worst path reads an
   SRAM (the IFFT first stage reads its delay memory, specification, section
-  9.2). On the view build the worst ``clk`` path at SS runs between flops of
-  the IFFT twiddle multiplier, so the SS minimum period does not rest on it.
+  9.2). On release 1.3's view build the worst ``clk`` path at SS runs between
+  flops of the IFFT twiddle multiplier, so its SS minimum period does not rest
+  on it. The grade's worst path was not looked up for this.
 - the SRAM columns of the power table and the SRAM powers of section 6,
 - the static IR drop, whose SRAM currents come from the same view.
 
@@ -510,7 +678,9 @@ port-register latencies of section 3 do not rest on those views.
 ========
 
 ``make views`` builds the views below into ``views`` in the flow's results
-folder, from the final layout. None is committed. CORNER is SS, TT or FF,
+folder of each product's tree, from that product's final layout. None is
+committed. The LEF abstract is the same for both products (section 1.5), and
+every other view below differs between them. CORNER is SS, TT or FF,
 MODE is ``func`` or ``shift``, and LOAD is ``idle``, ``quarter`` or ``full``.
 
 ================================== ==========================================================
@@ -528,7 +698,7 @@ File                               Content
 ``clarinet_srs_power_LOAD.rpt``    power of one load (section 6)
 ``clarinet_srs.chains``            scan order
 ``clarinet_srs_gds.rpt``           cells and extent of the GDS
-``clarinet_srs_datasheet.rst``     the generated tables of this document
+``clarinet_srs_datasheet.rst``     the generated tables of this document, for one product
 ``clarinet_srs_origin.txt``        layout and commit of the build
 ================================== ==========================================================
 
@@ -572,9 +742,8 @@ was. A floorplan and LEF abstract made for release 1.0 therefore serve release
 its supply connections.
 
 The netlist, the parasitics, the timing models, the power reports and the scan
-order do change, and are taken from release 1.1's own views. The generated
-tables of this document come from release 1.1's view build (run release1_1),
-as the origin line says. Scan chain 2 holds 1,500 flops in release 1.1 against
+order do change, and are taken from release 1.1's own views, which run
+release1_1 built. Scan chain 2 holds 1,500 flops in release 1.1 against
 1,491 in release 1.0, so a load takes 1,500 shift cycles (15.00 us), and with an
 even count a bit reaches ``scan_out[2]`` without inversion. The 72 spare flops
 are on no chain (section 9.2), and 69 since release 1.2 (section 10).
@@ -677,3 +846,33 @@ The LEF abstract, the pins, the outline and the supply connection of release
 inventory of section 10. The GDS (the threshold implant layers and M1 to M4
 with V1 to V3), the netlist, the SPEF, the timing models and the power reports
 are new, and are taken from release 1.3's own views.
+
+12. 1.2 GHz grade
+=================
+
+The 1.2 GHz grade (release 2.0) is a new layout, not a change to release 1.3's.
+Release 1.2's function was synthesized at 833 ps, then placed, routed and
+recovered by the flow with release 1.3's pins (specification, section 17.6).
+Sign-off's frozen check of the grade holds the port list, the pin shapes and
+order and the outline against release 1.3's final database (specification,
+section 17.8). The grade therefore takes release 1.3's place, abstract and
+supply connection unchanged (section 1.5).
+
+Behaviour at the ports, the register map, the resets and the start-up sequence
+are those of releases 1.2 and 1.3. For an SoC built around release 1.3, the
+grade changes the following:
+
+- the ``clk`` period, 833 ps at SS, and with it the inside share of the west
+  and east budgets and the scan ports' functional budget (section 2.1),
+- the reference arrival of the constraints and the timing models, so the SoC
+  balances ``clk`` again (sections 2.2 and 2.4),
+- the clock latency (section 3),
+- the scan order and with it the test patterns (section 5),
+- the power, 22.01 mW of standard cells at full load and TT against release
+  1.3's 18.99 mW (section 6),
+- the netlist, the SPEF and the GDS.
+
+The grade holds 39 spare groups of the cells of section 9.2, placed by its own
+flow, and every logic cell lies within 29.7 um of a group (specification,
+section 17.7). The spare inventory of section 10 is release 1.3's and does not
+apply to the grade.

@@ -56,9 +56,14 @@ views: views-clean eco3 grade
 	  VIEW_RUN="$(VIEW_RUN)" BREAKDOWN_COMPARE=$(BUILD_REAL)/eco3/$(VIEW_DIR)/$(TOP)_power_breakdown.json \
 	  views -o flow-final
 
+# Both products' tables, with the outline, pins, supply grid, layers and LEF
+# that they share seen to agree
 views-doc:
-	python3 scripts/view_tables.py --views $(ECO3_TREE)/$(VIEW_DIR) --work $(ECO3_TREE)/$(VIEW_WORK) \
-	  --def $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def --update doc/integration.rst
+	python3 scripts/view_tables.py --label "release 1.3" --views $(ECO3_TREE)/$(VIEW_DIR) \
+	  --work $(ECO3_TREE)/$(VIEW_WORK) --def $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def \
+	  --label2 "1.2 GHz grade" --views2 $(GRADE_TREE)/$(VIEW_DIR) --work2 $(GRADE_TREE)/$(VIEW_WORK) \
+	  --def2 $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.def --limits2 signoff/clarinet_srs_1200.limits.toml \
+	  --update doc/integration.rst
 
 else
 

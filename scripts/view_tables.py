@@ -6,9 +6,11 @@
 
 import argparse
 import gzip
+import hashlib
 import os
 import re
 import sys
+import tkinter
 import tomllib
 
 DESIGN = "clarinet_srs"
@@ -39,15 +41,55 @@ def read(path):
         return handle.read()
 
 
-def rst_table(header, rows):
+def rst_table(header, rows, groups=None):
+    """A simple table, with group titles spanning the header's columns where given."""
     rows = [[str(cell) for cell in row] for row in rows]
     widths = [max(len(row[index]) for row in [header] + rows) for index in range(len(header))]
+    if groups:
+        start = 0
+        for title, span in groups:
+            short = len(title) - (sum(widths[start:start + span]) + span - 1)
+            if short > 0:
+                widths[start + span - 1] += short
+            start += span
+
+    def line(cells):
+        return " ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
     rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines = [rule]
+    if groups:
+        titles, dashes, start = [], [], 0
+        for title, span in groups:
+            width = sum(widths[start:start + span]) + span - 1
+            titles.append(title.ljust(width))
+            dashes.append("-" * width)
+            start += span
+        # A blank first cell would make the title row a continuation line.
+        lines += [(" ".join(titles) if titles[0].strip() else "\\" + " ".join(titles)[1:]).rstrip(),
+                  " ".join(dashes)]
+    lines += [line(header), rule]
+    lines += [line(row) for row in rows]
     lines.append(rule)
     return "\n".join(lines) + "\n"
+
+
+def side_by_side(tables, labels, keys):
+    """One table of several products: the first keys columns once, every other column once per product."""
+    header = tables[0][0]
+    for table in tables[1:]:
+        if table[0] != header:
+            raise TableError("the products' tables have different columns")
+        if [row[:keys] for row in table[1]] != [row[:keys] for row in tables[0][1]]:
+            raise TableError("the products differ in the rows of a shared table (%s)" % ", ".join(header[:keys]))
+    rows = []
+    for index, first in enumerate(tables[0][1]):
+        row = list(first[:keys])
+        for column in range(keys, len(header)):
+            row += [table[1][index][column] for table in tables]
+        rows.append(row)
+    groups = [("", keys)] + [(title, len(tables)) for title in header[keys:]]
+    return header[:keys] + list(labels) * (len(header) - keys), rows, groups
 
 
 def microns(value):
@@ -155,6 +197,53 @@ def check_lef(lef, die, def_pins):
             raise TableError("supply pin %s is not on %s only" % (name, ", ".join(sorted(SUPPLY_LAYERS))))
 
 
+def lef_lines(text):
+    return [line.rstrip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def compare_lefs(texts, lefs, labels):
+    """Both products' abstracts: size, pins with direction and shapes, obstructions, then every line."""
+    (size, pins, blocked), (other_size, other_pins, other_blocked) = lefs
+    if size != other_size:
+        raise TableError("the LEF of %s is %s x %s um, of %s %s x %s um"
+                         % ((labels[0],) + size + (labels[1],) + other_size))
+    if set(pins) != set(other_pins):
+        raise TableError("pins only in the LEF of %s: %s; only in that of %s: %s" % (
+            labels[0], sorted(set(pins) - set(other_pins))[:3], labels[1], sorted(set(other_pins) - set(pins))[:3]))
+    for name in sorted(pins):
+        for item in ("direction", "rectangles"):
+            if pins[name][item] != other_pins[name][item]:
+                raise TableError("LEF pin %s differs in %s, %s in %s against %s in %s" % (
+                    name, item, sorted(pins[name][item]) if item == "rectangles" else pins[name][item], labels[0],
+                    sorted(other_pins[name][item]) if item == "rectangles" else other_pins[name][item], labels[1]))
+    if blocked != other_blocked:
+        raise TableError("the LEF of %s obstructs %s, of %s %s" % (labels[0], blocked, labels[1], other_blocked))
+    lines, other_lines = lef_lines(texts[0]), lef_lines(texts[1])
+    for number, (line, other_line) in enumerate(zip(lines, other_lines)):
+        if line != other_line:
+            raise TableError("the LEFs differ at statement line %d: '%s' against '%s'"
+                             % (number + 1, line.strip(), other_line.strip()))
+    if len(lines) != len(other_lines):
+        raise TableError("the LEFs have %d and %d statement lines" % (len(lines), len(other_lines)))
+
+
+def compare_layouts(products, labels):
+    """Die, rows and every pin with its shapes, as both final DEFs place them."""
+    first, second = products
+    if first["die"] != second["die"] or sorted(first["rows"]) != sorted(second["rows"]):
+        raise TableError("the die areas or rows of %s and %s differ" % (labels[0], labels[1]))
+    pins, other_pins = first["pins"], second["pins"]
+    if set(pins) != set(other_pins):
+        raise TableError("pins only in the DEF of %s: %s; only in that of %s: %s" % (
+            labels[0], sorted(set(pins) - set(other_pins))[:3], labels[1], sorted(set(other_pins) - set(pins))[:3]))
+    for name in sorted(pins):
+        pin, other = pins[name], other_pins[name]
+        if (pin["direction"], pin["at"], sorted(pin_rectangles(pin))) != \
+                (other["direction"], other["at"], sorted(pin_rectangles(other))):
+            raise TableError("DEF pin %s of %s is %s at %s, of %s %s at %s" % (
+                name, labels[0], pin["direction"], pin["at"], labels[1], other["direction"], other["at"]))
+
+
 def edge_of(pin, die):
     x, y = pin["at"]
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
@@ -167,7 +256,7 @@ def outline_table(die, rows):
     core_y0 = min(row[1] for row in rows) / 1000.0
     core_x1 = max(row[0] + row[2] for row in rows) / 1000.0
     core_y1 = max(row[1] for row in rows) / 1000.0 + 0.27
-    return rst_table(
+    return (
         ["Item", "Value"],
         [["die (LEF size)", "%s x %s um" % (microns(width), microns(height))],
          ["die area", "{:,.1f} um2".format(width * height)],
@@ -207,7 +296,7 @@ def pin_table(die, pins):
         rows.append([edge, name, directions[0] if len(directions) == 1 else "mixed", len(members),
                      ", ".join(layers), span,
                      ", ".join("%s x %s" % (microns(width), microns(height)) for width, height in sizes)])
-    return rst_table(["Edge", "Port", "Direction", "Pins", "Layer", "Position (um)", "Pin (um)"], rows)
+    return (["Edge", "Port", "Direction", "Pins", "Layer", "Position (um)", "Pin (um)"], rows)
 
 
 def supply_table(die, pins):
@@ -229,7 +318,7 @@ def supply_table(die, pins):
         rows.append([name, ", ".join(layers), len(straps), ", ".join(microns(width) for width in widths),
                      ", ".join(microns(pitch) for pitch in pitches),
                      "%s to %s" % (microns(xs[0]), microns(xs[-1])), "full height"])
-    return rst_table(["Net", "Layer", "Straps", "Width (um)", "Pitch (um)", "Centre x (um)", "Length"], rows)
+    return (["Net", "Layer", "Straps", "Width (um)", "Pitch (um)", "Centre x (um)", "Length"], rows)
 
 
 def layer_table(blocked, layers):
@@ -248,12 +337,116 @@ def layer_table(blocked, layers):
             supply.append("via stacks")
         rows.append([layer, signal, ", ".join(supply) or "none",
                      "whole die" if layer in blocked else "none"])
-    return rst_table(["Layer", "Signal and clock nets", "Supply grid", "LEF obstruction"], rows)
+    return (["Layer", "Signal and clock nets", "Supply grid", "LEF obstruction"], rows)
 
 
 # =============================================================================
 # Timing
 # =============================================================================
+
+BUDGETS = [
+    ("``s_axis_*``", "west", "front-end FFT", re.compile(r"s_axis_")),
+    ("``m_axis_*``", "east", "report aggregator", re.compile(r"m_axis_")),
+    ("``ring_in_*``", "north", "previous instance or master", re.compile(r"ring_in_")),
+    ("``ring_out_*``", "north", "next instance or master", re.compile(r"ring_out_")),
+    ("``scan_*``, chains 0 to 6, ``scan_en``", "north", "test controller",
+     re.compile(r"scan_en$|scan_(in|out)\[[0-6]\]")),
+    ("``scan_*``, chain 7", "north", "test controller", re.compile(r"scan_(in|out)\[7\]")),
+]
+
+# The constraint commands are recorded, not applied. A bus index such as
+# scan_in[7] reaches the unknown handler as a command, as in a timer's shell.
+SDC_READER = r"""
+set ::recorded {}
+foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay set_max_delay
+                 set_false_path set_case_analysis set_driving_cell set_load set_timing_derate
+                 set_propagated_clock} {
+  proc $command {args} "lappend ::recorded \[list $command \$args\]"
+}
+foreach command {get_ports get_clocks get_lib_cells} {
+  proc $command {patterns} {return $patterns}
+}
+foreach command {all_inputs all_outputs all_clocks} {
+  proc $command {} {return {}}
+}
+proc unknown {args} {
+  if {[llength $args] == 1 && [string is integer -strict [lindex $args 0]]} {
+    return "\[[lindex $args 0]\]"
+  }
+  error "unknown command: $args"
+}
+"""
+
+
+def read_constraints(path):
+    """Clock periods, setup uncertainties and the outside delay of each port group of a stand-alone SDC."""
+    if not os.path.exists(path):
+        raise TableError("%s is missing" % path)
+    interpreter = tkinter.Tcl()
+    try:
+        interpreter.eval(SDC_READER)
+        interpreter.eval("source {%s}" % path)
+        periods, uncertainties, delays = {}, {}, []
+        for entry in interpreter.splitlist(interpreter.getvar("::recorded")):
+            command, arguments = interpreter.splitlist(entry)
+            words = list(interpreter.splitlist(arguments))
+            if command == "create_clock":
+                periods[words[words.index("-name") + 1]] = float(words[words.index("-period") + 1])
+            elif command == "set_clock_uncertainty" and words[0] == "-setup":
+                uncertainties[words[2]] = float(words[1])
+            elif command in ("set_input_delay", "set_output_delay") and "-max" in words:
+                # Delays count from the reference register's late arrival.
+                clock = words[words.index("-clock") + 1]
+                late = float(interpreter.getvar("%s_reference_late" % clock))
+                value = float(words[words.index("-max") + 1])
+                outside = value - late if command == "set_input_delay" else value + late
+                delays.append((clock, round(outside, 1), interpreter.splitlist(words[-1])))
+    except tkinter.TclError as error:
+        raise TableError("%s does not read: %s" % (path, error))
+    return periods, uncertainties, delays
+
+
+def duration(picoseconds):
+    return "%g ns" % round(picoseconds / 1000.0, 3) if picoseconds >= 1000 else "%g ps" % round(picoseconds, 1)
+
+
+def budget_table(views):
+    """Outside delay and inside share of each port group at SS, from the stand-alone constraints."""
+    budgets = {}
+    for mode in ("func", "shift"):
+        name = "%s_%s_SS.sdc" % (DESIGN, mode)
+        periods, uncertainties, delays = read_constraints(os.path.join(views, name))
+        found = {}
+        for clock, outside, ports in delays:
+            for port in ports:
+                groups = [group for group, _, _, pattern in BUDGETS if pattern.match(port)]
+                if len(groups) != 1:
+                    raise TableError("%s: port %s falls in %d budget groups" % (name, port, len(groups)))
+                found.setdefault(groups[0], set()).add((clock, outside))
+        for group, _, _, _ in BUDGETS:
+            if len(found.get(group, ())) != 1:
+                raise TableError("%s: %s has clocks and outside delays %s, not exactly one"
+                                 % (name, group, sorted(found.get(group, ()))))
+            (clock, outside), = found[group]
+            if clock not in periods or clock not in uncertainties:
+                raise TableError("%s: no period or setup uncertainty of %s" % (name, clock))
+            budgets[(mode, group)] = (clock, outside, periods[clock] - outside - uncertainties[clock])
+
+    rows = []
+    scan_groups = [group for group, _, _, _ in BUDGETS[-2:]]
+    for group, edge, neighbour, _ in BUDGETS:
+        clock, outside, inside = budgets[("func", group)]
+        if group not in scan_groups and budgets[("shift", group)][:2] != (clock, outside):
+            raise TableError("%s keeps no functional delay in shift mode" % group)
+        rows.append([group, "``func``", "``%s``" % clock, edge, neighbour, duration(outside), duration(inside)])
+    shift = {budgets[("shift", group)][1:] for group in scan_groups}
+    if len(shift) != 1:
+        raise TableError("the chains of the two clocks have different budgets in shift mode")
+    (outside, inside), = shift
+    rows.append(["``scan_*``, ``scan_en``", "``shift``", "chain's clock", "north", "test controller",
+                 duration(outside), duration(inside)])
+    return (["Ports", "Mode", "Clock", "Edge", "Neighbour", "Outside", "Inside"], rows)
+
 
 def braced(text, start):
     """The text inside the braces that open at or after start."""
@@ -339,9 +532,8 @@ def model_table(figures):
              "%.1f" % values["period"], "%.1f / %.1f" % (values["tree_min"], values["tree_max"]),
              "%.1f" % values["output"], "%.1f" % values["setup"], "%.1f" % values["hold"]]
             for corner, values in figures.items()]
-    return rst_table(["Corner", "Conditions", "File", "clk period, least (ps)",
-                      "clk tree path, min / max (ps)", "Latest output (ps)", "Largest setup (ps)",
-                      "Largest hold (ps)"], rows)
+    return (["Corner", "Conditions", "File", "clk period, least (ps)", "clk tree path, min / max (ps)",
+             "Latest output (ps)", "Largest setup (ps)", "Largest hold (ps)"], rows)
 
 
 def clock_reports(views):
@@ -373,8 +565,8 @@ def latency_table(reports, cap):
     latest = float(reports["SS"][("clk", "all_sinks")][4])
     if latest > cap:
         raise TableError("clk reaches a sink at %.1f ps at SS, over the %g ps cap" % (latest, cap))
-    return rst_table(["Clock", "Corner", "Port registers", "Min / mean / max (ps)", "All sinks",
-                      "Min / mean / max (ps)", "Latest (ps)"], rows)
+    return (["Clock", "Corner", "Port registers", "Min / mean / max (ps)", "All sinks",
+             "Min / mean / max (ps)", "Latest (ps)"], rows)
 
 
 def reference_table(reports):
@@ -384,8 +576,7 @@ def reference_table(reports):
             early, late, mean, pin = reports[corner][(clock, "reference")]
             rows.append(["``%s``" % clock, corner, "%.1f" % float(mean), "%.1f / %.1f" % (float(early), float(late)),
                          "``%s``" % pin.replace("/CLK", "")])
-    return rst_table(["Clock", "Corner", "Mean (ps)", "Reference early / late (ps)", "Reference register"],
-                     rows)
+    return (["Clock", "Corner", "Mean (ps)", "Reference early / late (ps)", "Reference register"], rows)
 
 
 def port_slack_table(work):
@@ -416,8 +607,8 @@ def port_slack_table(work):
                 slack, corner = worst[(name, side)]
                 cells.append("{:+,.1f} ({})".format(slack, corner))
             rows.append([name, "``%s``" % clock, "``%s``, %s" % (mode, label)] + cells)
-    return rst_table(["Interface", "Clock", "Mode, reading", "Least setup slack, ps (corner)",
-                      "Least hold slack, ps (corner)"], rows)
+    return (["Interface", "Clock", "Mode, reading", "Least setup slack, ps (corner)",
+             "Least hold slack, ps (corner)"], rows)
 
 
 # =============================================================================
@@ -438,7 +629,7 @@ def chain_table(chains, netlist, shift_ns):
                      "{:,}".format(flops), "%.2f us" % (flops * shift_ns / 1000.0)])
     if not rows:
         raise TableError("no chains in the chain file")
-    return rst_table(["Chain", "Clock", "Input", "Output", "Flops", "Shift at 100 MHz"], rows)
+    return (["Chain", "Clock", "Input", "Output", "Flops", "Shift at 100 MHz"], rows)
 
 
 def power_reports(views):
@@ -473,8 +664,8 @@ def power_table(reports):
     rows = [[labels[load], "%.2f" % values["standard cells"], "%.2f" % values["SRAMs"], "%.2f" % values["total"],
              values["share"][0], values["share"][1], values["run"]]
             for load, values in reports.items()]
-    return rst_table(["Load", "Cells (mW)", "SRAMs (mW)", "Total (mW)", "Cells, share of full", "Limit",
-                      "Activity"], rows)
+    return (["Load", "Cells (mW)", "SRAMs (mW)", "Total (mW)", "Cells, share of full", "Limit",
+             "Activity"], rows)
 
 
 def macro_table(reports, limits, netlist):
@@ -494,40 +685,99 @@ def macro_table(reports, limits, netlist):
         rows.append(["``%s``" % master, len(instances), "%.2f" % liberty, "%.1f" % fixed[master],
                      "%.2f" % each, "%.2f" % (each * len(instances))])
     rows.append(["total", "", "", "", "", "%.2f" % total])
-    return rst_table(["SRAM", "Count", "Liberty, full load (mW)", "Fixed (mW)", "Each (mW)", "Total (mW)"],
-                     rows)
+    return (["SRAM", "Count", "Liberty, full load (mW)", "Fixed (mW)", "Each (mW)", "Total (mW)"], rows)
 
 
 # =============================================================================
 # Command line
 # =============================================================================
 
-def build(args):
-    die, rows, def_pins, layers = parse_def(args.def_file)
-    lef = parse_lef(read(os.path.join(args.views, "%s.lef" % DESIGN)))
+def load(views, def_file):
+    die, rows, def_pins, layers = parse_def(def_file)
+    lef_text = read(os.path.join(views, "%s.lef" % DESIGN))
+    return {"views": views, "die": die, "rows": rows, "pins": def_pins, "layers": layers, "lef_text": lef_text,
+            "lef": parse_lef(lef_text), "lef_sha": hashlib.sha256(lef_text.encode()).hexdigest()}
+
+
+def build(product, work, limits_path, cap):
+    """One product's tables, each view checked against its layout."""
+    views, die, rows, def_pins, lef = (product[item] for item in ("views", "die", "rows", "pins", "lef"))
     check_lef(lef, die, def_pins)
-    netlist = read(os.path.join(args.views, "%s.v" % DESIGN))
-    with open(args.limits, "rb") as handle:
+    netlist = read(os.path.join(views, "%s.v" % DESIGN))
+    with open(limits_path, "rb") as handle:
         limits = tomllib.load(handle)
-    reports = clock_reports(args.views)
-    power = power_reports(args.views)
-    origin = read(os.path.join(args.views, "%s_origin.txt" % DESIGN)).strip()
+    reports = clock_reports(views)
+    power = power_reports(views)
+    origin = read(os.path.join(views, "%s_origin.txt" % DESIGN)).strip()
     if not origin:
-        raise TableError("the views record no origin")
-    return {
-        "origin": "The generated tables of this document come from the views of %s.\n" % origin,
+        raise TableError("the views in %s record no origin" % views)
+    product.update(reports=reports, origin=origin)
+    product["tables"] = {
         "outline": outline_table(die, rows),
         "pins": pin_table(die, def_pins),
         "supply": supply_table(die, def_pins),
-        "layers": layer_table(lef[2], layers),
-        "models": model_table(liberty_figures(args.views, lef[1])),
+        "layers": layer_table(lef[2], product["layers"]),
+        "budgets": budget_table(views),
+        "models": model_table(liberty_figures(views, lef[1])),
         "reference": reference_table(reports),
-        "port_slack": port_slack_table(args.work),
-        "latency": latency_table(reports, args.insertion_cap),
-        "chains": chain_table(read(os.path.join(args.views, "%s.chains" % DESIGN)), netlist, 10.0),
+        "port_slack": port_slack_table(work),
+        "latency": latency_table(reports, cap),
+        "chains": chain_table(read(os.path.join(views, "%s.chains" % DESIGN)), netlist, 10.0),
         "power": power_table(power),
         "macro_power": macro_table(power, limits, netlist),
     }
+    return product
+
+
+# Tables equal for both products, shown once
+SHARED = ["outline", "pins", "supply", "layers"]
+
+# Tables with a column for each product, by their number of key columns
+MERGED = {"budgets": 5, "port_slack": 3, "chains": 4}
+
+# Tables given once for each product
+SEPARATE = ["models", "latency", "power", "macro_power"]
+
+
+def single(product):
+    tables = {"origin": "The generated tables of this document come from the views of %s.\n" % product["origin"]}
+    tables.update((name, rst_table(*table)) for name, table in product["tables"].items())
+    return tables
+
+
+def pair(products, labels):
+    """Both products' tables, with the outline, pins, supply grid, layers and LEF seen to agree."""
+    first, second = (product["tables"] for product in products)
+    for name in SHARED:
+        if first[name] != second[name]:
+            raise TableError("the %s tables of %s and %s differ" % (name, labels[0], labels[1]))
+
+    tables = {"origin": "The generated tables of this document come from the views of the builds below.\n\n"
+              + rst_table(["Product", "Views", "LEF sha256, first 16 digits"],
+                          [[label, product["origin"], product["lef_sha"][:16]]
+                           for label, product in zip(labels, products)])}
+    tables.update((name, rst_table(*first[name])) for name in SHARED)
+    for name, keys in MERGED.items():
+        tables[name] = rst_table(*side_by_side([first[name], second[name]], labels, keys))
+
+    # Reference means with their difference, and the registers apart
+    header, rows, groups = side_by_side([[table[0][:4], [row[:4] for row in table[1]]]
+                                         for table in (first["reference"], second["reference"])], labels, 2)
+    for row in rows:
+        clock, corner = row[0].strip("`"), row[1]
+        means = [float(product["reports"][corner][(clock, "reference")][2]) for product in products]
+        row.insert(4, "%+.1f" % (means[1] - means[0]))
+    header.insert(4, "difference")
+    groups[1] = (groups[1][0], 3)
+    tables["reference"] = rst_table(header, rows, groups)
+    tables["reference_registers"] = rst_table(*side_by_side(
+        [[[table[0][0], table[0][1], table[0][4]], [[row[0], row[1], row[4]] for row in table[1]]]
+         for table in (first["reference"], second["reference"])], labels, 2))
+
+    for name in SEPARATE:
+        tables[name] = rst_table(*first[name])
+        tables[name + "_2"] = rst_table(*second[name])
+    return tables
 
 
 def main():
@@ -536,13 +786,34 @@ def main():
     parser.add_argument("--work", required=True, help="folder of the views' work files")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--limits", default="signoff/clarinet_srs.limits.toml")
+    parser.add_argument("--label", help="name of the first product in tables of two")
+    parser.add_argument("--views2", help="folder of the second product's views")
+    parser.add_argument("--work2", help="folder of the second product's work files")
+    parser.add_argument("--def2", help="final DEF of the second product")
+    parser.add_argument("--limits2", help="limits of the second product, by default those of the first")
+    parser.add_argument("--label2", help="name of the second product")
     parser.add_argument("--insertion-cap", type=float, default=350.0)
     parser.add_argument("--out", help="file for every table")
     parser.add_argument("--update", help="document whose generated tables are replaced")
     args = parser.parse_args()
+    second = [args.views2, args.work2, args.def2, args.label, args.label2]
+    if any(second) and not all(second):
+        parser.error("a second product needs --views2, --work2, --def2, --label and --label2")
 
     try:
-        tables = build(args)
+        first = load(args.views, args.def_file)
+        if args.views2:
+            # The products are compared before either is checked against its own layout.
+            labels = [args.label, args.label2]
+            products = [first, load(args.views2, args.def2)]
+            compare_lefs([product["lef_text"] for product in products], [product["lef"] for product in products],
+                         labels)
+            compare_layouts(products, labels)
+            build(first, args.work, args.limits, args.insertion_cap)
+            build(products[1], args.work2, args.limits2 or args.limits, args.insertion_cap)
+            tables = pair(products, labels)
+        else:
+            tables = single(build(first, args.work, args.limits, args.insertion_cap))
         if args.out:
             with open(args.out, "w") as handle:
                 handle.write(".. Datasheet tables written by scripts/view_tables.py\n\n")
@@ -552,9 +823,10 @@ def main():
             text = read(args.update)
             found = [match.group(1) for match in MARKER.finditer(text)]
             unknown = set(found) - set(tables)
-            if unknown or not found:
-                raise TableError("%s names tables that are not built (%s) or none" % (
-                    args.update, ", ".join(sorted(unknown))))
+            missing = set(tables) - set(found)
+            if unknown or missing:
+                raise TableError("%s names tables that are not built (%s) and lacks built ones (%s)" % (
+                    args.update, ", ".join(sorted(unknown)) or "none", ", ".join(sorted(missing)) or "none"))
             text = MARKER.sub(lambda match: ".. begin generated table: %s\n\n%s\n.. end generated table\n"
                               % (match.group(1), tables[match.group(1)]), text)
             with open(args.update, "w") as handle:
@@ -563,8 +835,13 @@ def main():
     except (TableError, OSError, ValueError, KeyError, IndexError) as error:
         print("view-tables: FAIL %s" % error)
         return 1
-    print("view-tables: PASS %d tables, LEF, Liberty and scan order checked against the layout"
-          % len(tables))
+    if args.views2:
+        print("view-tables: PASS %d tables of %s and %s, each product's LEF, Liberty and scan order checked "
+              "against its layout, and both products' LEF, outline, pins, supply grid and layers the same"
+              % (len(tables), args.label, args.label2))
+    else:
+        print("view-tables: PASS %d tables, LEF, Liberty and scan order checked against the layout"
+              % len(tables))
     return 0
 
 
