@@ -33,3 +33,4 @@ ci15,2026-12-25,4511d9b,continuous integration,,,,,,,"clean clone with an empty 
 mutants16,2026-12-25,fd9ac8e,sign-off,,,,,,,"mutants check alone tried again on releases 1.1 and 1.2 in their trees (1.6d unchanged, -j 4 each, side by side): 25 of 30 in both with survivors 2, 4, 9, 25 and 26, 441 s each"
 eco3_drc_trace,2026-12-25,c46d2f5,sign-off,,,,,,,"release 1.3's 30 new M4 markers of the whole-die comparison traced to their nets: at each of 15 places a rerouted net's new patch, pad or wire end faces an unchanged shape; the trace fails on a marker where no wire lies and on the wrong GDS"
 grade1,2026-12-25,451e3fc,sign-off,14.2,0,10.1,,0,8548,"1.2 GHz grade, first whole run: 27 passed, mutants failed at 25 of 30 (row added after), frozen against release 1.3 passes; views' breakdown 22.01 mW full load, 337 uW leakage at SS"
+mutants17,2026-12-25,a06942c,sign-off,,,,,,,"mutants check alone tried again on releases 1.0, 1.1 and 1.2 (1.6d, -j 3 each, one after the other beside other runs): 25 of 30 in each with survivors 2, 4, 9, 25 and 26 and control survivor 110; 582, 556 and 505 s"
