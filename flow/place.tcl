@@ -39,6 +39,7 @@ if {[info exists ::env(SPARE_GROUPS)]} {
   set spare_bin   5000
   set spare_reach 20000
   set spare_groups [add_spare_groups $block [spare_places $block $spare_bin $spare_reach] $spare_bin]
+  global_connect
   for {set group 0} {$group < $spare_groups} {incr group} {
     [$block findNet [format "spare_%02d_low" $group]] setDoNotTouch 1
   }

@@ -405,10 +405,24 @@ def check_chains(layout, masters, chains, checks):
         checks.expect(spread <= BALANCE_PCT, f"compute chains within {BALANCE_PCT:g}% of each other",
                       f"{min(compute)} to {max(compute)} flops, {spread:.2f}%")
 
+    # Spare flops join no chain. One is left out only if a tie cell drives
+    # every input it has, as the scan check leaves them out.
+    def tied(flop):
+        master = masters[components[flop]["master"]]
+        for pin, direction in master["pins"].items():
+            if direction != "INPUT":
+                continue
+            found = driver(pin_net.get((flop, pin)))
+            if found is None or found[0] == "PIN" or not components[found[0]]["master"].startswith("TIE"):
+                return False
+        return True
+
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
     chained = {flop for chain in chains.values() for flop in chain["flops"]}
-    checks.expect(scan_flops == chained, "every scan flop is on one chain",
-                  f"{len(scan_flops - chained)} off, {len(chained - scan_flops)} unknown")
+    spares = {flop for flop in scan_flops - chained if tied(flop)}
+    checks.expect(scan_flops - spares == chained, "every scan flop is on one chain, tied spare flops aside",
+                  f"{len(scan_flops - chained - spares)} off, {len(chained - scan_flops)} unknown, "
+                  f"{len(spares)} spare flops with tied inputs left out")
     plain = [name for name, c in components.items() if re.match(r"DFF|DHL|DLL", c["master"])]
     checks.expect(not plain, "no flop without scan", f"{len(plain)} such as {plain[:3]}")
     gates_off = [name for name, c in components.items()
