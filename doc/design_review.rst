@@ -339,11 +339,11 @@ recovery at SS and FF. The findings and their fixes are listed below.
 |         |          | read (+18.0 ps). Release 1.3 reads +16.6   |                                          |                          |
 |         |          | ps on the same IFFT path at 941 ps.        |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 2.0-R3  | moderate | The recovery swaps 20,361 flavours over    | The flow's deck runs over the whole die  | run grade1, section 5    |
-|         |          | the whole die and routes 1,726 nets again  | of the grade's layout before and after   |                          |
-|         |          | on M2 to M4, and sign-off's DRC checks 77  | the recovery, compared rule by rule      |                          |
-|         |          | of the 384 windows. In release 1.3 the     | (``make grade-drc-compare``).            |                          |
-|         |          | same kind of change left 30 new M4 markers |                                          |                          |
+| 2.0-R3  | moderate | The recovery swaps 20,361 flavours over    | The flow's deck runs over the whole die  | run grade1, section 5:   |
+|         |          | the whole die and routes 1,726 nets again  | of the grade's layout before and after   | fails on 46 new markers  |
+|         |          | on M2 to M4, and sign-off's DRC checks 77  | the recovery, compared rule by rule      | of three stock M4        |
+|         |          | of the 384 windows. In release 1.3 the     | (``make grade-drc-compare``).            | classes, no implant      |
+|         |          | same kind of change left 30 new M4 markers |                                          | marker (open)            |
 |         |          | that only the whole-die comparison found.  |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
 | 2.0-R4  | minor    | Section 16.2 sets the 15 ps setup floor on | None. Sign-off's limit is 0 ps and the   | sign-off slack check,    |

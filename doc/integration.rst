@@ -44,19 +44,19 @@ of each build. Where a figure differs between the products, its table has a
 column for each product or is given once for each. The outline, the pins, the
 layers and the supply grid are given once, because ``make views-doc`` fails
 unless both products agree in them (section 1.5). Every other figure names the
-run it comes from. The grade's views are still those of its working build of
-commit 451e3fc (run grade1).
+run it comes from. Both products' views come from run release2_0 (commit
+0ecdda5).
 
 .. begin generated table: origin
 
 The generated tables of this document come from the views of the builds below.
 
-============= ======================================================================================================= ===========================
-Product       Views                                                                                                   LEF sha256, first 16 digits
-============= ======================================================================================================= ===========================
-release 1.3   run eco3, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit 7e84442                  582149d8742767da
-1.2 GHz grade run grade1, layout 6_final.def (sha256 d76115ab99b8b5d8) in build/flow of commit 451e3fc, working build 582149d8742767da
-============= ======================================================================================================= ===========================
+============= ============================================================================================ ===========================
+Product       Views                                                                                        LEF sha256, first 16 digits
+============= ============================================================================================ ===========================
+release 1.3   run release2_0, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit 0ecdda5 582149d8742767da
+1.2 GHz grade run release2_0, layout 6_final.def (sha256 d76115ab99b8b5d8) in build/flow of commit 0ecdda5 582149d8742767da
+============= ============================================================================================ ===========================
 
 .. end generated table
 
@@ -198,9 +198,8 @@ first difference. The two ``clarinet_srs.lef`` files must agree in size, in
 every pin with its direction, layers and shapes, and in the obstructions, and
 then in every statement line, with comment lines left out. The two final DEFs
 must agree in die area, rows, and the place, direction and shapes of every pin,
-supply pins included. In the views of release 1.3 (run eco3) and of the grade's
-working build of commit 451e3fc (run grade1) the two files are identical byte
-for byte, and the origin table above gives the sha256 of each.
+supply pins included. In the views of run release2_0 the two files are
+identical byte for byte, and the origin table above gives the sha256 of each.
 
 2. Port timing
 ==============
@@ -238,8 +237,7 @@ edge. A neighbour therefore keeps its budget when the grade takes release 1.3's
 place. The inside share is the period less the outside delay and the setup
 uncertainty (28 ps on ``clk``, 200 ps on ``ring_clk`` and in shift mode). At the
 grade's 833 ps it is 475 ps at the west edge and 335 ps at the east edge, 108 ps
-less than in release 1.3, in the views of release 1.3 (run eco3) and of the
-grade's working build of commit 451e3fc (run grade1). In functional mode the
+less than in release 1.3, in the views of run release2_0. In functional mode the
 scan ports and ``scan_en`` have 40% of their chain clock's period outside the
 block, which on ``clk`` is 376.4 ps in release 1.3 and 333.2 ps in the grade.
 The functional ports keep their delays in shift mode, where both clocks run at
@@ -296,9 +294,8 @@ Clock        Corner release 1.3                                         1.2 GHz 
 
 .. end generated table
 
-The grade's flops are clocked earlier than release 1.3's. In the views of
-release 1.3 (run eco3) and of the grade's working build of commit 451e3fc (run
-grade1), the mean ``clk`` arrival at SS is 241.7 ps in release 1.3 and 227.7 ps
+The grade's flops are clocked earlier than release 1.3's. In the views of run
+release2_0, the mean ``clk`` arrival at SS is 241.7 ps in release 1.3 and 227.7 ps
 in the grade, 14.0 ps earlier (10.1 ps at TT and 7.8 ps at FF). An SoC that
 takes the grade must therefore balance its ``clk`` again against the grade's
 own mean.
@@ -445,7 +442,7 @@ Clock        Corner Port registers Min / mean / max (ps)    All sinks Min / mean
 The specification caps the ``clk`` insertion delay at 350 ps at every flop and
 SRAM clock pin at SS in both products. The project's own insertion check read
 320.0 ps at most for release 1.3 in runs signoff5 and signoff6, and 310.4 ps for
-the grade in run grade1. ``make views`` and ``make views-doc`` fail when the SS
+the grade in runs grade1 and release2_0. ``make views`` and ``make views-doc`` fail when the SS
 latest of a product's table exceeds the cap. ``ring_clk`` has no cap. The
 earliest sinks of ``clk`` are SRAM clock pins, and no SRAM is a port register.
 
@@ -651,9 +648,8 @@ per rail. The worst node on both rails is the IFFT delay memory's supply pin,
 at the end of the longest path from the M9 straps. The flow's own analysis of
 the same layout, at SS with default activity, read 0.85% (run record
 ir_readings), so the grid keeps its margin at about three times the bench's
-cell activity. Sign-off's ir check of the grade passed in run grade1 (run
-record grade1), but its readings were not carried into this document, so the
-figures of this paragraph are release 1.3's alone.
+cell activity. On the grade sign-off read 0.51% on VDD and 0.44% on VSS
+(run release2_0), with the worst node at the same SRAM's pin.
 
 7. Estimates
 ============

@@ -12,8 +12,10 @@ later release is a change on the routed database of the release before it, so
 the outline, the pins and every cell of release 1.0 stay in place. Release 1.1
 adds cells, release 1.2 rewires spare cells on the lower metal alone, and
 release 1.3 changes the threshold flavour and drive of cells where they stand.
-No release is signed off, because the mutants check stays at 25 of 30 caught
-against a bar of 26 in all four.
+Release 2.0 adds a second product, the 1.2 GHz grade, laid out anew from
+synthesis in release 1.3's outline and pins (specification, section 17), and
+builds both. No release is signed off, because the mutants check stays at 25
+of 30 caught against a bar of 26 in all of them.
 
 1. Releases
 ===========
@@ -40,12 +42,18 @@ Release Commit  Change                        Run records                    Ver
                 flavour and drive                                            root for all four
                                                                              configurations, release run
                                                                              FAIL on mutants
+2.0     0ecdda5 1.2 GHz grade beside release  grade1, release2_0             ``make signoff`` OPEN on
+                1.3, release 1.2's function                                  mutants for both products with
+                at 833 ps, a new layout                                      lock PASS at the root for all
+                                                                             five configurations, release
+                                                                             run on the grade FAIL on
+                                                                             mutants
 ======= ======= ============================= ============================== ===============================
 
 The mutants check catches 25 of 30 against a bar of 26 in every release,
 with survivors 2, 4, 9, 25 and 26, and control at 19 of 20 with survivor 110
-(run records mutants12 to mutants14, eco1, eco2 and eco3, tried again in runs
-mutants15, mutants16 and release1_3). Sign-off's proof that would replace the
+(run records mutants12 to mutants14, eco1, eco2, eco3 and grade1, tried
+again in runs mutants15 to mutants17, release1_3 and release2_0). Sign-off's proof that would replace the
 power-saving survivors 9, 25 and 26 is held to 20 s of CPU whatever the
 patience, so the reasons of their pending rows start with 'tool:'. Own proofs
 stand in and pass on the RTL of every release: ``make check-gate-hold`` for
@@ -64,7 +72,8 @@ Release Final DEF sha256  Runs with the same layout
 1.0     5fd8ae98710f8df5  signoff5, signoff6, whole2, release1
 1.1     f028a4b4040314ba  eco1, release1_1
 1.2     ae7103df46d2782c  eco2, release1_2
-1.3     b8c35513f148cb29  eco3, release1_3
+1.3     b8c35513f148cb29  eco3, release1_3, release2_0
+2.0     d76115ab99b8b5d8  grade1, release2_0 (the grade)
 ======= ================= ==========================================
 
 2. Targets and results

@@ -1988,7 +1988,8 @@ keeps section 9.5's plan and the insertion cap.
 ------------
 
 The grade's first build (run record grade1, commit 451e3fc) gives the figures
-below. Timing is sign-off's, and power comes from the breakdown of the
+below, and release 2.0 from a clean checkout (run record release2_0, commit
+0ecdda5) gave the same layout and figures. Timing is sign-off's, and power comes from the breakdown of the
 hand-off views.
 
 ================================ ============== ==================== ==========================

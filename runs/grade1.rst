@@ -148,3 +148,32 @@ cells with nets above M4 downsized too   2,333 downsized, 549 swaps back,      n
 
 Releases 1.0 to 1.3 rebuilt with their DEF hashes after each change to a
 shared script.
+
+5. Whole-die DRC comparison
+===========================
+
+``make grade-drc-compare`` ran the flow's deck over the whole die of the
+grade's layout before the recovery (``build/layout``) and after it
+(``build/flow``), in the working build whose layouts equal run release2_0's
+(DEF sha256 a48872c979f1c890 and d76115ab99b8b5d8): 70 tiles of 25 um a
+layout, 4 runs at a time beside the release build, 8,844 s. The closing lines
+are given below::
+
+  rule          start    final    new
+  M4.S.3          109      108      1
+  M4.S.4           49       50      1
+  M4.S.5         3066     3032     44
+  total        307523   307489     46
+  drc-compare: FAIL worse in the final release: M4.S.3 (109 to 108 markers, 1
+  at new places), M4.S.4 (49 to 50 markers, 1 at new places), M4.S.5 (3066 to
+  3032 markers, 44 at new places)
+
+Every other rule kept its count, and no marker lies on an implant layer. As in
+release 1.3 (run record eco3_drc), the new markers are of stock M4 classes
+that sign-off counts and does not judge, on the layer on which the recovery
+routed its 1,726 nets again, and the total fell by 34. The comparison stays
+failed. The trace of run record eco3_drc, section 4, was not run to the end on
+the grade: the comparison's report lists the first 40 of the 44 new M4.S.5
+places, and the trace stopped on that, as it must, with
+``drc-trace: FAIL build/drc_compare_grade/drc_compare.rpt lists 40 of the 44
+new markers of M4.S.5``.

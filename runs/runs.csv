@@ -34,3 +34,6 @@ mutants16,2026-12-25,fd9ac8e,sign-off,,,,,,,"mutants check alone tried again on 
 eco3_drc_trace,2026-12-25,c46d2f5,sign-off,,,,,,,"release 1.3's 30 new M4 markers of the whole-die comparison traced to their nets: at each of 15 places a rerouted net's new patch, pad or wire end faces an unchanged shape; the trace fails on a marker where no wire lies and on the wrong GDS"
 grade1,2026-12-25,451e3fc,sign-off,14.2,0,10.1,,0,8548,"1.2 GHz grade, first whole run: 27 passed, mutants failed at 25 of 30 (row added after), frozen against release 1.3 passes; views' breakdown 22.01 mW full load, 337 uW leakage at SS"
 mutants17,2026-12-25,a06942c,sign-off,,,,,,,"mutants check alone tried again on releases 1.0, 1.1 and 1.2 (1.6d, -j 3 each, one after the other beside other runs): 25 of 30 in each with survivors 2, 4, 9, 25 and 26 and control survivor 110; 582, 556 and 505 s"
+release2_0,2026-12-25,0ecdda5,sign-off,14.2,0,10.1,,0,8548,"release 2.0 from a clean checkout: make signoff 5,919 s, both products SIGNOFF OPEN on mutants alone, releases 1.0 to 1.3 and the grade's DEF equal to their records, lock PASS for all five configurations; views 3,218 s name 0ecdda5 (grade 22.01 mW, 337 uW within limits); record equal; release run on the grade SIGNOFF FAIL on mutants alone, record 18 of 18"
+grade_drc,2026-12-25,0ecdda5,sign-off,,,,,,,"flow's deck over the whole die of the grade before and after its recovery (140 tile runs, 8,844 s at 4 jobs): FAIL on 46 new markers of stock M4 classes (M4.S.5 44, M4.S.3 1, M4.S.4 1), total down 34, no implant marker; the trace stops since the report lists 40 of 44 places"
+ci16,2026-12-25,b3f953e,continuous integration,,,,,,,"clean clone with an empty HOME and an empty build folder, with the views of release2_0 and the grade's DRC comparison running beside it: 11 steps passed, 0 failed, 1,504 s (25.1 minutes), the grade step 251 s"
