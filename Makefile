@@ -711,18 +711,18 @@ grade-placed-checks:
 # Pictures of the documents
 # ------------------------------------------------------------------------------
 
-# Release 1.3's whole layout for the README and its downsized cells for the
-# release history. The viewer writes full-colour PNGs of 0.4 to 1.7 MB, so both
+# Release 1.3's whole layout for the README, its downsized cells and the
+# grade's whole layout for the release history. The viewer writes full-colour PNGs of 0.4 to 1.7 MB, so both
 # are cut to a 256-colour palette without dither, and the cells picture, which
 # its script draws 1400 pixels wide, is halved first. Metadata are stripped so
 # that a rerun gives the same bytes. Neither may reach DOC_PICTURE_LIMIT, and
 # doc/ is written only once both are within it.
 DOC_PICTURE_DIR   := build/doc_pictures
 DOC_PICTURE_LIMIT ?= 204800
-DOC_PICTURES      := layout_small layout_eco3_small
+DOC_PICTURES      := layout_small layout_eco3_small layout_grade_small
 
 .PHONY: doc-pictures
-doc-pictures: eco3
+doc-pictures: eco3 grade
 	mkdir -p $(DOC_PICTURE_DIR)
 	$(PICTURE_ENV) PICTURE_DEF=$(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(DOC_PICTURE_DIR)/layout_full.png \
 	  PICTURE_WIDTH=640 openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(DOC_PICTURE_DIR)/layout_full.log 2>&1 \
@@ -731,6 +731,11 @@ doc-pictures: eco3
 	  PNG8:$(DOC_PICTURE_DIR)/layout_small.png
 	magick $(ECO3_TREE)/$(FLOW_RESULTS)/eco3_cells.png -strip -alpha off -resize 700x +dither -colors 256 \
 	  PNG8:$(DOC_PICTURE_DIR)/layout_eco3_small.png
+	$(PICTURE_ENV) PICTURE_DEF=$(GRADE_TREE)/$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(DOC_PICTURE_DIR)/grade_full.png \
+	  PICTURE_WIDTH=640 openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(DOC_PICTURE_DIR)/grade_full.log 2>&1 \
+	  || { tail -20 $(DOC_PICTURE_DIR)/grade_full.log; exit 1; }
+	magick $(DOC_PICTURE_DIR)/grade_full.png -strip -alpha off +dither -colors 256 \
+	  PNG8:$(DOC_PICTURE_DIR)/layout_grade_small.png
 	@for picture in $(DOC_PICTURES); do \
 	  size=$$(stat -c %s $(DOC_PICTURE_DIR)/$$picture.png); \
 	  if [ $$size -ge $(DOC_PICTURE_LIMIT) ]; then \

@@ -76,6 +76,16 @@ Release Final DEF sha256  Runs with the same layout
 2.0     d76115ab99b8b5d8  grade1, release2_0 (the grade)
 ======= ================= ==========================================
 
+The grade's final layout (runs grade1 and release2_0) is drawn below by
+``flow/picture.tcl`` with a 256-colour palette (``make doc-pictures``). It
+keeps release 1.3's SRAM row, outline and pins, and its cells are placed
+anew.
+
+.. figure:: layout_grade_small.png
+   :width: 640
+
+   The 1.2 GHz grade, release 2.0.
+
 2. Targets and results
 ======================
 
