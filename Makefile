@@ -4,7 +4,17 @@
 # ==============================================================================
 
 TOP       := clarinet_srs
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# The compact derivative's tree (COMPACT=1) names its own file list and
+# macros ahead of the defaults below.
+ifneq ($(COMPACT),)
+include flow/compact.mk
+endif
+
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+MACRO_CELLS ?= fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
+export MACRO_CELLS
+
 FUNC_SDC  := constraints/clarinet_srs_func.sdc
 SHIFT_SDC := constraints/clarinet_srs_shift.sdc
 CONFIG    := signoff/clarinet_srs.toml
@@ -46,7 +56,7 @@ include flow/flow.mk
 # dates.
 content_key = $(shell { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-16)
 
-SYNTH_KEY := $(call content_key,Makefile tools/tools.mk tools/synth.tcl $(FUNC_SDC) $(RTL_FILES),$(TOOL_VERSIONS))
+SYNTH_KEY := $(call content_key,Makefile tools/tools.mk tools/synth.tcl $(FUNC_SDC) $(RTL_FILES),$(TOOL_VERSIONS) $(MACRO_CELLS))
 EQUIV_KEY := $(call content_key,Makefile tools/tools.mk,$(SYNTH_KEY))
 EARLY_KEY := $(call content_key,Makefile $(FUNC_SDC) $(SHIFT_SDC) $(CONFIG) $(LIMITS),$(SYNTH_KEY))
 
@@ -542,7 +552,7 @@ power-compare: eco3
 # Release 1.3 stages, run inside the tree
 # ------------------------------------------------------------------------------
 
-export ECO3_BASE_DB := build/release1_2/6_final.odb
+export ECO3_BASE_DB ?= build/release1_2/6_final.odb
 
 .PHONY: eco3-recover eco3-route eco3-equiv eco3-equiv-run eco3-equiv-bad eco3-final eco3-picture
 

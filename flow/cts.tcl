@@ -244,6 +244,12 @@ report_clock_latency
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10
+
+# A hold buffer lands at the root of the net that it delays. Where that net
+# spans both macro rows (REPAIR_AFTER_HOLD), its drive is repaired again.
+if {[info exists ::env(REPAIR_AFTER_HOLD)]} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 detailed_placement
 check_placement -verbose
 

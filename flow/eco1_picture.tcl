@@ -10,7 +10,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46} {
+foreach macro $::env(MACRO_CELLS) {
   read_lef $lef_dir/$macro.lef
 }
 read_def $::env(PICTURE_DEF)

@@ -16,6 +16,8 @@ source $::env(FLOW_DIR)/eco3_timing.tcl
 # checks fail.
 set slack_floor  [env_or ECO3_SLACK_FLOOR 15.0]
 set hold_floor   [env_or ECO3_HOLD_FLOOR 5.0]
+set macro_floor  [env_or ECO3_MACRO_FLOOR ""]
+set max_slew     [env_or ECO3_MAX_SLEW ""]
 
 # Flavours in the order tried, slowest first
 set flavor_order {R L}
@@ -51,6 +53,26 @@ set before_counts [report_histogram before $before_setup]
 set before_near [lindex $before_counts 1]
 set before_hold [sta::worst_slack -min]
 set hold_limit  [expr {min($before_hold, $hold_floor)}]
+
+if {$macro_floor ne ""} {
+  set cell_floors [dict create]
+  foreach name [macro_cone $block] {
+    set cell [get_cells $name]
+    set slack [cell_slack $cell max]
+    dict set cell_floors [get_name $cell] [expr {max($slack_floor, min($macro_floor, $slack))}]
+  }
+  set handle [open $results/eco3_macro_pins.txt w]
+  foreach entry [macro_pin_slacks $block] {
+    puts $handle $entry
+  }
+  close $handle
+  set handle [open $results/eco3_macro_floors.txt w]
+  dict for {name floor} $cell_floors {
+    puts $handle [list $name $floor]
+  }
+  close $handle
+  puts "eco3: [dict size $cell_floors] cells between macros and registers keep up to $macro_floor ps"
+}
 
 # -----------------------------------------------------------------------------
 # Candidates
@@ -116,9 +138,28 @@ set candidates [lsort -integer -index 0 $candidates]
 # through it.
 # A cell's new edge rate also reaches paths that merge with its own at a
 # later gate, so the worst slack of the whole design is read as well.
+# With a slew limit (ECO3_MAX_SLEW, ps), no pin of the cell may end above
+# both the limit and its own slew before.
+proc cell_slew {cell} {
+  set worst 0
+  foreach pin [get_pins -of_objects $cell] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 proc try_flavor {cell master} {
+  if {$::max_slew ne ""} {
+    set slew_before [cell_slew $cell]
+  }
   replace_cell $cell $master
-  if {[cell_slack $cell max] >= $::slack_floor && [cell_slack $cell min] >= $::hold_floor
+  if {$::max_slew ne "" && [cell_slew $cell] > max($::max_slew, $slew_before)} {
+    return 0
+  }
+  if {[cell_slack $cell max] >= [cell_floor [get_name $cell]] && [cell_slack $cell min] >= $::hold_floor
       && [sta::worst_slack -max] >= $::slack_floor && [sta::worst_slack -min] >= $::hold_limit} {
     return 1
   }
@@ -164,7 +205,7 @@ for {set round 1} {$round <= 5} {incr round} {
   foreach swap $swaps {
     lassign $swap name old new
     set cell [get_cells $name]
-    if {[cell_slack $cell max] < $slack_floor || [cell_slack $cell min] < $hold_floor} {
+    if {[cell_slack $cell max] < [cell_floor [get_name $cell]] || [cell_slack $cell min] < $hold_floor} {
       replace_cell $cell $old
       incr undone
     } else {
@@ -296,7 +337,7 @@ for {set round 1} {$round <= 5} {incr round} {
   foreach resize $resizes {
     lassign $resize name old new
     set cell [get_cells $name]
-    if {[cell_slack $cell max] < $slack_floor || [cell_slack $cell min] < $hold_floor} {
+    if {[cell_slack $cell max] < [cell_floor [get_name $cell]] || [cell_slack $cell min] < $hold_floor} {
       replace_cell $cell $old
       incr undone
     } else {
@@ -338,6 +379,11 @@ foreach resize $resizes {
   lassign $resize name old new
   if {[cell_slack [get_cells $name] max] < $slack_floor} {
     lappend problems "$name below the setup floor"
+  }
+}
+if {$macro_floor ne ""} {
+  foreach miss [macro_floor_misses $results/eco3_macro_pins.txt] {
+    lappend problems "$miss below the macro floor"
   }
 }
 

@@ -86,6 +86,16 @@ foreach corner {slow fast} {
 # floor takes its old flavour back, which needs no wire.
 set slack_floor [env_or ECO3_SLACK_FLOOR 15.0]
 set hold_floor  [env_or ECO3_HOLD_FLOOR 5.0]
+set macro_floor [env_or ECO3_MACRO_FLOOR ""]
+
+if {$macro_floor ne ""} {
+  set cell_floors [dict create]
+  set handle [open $::results/eco3_macro_floors.txt]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    dict set cell_floors [lindex $line 0] [lindex $line 1]
+  }
+  close $handle
+}
 
 proc read_changes {file_name} {
   set changes {}
@@ -108,7 +118,7 @@ for {set round 1} {$round <= 5} {incr round} {
   foreach swap $swaps {
     lassign $swap name old new
     set cell [get_cells $name]
-    if {[cell_slack $cell max] < $slack_floor || [cell_slack $cell min] < $hold_floor} {
+    if {[cell_slack $cell max] < [cell_floor [get_name $cell]] || [cell_slack $cell min] < $hold_floor} {
       # A cell that was downsized too keeps its new drive, whose pins the
       # wires now reach, and takes back only its old flavour.
       regexp {_ASAP7_75t_(L|R|SL)$} $old -> old_flavor
@@ -132,7 +142,7 @@ set faster_flavors {R L SL}
 set hastened 0
 foreach resize $resizes {
   set cell [get_cells [lindex $resize 0]]
-  while {[cell_slack $cell max] < $slack_floor || [cell_slack $cell min] < $hold_floor} {
+  while {[cell_slack $cell max] < [cell_floor [get_name $cell]] || [cell_slack $cell min] < $hold_floor} {
     regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> base flavor
     set next [lindex $faster_flavors [expr {[lsearch $faster_flavors $flavor] + 1}]]
     if {$next eq ""} {
@@ -147,8 +157,13 @@ puts "eco3: $hastened flavour steps on downsized cells below a floor"
 set problems {}
 foreach change [concat $swaps $resizes] {
   set cell [get_cells [lindex $change 0]]
-  if {[cell_slack $cell max] < $slack_floor || [cell_slack $cell min] < $hold_floor} {
+  if {[cell_slack $cell max] < [cell_floor [get_name $cell]] || [cell_slack $cell min] < $hold_floor} {
     lappend problems "[lindex $change 0] below a floor"
+  }
+}
+if {$macro_floor ne ""} {
+  foreach miss [macro_floor_misses $::results/eco3_macro_pins.txt] {
+    lappend problems "$miss below the macro floor"
   }
 }
 set after_counts [report_histogram routed [endpoint_slacks max]]

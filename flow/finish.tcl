@@ -46,6 +46,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # so a source is set every 5 um along each of them.
 set macro_power {
   fakeram_256x128   3.0e-3
+  fakeram_256x64    1.5e-3
   fakeram7_256x32   1.0e-3
   fakeregfile_32x46 0.8e-3
 }

@@ -38,7 +38,7 @@ set block [ord::get_db_block]
 # rows give a core of 225.72 x 149.04 um (33,641 um2, 53.2%) in a die of
 # 230.04 x 153.36 um.
 set margin      2.16
-set core_rows   552
+set core_rows   [expr {[info exists ::env(CORE_ROWS)] ? $::env(CORE_ROWS) : 552}]
 set core_height [expr {0.27 * $core_rows}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {1.5 * $die_height}]
@@ -101,57 +101,67 @@ proc snap_up {x} {
   return [expr {$::core_x0 + $sites * $::site_width}]
 }
 
-proc put_macro {name x orient} {
-  place_macro -macro_name $name -location [list $x $::core_y0] -orientation $orient -exact
+proc put_macro {name x orient {y ""}} {
+  if {$y eq ""} {
+    set y $::core_y0
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   set inst [$::block findInst $name]
   $inst setPlacementStatus FIRM
-  puts [format "  %-48s %-2s x %7.3f" $name $orient $x]
+  puts [format "  %-48s %-4s x %7.3f y %7.3f" $name $orient $x $y]
 }
 
-# Corner-turn SRAM 2b+h holds antennas 4h to 4h+3 of buffer b, so each
-# channel pairs the two buffers of one antenna half.
-set corner_turn [macros_of fakeram_256x128 u_corner_turn]
-set history     [macros_of fakeram_256x128 u_back_end]
-set bseq        [macros_of fakeram7_256x32 u_ls_estimate]
-set delay       [macros_of fakeregfile_32x46 u_ifft]
+# The compact derivative has a plan of its own (MACRO_PLAN), which places its
+# macros here and its pins below.
+if {[info exists ::env(MACRO_PLAN)]} {
+  source $::env(FLOW_DIR)/$::env(MACRO_PLAN).tcl
+  place_plan_macros
+} else {
+  # Corner-turn SRAM 2b+h holds antennas 4h to 4h+3 of buffer b, so each
+  # channel pairs the two buffers of one antenna half.
+  set corner_turn [macros_of fakeram_256x128 u_corner_turn]
+  set history     [macros_of fakeram_256x128 u_back_end]
+  set bseq        [macros_of fakeram7_256x32 u_ls_estimate]
+  set delay       [macros_of fakeregfile_32x46 u_ifft]
 
-if {[llength $corner_turn] != 4 || [llength $history] != 3} {
-  error "expected 4 corner-turn and 3 history SRAMs"
-}
+  if {[llength $corner_turn] != 4 || [llength $history] != 3} {
+    error "expected 4 corner-turn and 3 history SRAMs"
+  }
 
-puts "SRAM row, west to east"
-set x $core_x0
-foreach {west east} [list [lindex $corner_turn 0] [lindex $corner_turn 2] \
-                          [lindex $corner_turn 1] [lindex $corner_turn 3]] {
-  put_macro $west $x MY
-  set x [snap_up [expr {$x + $ram_width + $channel}]]
-  put_macro $east $x R0
-  set x [snap_up [expr {$x + $ram_width + $backs}]]
-}
+  puts "SRAM row, west to east"
+  set x $core_x0
+  foreach {west east} [list [lindex $corner_turn 0] [lindex $corner_turn 2] \
+                            [lindex $corner_turn 1] [lindex $corner_turn 3]] {
+    put_macro $west $x MY
+    set x [snap_up [expr {$x + $ram_width + $channel}]]
+    put_macro $east $x R0
+    set x [snap_up [expr {$x + $ram_width + $backs}]]
+  }
 
-# Macros back to back stand two sites apart, clear of the M4 spacing between
-# their obstructions. The base sequence backs onto corner-turn SRAM 3 and
-# faces the IFFT delay across the middle channel, where the LS estimate and
-# the IFFT first stage sit.
-put_macro [lindex $bseq 0] $x MY
-set middle_west [expr {$x + $bseq_width}]
+  # Macros back to back stand two sites apart, clear of the M4 spacing between
+  # their obstructions. The base sequence backs onto corner-turn SRAM 3 and
+  # faces the IFFT delay across the middle channel, where the LS estimate and
+  # the IFFT first stage sit.
+  put_macro [lindex $bseq 0] $x MY
+  set middle_west [expr {$x + $bseq_width}]
 
-# Hop history from the east edge back: SRAM 2 flush east, its channel, then
-# SRAMs 1 and 0 facing, with the IFFT delay on SRAM 0's back.
-set history_x2  [expr {$core_x1 - $ram_width}]
-set history_x1  [expr {$history_x2 - $channel - $ram_width}]
-set history_x0  [expr {$history_x1 - $channel - $ram_width}]
-set delay_x     [expr {$history_x0 - $backs - $delay_width}]
+  # Hop history from the east edge back: SRAM 2 flush east, its channel, then
+  # SRAMs 1 and 0 facing, with the IFFT delay on SRAM 0's back.
+  set history_x2  [expr {$core_x1 - $ram_width}]
+  set history_x1  [expr {$history_x2 - $channel - $ram_width}]
+  set history_x0  [expr {$history_x1 - $channel - $ram_width}]
+  set delay_x     [expr {$history_x0 - $backs - $delay_width}]
 
-put_macro [lindex $delay 0]   $delay_x    R0
-put_macro [lindex $history 0] $history_x0 MY
-put_macro [lindex $history 1] $history_x1 R0
-put_macro [lindex $history 2] $history_x2 R0
+  put_macro [lindex $delay 0]   $delay_x    R0
+  put_macro [lindex $history 0] $history_x0 MY
+  put_macro [lindex $history 1] $history_x1 R0
+  put_macro [lindex $history 2] $history_x2 R0
 
-set middle [expr {$delay_x - $middle_west}]
-puts [format "middle channel %.2f um" $middle]
-if {$middle < 14 + 2 * $halo} {
-  error "the middle channel is too narrow for tapped rows: [format %.2f $middle] um"
+  set middle [expr {$delay_x - $middle_west}]
+  puts [format "middle channel %.2f um" $middle]
+  if {$middle < 14 + 2 * $halo} {
+    error "the middle channel is too narrow for tapped rows: [format %.2f $middle] um"
+  }
 }
 
 # =============================================================================
@@ -205,6 +215,8 @@ proc place_pins_from_def {def_file} {
 
 if {[info exists ::env(PIN_DEF)]} {
   place_pins_from_def $::env(PIN_DEF)
+} elseif {[info exists ::env(MACRO_PLAN)]} {
+  place_plan_pins
 } else {
   # Ingress on the west edge and egress on the east edge, both above the SRAM
   # row, where their logic is. The north edge takes the ring and scan ports,

@@ -22,15 +22,33 @@ NETLIST_STEP ?= synth
 # A layout that replaces another in its place takes that one's pins (PIN_DEF)
 # and may carry spare groups (SPARE_GROUPS) and a wider setup margin in the
 # repairs of the tree and routing stages (SETUP_MARGIN, ps). Only the grade
-# sets them.
-PIN_DEF      ?=
-SPARE_GROUPS ?=
-SETUP_MARGIN ?=
+# and the compact derivative set them. The derivative also has its own
+# outline (CORE_ROWS), macro and pin plan (MACRO_PLAN, a script in the flow
+# folder), macros (MACRO_CELLS), an electrical repair after each hold repair
+# (REPAIR_AFTER_HOLD), and a setup floor on the macros' paths and a slew
+# limit in the threshold recovery (ECO3_MACRO_FLOOR, ECO3_MAX_SLEW, ps).
+PIN_DEF           ?=
+SPARE_GROUPS      ?=
+SPARE_REACH       ?=
+SETUP_MARGIN      ?=
+CORE_ROWS         ?=
+MACRO_PLAN        ?=
+REPAIR_AFTER_HOLD ?=
+ECO3_MACRO_FLOOR  ?=
+ECO3_MAX_SLEW     ?=
+MACRO_CELLS       ?= fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
 
 FLOW_ENV = \
   $(if $(PIN_DEF),PIN_DEF=$(PIN_DEF)) \
   $(if $(SPARE_GROUPS),SPARE_GROUPS=$(SPARE_GROUPS)) \
+  $(if $(SPARE_REACH),SPARE_REACH=$(SPARE_REACH)) \
   $(if $(SETUP_MARGIN),SETUP_MARGIN=$(SETUP_MARGIN)) \
+  $(if $(CORE_ROWS),CORE_ROWS=$(CORE_ROWS)) \
+  $(if $(MACRO_PLAN),MACRO_PLAN=$(MACRO_PLAN)) \
+  $(if $(REPAIR_AFTER_HOLD),REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD)) \
+  $(if $(ECO3_MACRO_FLOOR),ECO3_MACRO_FLOOR=$(ECO3_MACRO_FLOOR)) \
+  $(if $(ECO3_MAX_SLEW),ECO3_MAX_SLEW=$(ECO3_MAX_SLEW)) \
+  MACRO_CELLS="$(MACRO_CELLS)" \
   FLOW_DIR=$(FLOW_DIR) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   DESIGN_NAME=$(TOP) \
@@ -91,7 +109,7 @@ PICTURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen
 KLAYOUT_LEFS = \
   $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+  $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 define merge_gds
@@ -117,7 +135,8 @@ endef
 # -----------------------------------------------------------------------------
 
 flow-floorplan: $(NETLIST_STEP)
-	$(call run_stage,2_floorplan,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(PIN_DEF))
+	$(call run_stage,2_floorplan,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(PIN_DEF) \
+	  $(if $(MACRO_PLAN),$(FLOW_DIR)/$(MACRO_PLAN).tcl))
 
 flow-place: flow-floorplan
 	$(call run_stage,3_place,place,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl,$(call picture,3_place))

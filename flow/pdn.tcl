@@ -52,7 +52,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch [list $cut_
 # them by stacked vias. A wider array would put an M4 piece as tall as the
 # stripe (96 nm, an even multiple of the M4 width) into the layout.
 define_pdn_grid -name sram -macro -voltage_domains CORE -halo {1.08 1.08 1.08 1.08} \
-  -cells {fakeram_256x128 fakeram7_256x32}
+  -cells [lsearch -all -inline -glob $macro_cells fakeram*]
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1
 
 # -----------------------------------------------------------------------------

@@ -31,19 +31,29 @@ global_placement -density $density -timing_driven -routability_driven -skip_init
 # -----------------------------------------------------------------------------
 
 # A layout that carries spare groups (SPARE_GROUPS) places them as release
-# 1.1's inventory was placed: 5 um bins, 20 um reach. They join no scan chain,
-# since the chains are stitched above, and their tie nets are kept out of
-# repair, so that each group's inputs stay on its own tie cell.
+# 1.1's inventory was placed: 5 um bins, 20 um reach unless SPARE_REACH (um)
+# says otherwise. They join no scan chain, since the chains are stitched
+# above, and their tie nets are kept out of repair, so that each group's
+# inputs stay on its own tie cell. With SPARE_GROUPS=repaired they are
+# placed after the electrical repair, so that they also reach the port and
+# repair buffers.
 if {[info exists ::env(SPARE_GROUPS)]} {
   source $::env(FLOW_DIR)/spares.tcl
-  set spare_bin   5000
-  set spare_reach 20000
-  set spare_groups [add_spare_groups $block [spare_places $block $spare_bin $spare_reach] $spare_bin]
+}
+
+proc place_spare_groups {} {
+  set bin   5000
+  set reach [expr {[info exists ::env(SPARE_REACH)] ? round($::env(SPARE_REACH) * 1000) : 20000}]
+  set ::spare_groups [add_spare_groups $::block [spare_places $::block $bin $reach] $bin]
   global_connect
-  for {set group 0} {$group < $spare_groups} {incr group} {
-    [$block findNet [format "spare_%02d_low" $group]] setDoNotTouch 1
+  for {set group 0} {$group < $::spare_groups} {incr group} {
+    [$::block findNet [format "spare_%02d_low" $group]] setDoNotTouch 1
   }
-  puts "place: $spare_groups spare groups of [expr {[llength $spare_group] / 2}] cells"
+  puts "place: $::spare_groups spare groups of [expr {[llength $::spare_group] / 2}] cells"
+}
+
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne "repaired"} {
+  place_spare_groups
 }
 
 # -----------------------------------------------------------------------------
@@ -61,6 +71,10 @@ repair_design -slew_margin 10 -cap_margin 10
 
 set scan_en_net [[$block findBTerm scan_en] getNet]
 puts "scan_en drives [llength [$scan_en_net getITerms]] pins after repair"
+
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) eq "repaired"} {
+  place_spare_groups
+}
 
 detailed_placement
 

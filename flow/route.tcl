@@ -30,6 +30,9 @@ report_tns -digits 1
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 5}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 5
+if {[info exists ::env(REPAIR_AFTER_HOLD)]} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

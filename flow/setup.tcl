@@ -21,11 +21,7 @@ set corner_files {
   slow SS
   fast FF
 }
-set macro_libs {
-  fakeram_256x128.lib
-  fakeram7_256x32.lib
-  fakeregfile_32x46.lib
-}
+set macro_cells $::env(MACRO_CELLS)
 
 define_corners slow fast
 foreach {corner tag} $corner_files {
@@ -37,8 +33,8 @@ foreach {corner tag} $corner_files {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
   # The macros have a typical view only; the SDC derates it.
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib_dir/$lib
+  foreach macro $macro_cells {
+    read_liberty -corner $corner $lib_dir/$macro.lib
   }
 }
 
@@ -51,10 +47,7 @@ set cell_lefs   [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_lefs  [list \
-  $lef_dir/fakeram_256x128.lef \
-  $lef_dir/fakeram7_256x32.lef \
-  $lef_dir/fakeregfile_32x46.lef]
+set macro_lefs  [lmap macro $macro_cells {string cat $lef_dir/$macro.lef}]
 
 # -----------------------------------------------------------------------------
 # Stage helpers

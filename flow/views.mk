@@ -6,7 +6,7 @@
 VIEW_DIR     := $(FLOW_RESULTS)/views
 VIEW_WORK    := $(FLOW_RESULTS)/views_work
 VIEW_CORNERS := SS TT FF
-VIEW_MACROS  := fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
+VIEW_MACROS  := $(MACRO_CELLS)
 
 # Name of the run for the headers of the generated files (make views
 # VIEW_RUN=signoff6)

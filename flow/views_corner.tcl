@@ -30,7 +30,7 @@ foreach vt {LVT RVT SLVT} {
 
 # The SRAMs have one view, which the specification takes as typical. It is
 # read at every corner, and the constraints derate it by 10%, as in the flow.
-set macros {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46}
+set macros $::env(MACRO_CELLS)
 foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }

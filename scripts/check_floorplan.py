@@ -447,8 +447,8 @@ def main():
 
     lef_dir = os.path.join(args.platform, "lef")
     lefs = [os.path.join(lef_dir, name) for name in (
-        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x128.lef", "fakeram7_256x32.lef", "fakeregfile_32x46.lef")]
+        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")] + [
+        os.path.join(lef_dir, macro + ".lef") for macro in os.environ["MACRO_CELLS"].split()]
     masters = read_lefs(lefs)
     layout = read_def(args.def_file)
     chains = read_chains(args.chains)

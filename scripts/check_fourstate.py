@@ -12,9 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_netlist import CheckError, fresh_models, run_logged
 
-MACRO_MODELS = ["tb/macros/fakeram_256x128.v",
-                "tb/macros/fakeram7_256x32.v",
-                "tb/macros/fakeregfile_32x46.v"]
+MACRO_MODELS = ["tb/macros/%s.v" % macro for macro in os.environ["MACRO_CELLS"].split()]
 BENCH = "tests/fourstate_tb.sv"
 SUMMARY = re.compile(r"checked (\d+) clk cycles, (\d+) unknown; (\d+) ring_clk cycles, (\d+) unknown")
 

@@ -18,9 +18,7 @@ QUARTER_MAX_PCT = 40.0
 MINIMUM_ANNOTATED_PCT = 95.0
 
 LOADS = [("idle", "test=idle"), ("quarter", "test=quarter"), ("full", "test=workload")]
-MACRO_MODELS = ["tb/macros/fakeram_256x128.v",
-                "tb/macros/fakeram7_256x32.v",
-                "tb/macros/fakeregfile_32x46.v"]
+MACRO_MODELS = ["tb/macros/%s.v" % macro for macro in os.environ["MACRO_CELLS"].split()]
 MACROS = [os.path.splitext(os.path.basename(model))[0] for model in MACRO_MODELS]
 WRAPPER = "tests/power_tb.sv"
 SCOPE = "power_tb/bench/dut"

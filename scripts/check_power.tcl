@@ -39,9 +39,8 @@ foreach file [concat $def_file $sdc_file $spef_file] {
 
 if {[catch {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a
-               asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32
-               fakeregfile_32x46} {
+  foreach lef [concat {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a
+                       asap7sc7p5t_28_SL_1x_220121a} $::env(MACRO_CELLS)] {
     read_lef $platform/lef/$lef.lef
   }
   foreach vt {LVT RVT SLVT} {
@@ -51,7 +50,7 @@ if {[catch {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
   }
-  foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46} {
+  foreach macro $::env(MACRO_CELLS) {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
   read_def $def_file

@@ -14,9 +14,7 @@ from check_netlist import (CheckError, Connectivity, cell_libraries, fresh_model
                            read_netlist, repeater_kind, run_logged)
 
 CHAINS = 8
-MACRO_MODELS = ["tb/macros/fakeram_256x128.v",
-                "tb/macros/fakeram7_256x32.v",
-                "tb/macros/fakeregfile_32x46.v"]
+MACRO_MODELS = ["tb/macros/%s.v" % macro for macro in os.environ["MACRO_CELLS"].split()]
 BENCH = "tests/scan_tb.sv"
 RESULT = re.compile(r"chain (\d+) length (\d+) invert (\d+) first known (-?\d+) mismatches (\d+) of (\d+) (ok|BAD)")
 

@@ -16,7 +16,7 @@ import tomllib
 DESIGN = "clarinet_srs"
 CORNERS = ["SS", "TT", "FF"]
 CONDITIONS = {"SS": "0.63 V, 100 C", "TT": "0.70 V, 25 C", "FF": "0.77 V, 0 C"}
-MACROS = ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_32x46"]
+MACROS = os.environ["MACRO_CELLS"].split()
 SUPPLY_LAYERS = {"M9"}
 INTERFACES = [
     ("ingress", "clk", re.compile(r"s_axis_")),

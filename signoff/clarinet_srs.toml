@@ -3,7 +3,8 @@
 # Sign-off configuration of clarinet_srs
 # ==============================================================================
 
-include = ["signoff/clarinet_srs.limits.toml", "signoff/clarinet_srs_block.toml"]
+include = ["signoff/clarinet_srs.limits.toml", "signoff/clarinet_srs_block.toml",
+           "signoff/clarinet_srs_sram128.toml"]
 design  = "design.json"
 
 # About 45,000 cells. The proofs that replace power-saving mutants (clock-gate

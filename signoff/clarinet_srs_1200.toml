@@ -5,7 +5,8 @@
 
 # Run from the grade's tree build/grade1200, which carries release 1.2's
 # function, and where build/release1_3 is the release 1.3 layout.
-include = ["signoff/clarinet_srs_1200.limits.toml", "signoff/clarinet_srs_block.toml"]
+include = ["signoff/clarinet_srs_1200.limits.toml", "signoff/clarinet_srs_block.toml",
+           "signoff/clarinet_srs_sram128.toml"]
 design  = "design.json"
 
 # As for the releases at 1.0625 GHz, each tool gets 12 times its default.

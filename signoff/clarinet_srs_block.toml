@@ -7,9 +7,7 @@
 # Macros
 # ------------------------------------------------------------------------------
 
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
+# The 256x128 memories are in each product's own file.
 
 [[macro]]
 name  = "fakeram7_256x32"

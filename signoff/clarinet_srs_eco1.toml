@@ -5,7 +5,8 @@
 
 # Run from the patched tree build/eco1, where rtl/, tb/ and model/ carry the
 # change and build/release1_0 is the release 1.0 layout.
-include = ["signoff/clarinet_srs.limits.toml", "signoff/clarinet_srs_block.toml"]
+include = ["signoff/clarinet_srs.limits.toml", "signoff/clarinet_srs_block.toml",
+           "signoff/clarinet_srs_sram128.toml"]
 design  = "design.json"
 
 # As for release 1.0, each tool gets 12 times its default.

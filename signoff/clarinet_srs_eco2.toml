@@ -5,7 +5,8 @@
 
 # Run from the patched tree build/eco2, where rtl/, tb/ and model/ carry both
 # changes and build/release1_1 is the release 1.1 layout.
-include = ["signoff/clarinet_srs.limits.toml", "signoff/clarinet_srs_block.toml"]
+include = ["signoff/clarinet_srs.limits.toml", "signoff/clarinet_srs_block.toml",
+           "signoff/clarinet_srs_sram128.toml"]
 design  = "design.json"
 
 # As for releases 1.0 and 1.1, each tool gets 12 times its default.

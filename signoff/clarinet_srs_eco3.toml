@@ -5,7 +5,8 @@
 
 # Run from the patched tree build/eco3, which carries release 1.2's function,
 # and where build/release1_2 is the release 1.2 layout.
-include = ["signoff/clarinet_srs.limits.toml", "signoff/clarinet_srs_block.toml"]
+include = ["signoff/clarinet_srs.limits.toml", "signoff/clarinet_srs_block.toml",
+           "signoff/clarinet_srs_sram128.toml"]
 design  = "design.json"
 
 # As for the earlier releases, each tool gets 12 times its default.
