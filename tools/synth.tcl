@@ -29,9 +29,9 @@ read_liberty $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+foreach macro $::env(MACRO_CELLS) {
+  read_liberty $lib_dir/$macro.lib
+}
 
 read_lef -tech    $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef -library $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef

@@ -26,9 +26,7 @@ CELL_LIBS := $(foreach vt,LVT SLVT, \
                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
              $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib \
-              $(LIB_DIR)/fakeram7_256x32.lib \
-              $(LIB_DIR)/fakeregfile_32x46.lib
+MACRO_LIBS := $(foreach macro,$(MACRO_CELLS),$(LIB_DIR)/$(macro).lib)
 
 # ------------------------------------------------------------------------------
 # Synthesis
