@@ -42,6 +42,7 @@ ECO2_TREE ?= build/eco2
 ECO3_TREE ?= build/eco3
 
 include tools/tools.mk
+include tools/compact.mk
 include flow/flow.mk
 -include scripts/checks.mk
 
@@ -716,6 +717,61 @@ grade-final: grade-layout
 .PHONY: grade-placed-checks
 grade-placed-checks:
 	$(MAKE) flow-check equiv-place early-place FLOW_RESULTS=$(GRADE_LAYOUT) CONFIG=$(GRADE_CONFIG)
+
+# ------------------------------------------------------------------------------
+# Release 3.0: the compact derivative
+# ------------------------------------------------------------------------------
+
+# Release 1.2's function at 941 ps in a 500-row outline, with each 256x128
+# memory built from two 256x64 halves, laid out from synthesis in a fifth
+# copy of the checkout. Its settings are in flow/compact.mk.
+COMPACT_TREE       ?= build/compact
+COMPACT_PATCHES    := $(ECO2_PATCHES) eco/compact.patch
+COMPACT_CONFIG     := signoff/clarinet_srs_compact.toml
+COMPACT_NAME       := clarinet_srs_compact
+COMPACT_TREE_STAMP := build/compact_tree.done.$(ECO_TREE_KEY)
+COMPACT_MAKE        = $(MAKE) -C $(COMPACT_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= COMPACT_TREE= COMPACT=1
+
+.PHONY: compact-tree compact compact-placed compact-routed
+
+compact-tree: $(COMPACT_TREE_STAMP)
+
+$(COMPACT_TREE_STAMP):
+	rm -rf $(COMPACT_TREE).new && mkdir -p $(COMPACT_TREE).new $(COMPACT_TREE)/build
+	tar --exclude=./build --exclude=./.git -cf - . | tar -C $(COMPACT_TREE).new -xf -
+	for patch in $(COMPACT_PATCHES); do \
+	  patch -d $(COMPACT_TREE).new -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	cd $(COMPACT_TREE).new && python3 model/gen_cases.py > /dev/null
+	rsync -rlc --delete --exclude /build $(COMPACT_TREE).new/ $(COMPACT_TREE)/
+	rm -rf $(COMPACT_TREE).new
+	rm -f build/compact_tree.done.* && touch $@
+
+# Synthesis, the layout to GDS and the threshold recovery, all in the tree
+compact: compact-tree
+	$(COMPACT_MAKE) compact-final
+
+# The layout to placement or to GDS, ahead of the recovery
+compact-placed: compact-tree
+	$(COMPACT_MAKE) compact-place
+
+compact-routed: compact-tree
+	$(COMPACT_MAKE) compact-layout
+
+# ------------------------------------------------------------------------------
+# Compact derivative stages, run inside the tree
+# ------------------------------------------------------------------------------
+
+.PHONY: compact-place compact-layout compact-final
+
+compact-place:
+	$(MAKE) flow-place FLOW_RESULTS=$(COMPACT_LAYOUT)
+
+compact-layout:
+	$(MAKE) flow-final FLOW_RESULTS=$(COMPACT_LAYOUT)
+
+compact-final: compact-layout
+	$(MAKE) eco3-final eco3-picture
 
 # ------------------------------------------------------------------------------
 # Pictures of the documents

@@ -15,7 +15,7 @@ CHECK_DEF     ?= build/flow/6_final.def
 CHECK_SPEF    ?= $(wildcard build/flow/6_final.spef)
 CHECK_TIMER   := openroad -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks check-fourstate check-scan check-clock check-gating check-vt check-power mutant-proof mutant-trace \
+.PHONY: checks check-fourstate check-scan check-clock check-gating check-spares check-spares-bad check-vt check-power mutant-proof mutant-trace \
         check-gate-hold check-gate-hold-bad check-window-taps check-window-taps-bad check-delay-writes \
         check-delay-writes-bad check-selftest power-breakdown
 
@@ -91,6 +91,23 @@ check-clock:
 
 check-gating:
 	python3 scripts/check_gating.py $(CHECK_NETLIST)
+
+# Every logic cell within SPARE_REACH_LIMIT of a spare group's centre; the
+# second target sees the check fail on a copy that keeps group 00 alone
+SPARE_REACH_LIMIT ?= 21.2
+
+check-spares:
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --max-reach $(SPARE_REACH_LIMIT)
+
+check-spares-bad:
+	@mkdir -p $(CHECK_DIR)/spares_bad
+	sed -E 's/( |\()spare_(0[1-9]|[1-9][0-9])_/\1unspared_\2_/g' $(CHECK_DEF) > $(CHECK_DIR)/spares_bad/6_final.def
+	@if python3 scripts/check_spares.py --def $(CHECK_DIR)/spares_bad/6_final.def --max-reach $(SPARE_REACH_LIMIT) \
+	    > $(CHECK_DIR)/spares_bad/check.log; then \
+	  cat $(CHECK_DIR)/spares_bad/check.log; echo "check-spares-bad: FAIL the check passed a layout with one spare group"; exit 1; \
+	elif grep -q '^check-spares: FAIL 1 groups' $(CHECK_DIR)/spares_bad/check.log; then \
+	  cat $(CHECK_DIR)/spares_bad/check.log; echo "check-spares-bad: PASS the check fails on a layout with one spare group"; \
+	else cat $(CHECK_DIR)/spares_bad/check.log; echo "check-spares-bad: FAIL the check failed for another reason"; exit 1; fi
 
 check-vt:
 	python3 scripts/check_vt.py $(CHECK_NETLIST)

@@ -1,0 +1,26 @@
+// =============================================================================
+// fakeram_256x64.v
+// Behavioural model of the fakeram_256x64 SRAM macro
+// =============================================================================
+
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [63:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // Read and write share the port; a write returns the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
