@@ -405,7 +405,7 @@ ECO3_CONFIG      := signoff/clarinet_srs_eco3.toml
 ECO3_NAME        := clarinet_srs_eco3
 RELEASE1_2_DEF   := ae7103df46d2782cf6307b4f00f3a7cff3ebf585d461dea001b286595260c280
 ECO3_TREE_STAMP  := build/eco3_tree.done.$(ECO_TREE_KEY)
-LOCK_CONFIGS      = $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG) $(ECO3_CONFIG) $(GRADE_CONFIG)
+LOCK_CONFIGS      = $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG) $(ECO3_CONFIG) $(GRADE_CONFIG) $(COMPACT_CONFIG)
 
 .PHONY: release1_2-check eco3-tree eco3 eco3-checks eco3-lock
 
@@ -436,22 +436,25 @@ $(ECO3_TREE_STAMP):
 eco3: release1_2-check eco3-tree
 	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= eco3-final eco3-picture
 
-# Both products from a clean checkout: releases 1.0 to 1.2 rebuilt and
-# checked, release 1.3's recovery and the 1.2 GHz grade, the whole sign-off
-# run of each in its tree with the records copied back, the lock check of
-# every configuration at the root, where the locked files are found, and the
-# own checks of both.
-signoff: eco3 grade
+# The three products from a clean checkout: releases 1.0 to 1.2 rebuilt and
+# checked, release 1.3's recovery, the 1.2 GHz grade and the compact
+# derivative, the whole sign-off run of each in its tree with the records
+# copied back, the lock check of every configuration at the root, where the
+# locked files are found, and the own checks of all three.
+signoff: eco3 grade compact
 	cd $(ECO3_TREE) && signoff run $(ECO3_CONFIG) -j 8 --record --out build/signoff/$(ECO3_NAME)
 	grep -h '^$(ECO3_NAME),' $(ECO3_TREE)/runs/signoff.csv > build/eco3_record.csv
 	cd $(GRADE_TREE) && signoff run $(GRADE_CONFIG) -j 8 --record --out build/signoff/$(GRADE_NAME)
 	grep -h '^$(GRADE_NAME),' $(GRADE_TREE)/runs/signoff.csv > build/grade_record.csv
-	{ grep -v -e '^$(ECO3_NAME),' -e '^$(GRADE_NAME),' runs/signoff.csv; \
-	  cat build/eco3_record.csv build/grade_record.csv; } > build/signoff.csv.new
+	cd $(COMPACT_TREE) && signoff run $(COMPACT_CONFIG) -j 8 --record --out build/signoff/$(COMPACT_NAME)
+	grep -h '^$(COMPACT_NAME),' $(COMPACT_TREE)/runs/signoff.csv > build/compact_record.csv
+	{ grep -v -e '^$(ECO3_NAME),' -e '^$(GRADE_NAME),' -e '^$(COMPACT_NAME),' runs/signoff.csv; \
+	  cat build/eco3_record.csv build/grade_record.csv build/compact_record.csv; } > build/signoff.csv.new
 	mv build/signoff.csv.new build/signoff.csv
 	$(MAKE) eco3-lock
 	$(MAKE) eco3-checks
 	$(MAKE) grade-checks
+	$(MAKE) compact-checks
 
 # The record is left in build/signoff.csv, so that the views that follow are
 # built from an unchanged checkout. make record copies it into runs/.
@@ -751,12 +754,36 @@ $(COMPACT_TREE_STAMP):
 compact: compact-tree
 	$(COMPACT_MAKE) compact-final
 
-# The layout to placement or to GDS, ahead of the recovery
+# The derivative through placement, with the constraint, macro, supply and
+# floorplan checks of its own plan, the floorplan check seen to fail, the
+# proof of the placed netlist against the RTL and the early sign-off of the
+# placed layout (continuous integration)
 compact-placed: compact-tree
-	$(COMPACT_MAKE) compact-place
+	$(COMPACT_MAKE) compact-placed-checks
 
 compact-routed: compact-tree
 	$(COMPACT_MAKE) compact-layout
+
+# The derivative alone: its whole sign-off run in the tree, with the record
+# left in build/compact_record.csv, the lock check at the root and the own
+# checks
+.PHONY: signoff-compact compact-lock compact-checks
+signoff-compact: compact
+	cd $(COMPACT_TREE) && signoff run $(COMPACT_CONFIG) -j 8 --record --out build/signoff/$(COMPACT_NAME)
+	grep -h '^$(COMPACT_NAME),' $(COMPACT_TREE)/runs/signoff.csv > build/compact_record.csv
+	$(MAKE) compact-lock
+	$(MAKE) compact-checks
+
+compact-lock:
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --only lock --out build/signoff_lock_$(COMPACT_NAME)
+
+# The own checks of the layout, the proofs of the wrapper and of the RTL
+# against release 1.2's, each with its bad input, and the RTL checks of the
+# derivative's own RTL
+compact-checks: compact eco2-tree
+	$(COMPACT_MAKE) -k check-fourstate check-scan check-clock check-gating check-vt check-power \
+	  check-spares check-spares-bad eco3-equiv-bad
+	$(MAKE) compact-wrapper-check compact-wrapper-check-bad compact-rtl-equiv compact-rtl-equiv-bad
 
 # ------------------------------------------------------------------------------
 # Compact derivative stages, run inside the tree
@@ -772,6 +799,25 @@ compact-layout:
 
 compact-final: compact-layout
 	$(MAKE) eco3-final eco3-picture
+
+.PHONY: compact-placed-checks compact-floorplan-bad
+compact-placed-checks:
+	$(MAKE) flow-check equiv-place early-place FLOW_RESULTS=$(COMPACT_LAYOUT) CONFIG=$(COMPACT_CONFIG)
+	$(MAKE) compact-floorplan-bad
+
+# The floorplan check seen to fail on a copy of the placed layout with the
+# IFFT delay macro mirrored, its pins away from the middle channel
+compact-floorplan-bad: compact-place
+	mkdir -p build/floorplan_bad
+	sed -E 's/^( *- u_ifft\.u_stage1\.u_delay\.u_macro fakeregfile_32x46 \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/\1 FN ;/' \
+	  $(COMPACT_LAYOUT)/3_place.def > build/floorplan_bad/3_place.def
+	! cmp -s $(COMPACT_LAYOUT)/3_place.def build/floorplan_bad/3_place.def
+	if python3 scripts/check_floorplan.py --def build/floorplan_bad/3_place.def --chains $(COMPACT_LAYOUT)/3_place.chains \
+	  --platform $(PLATFORM_DIR) --flow $(FLOW_DIR) --plan $(MACRO_PLAN) > build/floorplan_bad/check.log; then \
+	  echo "compact-floorplan-bad: FAIL the check passed a mirrored delay macro"; exit 1; \
+	elif grep -q "^FAIL  u_ifft.u_stage1.u_delay.u_macro faces its channel (N): FN" build/floorplan_bad/check.log; then \
+	  echo "compact-floorplan-bad: PASS the check fails on a mirrored delay macro"; \
+	else tail -5 build/floorplan_bad/check.log; echo "compact-floorplan-bad: FAIL the check failed for another reason"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Pictures of the documents

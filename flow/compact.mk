@@ -26,6 +26,11 @@ SPARE_REACH  := 15
 SETUP_MARGIN      := 20
 REPAIR_AFTER_HOLD := 1
 
+# Routed ECO: setup repaired again after the port balance, which moves trunk
+# buffers (run compact4 fell from +41.7 to +13.8 ps there, under the
+# recovery's 15 ps floor)
+ECO_SETUP_REPAIR  := 1
+
 # Layout ahead of the threshold recovery, which writes build/flow
 COMPACT_LAYOUT := build/layout
 ECO3_BASE_DB   := $(COMPACT_LAYOUT)/6_final.odb

@@ -367,6 +367,13 @@ global_route -start_incremental
 # own, can differ from this one. Most ends within 15 ps of hold are scan hops
 # (QN to SI): a 15 ps margin cost 5,100 buffers, 10 ps about 1,600.
 set hold_margin 10
+
+# The port balance above moves trunk buffers, and with them the skew of paths
+# inside the band. A layout that must keep a floor of setup slack for a later
+# stage repairs setup again first (SETUP_MARGIN with ECO_SETUP_REPAIR).
+if {[info exists ::env(ECO_SETUP_REPAIR)]} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

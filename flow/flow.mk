@@ -25,8 +25,9 @@ NETLIST_STEP ?= synth
 # and the compact derivative set them. The derivative also has its own
 # outline (CORE_ROWS), macro and pin plan (MACRO_PLAN, a script in the flow
 # folder), macros (MACRO_CELLS), an electrical repair after each hold repair
-# (REPAIR_AFTER_HOLD), and a setup floor on the macros' paths and a slew
-# limit in the threshold recovery (ECO3_MACRO_FLOOR, ECO3_MAX_SLEW, ps).
+# (REPAIR_AFTER_HOLD), a setup repair in the routed ECO (ECO_SETUP_REPAIR),
+# and a setup floor on the macros' paths and a slew limit in the threshold
+# recovery (ECO3_MACRO_FLOOR, ECO3_MAX_SLEW, ps).
 PIN_DEF           ?=
 SPARE_GROUPS      ?=
 SPARE_REACH       ?=
@@ -34,6 +35,7 @@ SETUP_MARGIN      ?=
 CORE_ROWS         ?=
 MACRO_PLAN        ?=
 REPAIR_AFTER_HOLD ?=
+ECO_SETUP_REPAIR  ?=
 ECO3_MACRO_FLOOR  ?=
 ECO3_MAX_SLEW     ?=
 MACRO_CELLS       ?= fakeram_256x128 fakeram7_256x32 fakeregfile_32x46
@@ -46,6 +48,7 @@ FLOW_ENV = \
   $(if $(CORE_ROWS),CORE_ROWS=$(CORE_ROWS)) \
   $(if $(MACRO_PLAN),MACRO_PLAN=$(MACRO_PLAN)) \
   $(if $(REPAIR_AFTER_HOLD),REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD)) \
+  $(if $(ECO_SETUP_REPAIR),ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)) \
   $(if $(ECO3_MACRO_FLOOR),ECO3_MACRO_FLOOR=$(ECO3_MACRO_FLOOR)) \
   $(if $(ECO3_MAX_SLEW),ECO3_MAX_SLEW=$(ECO3_MAX_SLEW)) \
   MACRO_CELLS="$(MACRO_CELLS)" \
@@ -166,7 +169,7 @@ flow-check: flow-place
 	  python3 scripts/check_place_log.py $(FLOW_LOGS)/3_place_check_$$mode.log || exit 1; \
 	done
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/3_place.chains \
-	  --platform $(PLATFORM_DIR) --flow $(FLOW_DIR)
+	  --platform $(PLATFORM_DIR) --flow $(FLOW_DIR) $(if $(MACRO_PLAN),--plan $(MACRO_PLAN))
 
 # -----------------------------------------------------------------------------
 # Hand-off views

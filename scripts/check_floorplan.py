@@ -37,6 +37,35 @@ SRAM_ROW = [
     (r"u_back_end\..*g_bank\[2\]", "N"),
 ]
 
+# The compact derivative's two rows, each west to east (DEF names: S is R180,
+# FS is MX): the halves of each memory face each other across one channel,
+# the south row as drawn and the north row flipped.
+COMPACT_ROWS = {
+    "south": [
+        (r"u_corner_turn\.g_sram\[0\]\.u_sram\.u_macro_lo", "FN"),
+        (r"u_corner_turn\.g_sram\[0\]\.u_sram\.u_macro_hi", "N"),
+        (r"u_corner_turn\.g_sram\[1\]\.u_sram\.u_macro_lo", "FN"),
+        (r"u_corner_turn\.g_sram\[1\]\.u_sram\.u_macro_hi", "N"),
+        (r"u_back_end\..*g_bank\[0\]\.u_sram\.u_macro_lo", "FN"),
+        (r"u_back_end\..*g_bank\[0\]\.u_sram\.u_macro_hi", "N"),
+        (r"u_back_end\..*g_bank\[1\]\.u_sram\.u_macro_lo", "FN"),
+        (r"u_back_end\..*g_bank\[1\]\.u_sram\.u_macro_hi", "N"),
+    ],
+    "north": [
+        (r"u_corner_turn\.g_sram\[2\]\.u_sram\.u_macro_lo", "S"),
+        (r"u_corner_turn\.g_sram\[2\]\.u_sram\.u_macro_hi", "FS"),
+        (r"u_corner_turn\.g_sram\[3\]\.u_sram\.u_macro_lo", "S"),
+        (r"u_corner_turn\.g_sram\[3\]\.u_sram\.u_macro_hi", "FS"),
+        (r"u_ls_estimate\.", "S"),
+        (r"u_ifft\.", "N"),
+        (r"u_back_end\..*g_bank\[2\]\.u_sram\.u_macro_lo", "S"),
+        (r"u_back_end\..*g_bank\[2\]\.u_sram\.u_macro_hi", "FS"),
+    ],
+}
+
+# Starting utilization, macros included, of each plan at placement
+PLAN_UTILIZATION = {"row": UTILIZATION, "compact_plan": (0.60, 0.70)}
+
 PIN_SIDES = [
     (r"s_axis_", "west"),
     (r"m_axis_", "east"),
@@ -192,7 +221,7 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_outline(layout, masters, checks):
+def check_outline(layout, masters, checks, plan):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     checks.expect(abs(width / height - ASPECT) < 0.005, "die is 1.5:1",
@@ -212,8 +241,9 @@ def check_outline(layout, masters, checks):
             continue
         used += master["size"][0] * master["size"][1]
     utilization = used / core_area
-    checks.expect(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                  f"utilization {100 * utilization:.1f}% within {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%}",
+    low, high = PLAN_UTILIZATION[plan]
+    checks.expect(low <= utilization <= high,
+                  f"utilization {100 * utilization:.1f}% within {low:.0%} to {high:.0%}",
                   f"{100 * utilization:.1f}%")
     return core
 
@@ -248,6 +278,44 @@ def check_macros(layout, masters, core, checks):
     return [box for _, box in placed]
 
 
+def check_compact_macros(layout, masters, core, checks):
+    macros = {name: c for name, c in layout["components"].items()
+              if masters[c["master"]]["class"] == "BLOCK"}
+    expected = sum(len(row) for row in COMPACT_ROWS.values())
+    checks.expect(len(macros) == expected, f"{expected} macros", f"{len(macros)} found")
+
+    placed = []
+    for row, members in COMPACT_ROWS.items():
+        boxes = []
+        for pattern, orient in members:
+            found = [name for name in macros if re.match(pattern, name)]
+            if len(found) != 1:
+                checks.expect(False, f"one macro matches {pattern}", f"{len(found)} found")
+                continue
+            component = macros[found[0]]
+            box = box_of(component, masters)
+            boxes.append((found[0], box))
+            checks.expect(component["status"] in ("FIXED", "FIRM"), f"{found[0]} is fixed", component["status"])
+            checks.expect(component["orient"] == orient, f"{found[0]} faces its channel ({orient})",
+                          component["orient"])
+            if row == "south":
+                checks.expect(abs(box[1] - core[1]) < 0.001, f"{found[0]} sits on the south edge",
+                              f"y = {box[1]:.3f}, core from {core[1]:.3f}")
+            else:
+                height = masters[component["master"]]["size"][1]
+                on_edge = core[3] - box[3] < 0.15 or (height < 20.0 and box[1] - core[3] + 42.0 < 0.15)
+                checks.expect(on_edge, f"{found[0]} stands in the north row",
+                              f"y = {box[1]:.3f} to {box[3]:.3f}, core to {core[3]:.3f}")
+            checks.expect(core[0] - 0.001 <= box[0] and box[2] <= core[2] + 0.001,
+                          f"{found[0]} inside the core", f"x = {box[0]:.3f} to {box[2]:.3f}")
+        xs = [box[0] for _, box in boxes]
+        checks.expect(xs == sorted(xs), f"{row} row in order west to east", str([round(x, 1) for x in xs]))
+        for (name_a, a), (name_b, b) in zip(boxes, boxes[1:]):
+            checks.expect(not overlaps(a, b), f"{name_a} clear of {name_b}")
+        placed += boxes
+    return [box for _, box in placed]
+
+
 def check_keepouts(layout, masters, macro_boxes, checks):
     keepouts = [(b[0] - HALO + 0.001, b[1] - HALO + 0.001, b[2] + HALO - 0.001, b[3] + HALO - 0.001)
                 for b in macro_boxes]
@@ -271,7 +339,9 @@ def check_keepouts(layout, masters, macro_boxes, checks):
 
 def check_pins(layout, macro_boxes, checks):
     die = layout["die"]
-    macro_top = max(b[3] for b in macro_boxes) if macro_boxes else die[1]
+    middle_y = (die[1] + die[3]) / 2
+    macro_top = max((b[3] for b in macro_boxes if b[3] < middle_y), default=die[1])
+    macro_bottom = min((b[1] for b in macro_boxes if b[1] > middle_y), default=die[3])
     for name, pin in layout["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -283,7 +353,7 @@ def check_pins(layout, macro_boxes, checks):
         at = {"west": abs(x - die[0]) < 0.5, "east": abs(x - die[2]) < 0.5,
               "north": abs(y - die[3]) < 0.5}[side]
         if side in ("west", "east"):
-            at = at and y > macro_top
+            at = at and macro_top < y < macro_bottom
         checks.expect(at, f"{name} on the {side} edge", f"at ({x:.2f}, {y:.2f})")
         checks.expect(all(layer in SIGNAL_LAYERS for layer in pin["layers"]),
                       f"{name} on a signal layer", str(pin["layers"]))
@@ -443,6 +513,8 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--limits", default="signoff/clarinet_srs.limits.toml")
+    parser.add_argument("--plan", default="row", choices=sorted(PLAN_UTILIZATION),
+                        help="macro plan: release 1.0's row, or the compact derivative's two rows")
     args = parser.parse_args()
 
     lef_dir = os.path.join(args.platform, "lef")
@@ -454,8 +526,11 @@ def main():
     chains = read_chains(args.chains)
 
     checks = Checks()
-    core = check_outline(layout, masters, checks)
-    macro_boxes = check_macros(layout, masters, core, checks)
+    core = check_outline(layout, masters, checks, args.plan)
+    if args.plan == "compact_plan":
+        macro_boxes = check_compact_macros(layout, masters, core, checks)
+    else:
+        macro_boxes = check_macros(layout, masters, core, checks)
     check_keepouts(layout, masters, macro_boxes, checks)
     check_pins(layout, macro_boxes, checks)
     check_supply(layout, checks)
