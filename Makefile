@@ -117,9 +117,10 @@ early-place: flow-place
 # Continuous integration and full sign-off
 # ------------------------------------------------------------------------------
 
-# The function group with coverage and mutants, of release 1.2 in its tree
+# The function group with coverage, of release 1.2 in its tree; the mutants
+# run in make signoff
 function: eco2-tree
-	cd $(ECO2_TREE) && signoff run $(ECO2_CONFIG) -j 8 --only design,bench,coverage,mutants --out build/signoff_function
+	cd $(ECO2_TREE) && signoff run $(ECO2_CONFIG) -j 8 --only design,bench,coverage --out build/signoff_function
 
 ci:
 	bash scripts/ci.sh
@@ -441,7 +442,7 @@ eco3: release1_2-check eco3-tree
 # derivative, the whole sign-off run of each in its tree with the records
 # copied back, the lock check of every configuration at the root, where the
 # locked files are found, and the own checks of all three.
-signoff: eco3 grade compact
+signoff: release2_0-check compact
 	cd $(ECO3_TREE) && signoff run $(ECO3_CONFIG) -j 8 --record --out build/signoff/$(ECO3_NAME)
 	grep -h '^$(ECO3_NAME),' $(ECO3_TREE)/runs/signoff.csv > build/eco3_record.csv
 	cd $(GRADE_TREE) && signoff run $(GRADE_CONFIG) -j 8 --record --out build/signoff/$(GRADE_NAME)
@@ -611,9 +612,10 @@ GRADE_PATCHES    := $(ECO2_PATCHES) eco/grade1200.patch
 GRADE_CONFIG     := signoff/clarinet_srs_1200.toml
 GRADE_NAME       := clarinet_srs_1200
 RELEASE1_3_DEF   := b8c35513f148cb2990e97fed185a61f267e57181d4d69dcc262553082730fbe7
+RELEASE2_0_DEF   := d76115ab99b8b5d8e31493c624e4c8a28669713101edb5abb40d4c2d785035da
 GRADE_TREE_STAMP := build/grade1200_tree.done.$(ECO_TREE_KEY)
 
-.PHONY: release1_3-check grade-tree grade grade-checks grade-lock signoff-grade
+.PHONY: release1_3-check release2_0-check grade-tree grade grade-checks grade-lock signoff-grade
 
 release1_3-check: release1_2-check eco3
 	@sha=$$(sha256sum $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def | cut -d' ' -f1); \
@@ -621,6 +623,15 @@ release1_3-check: release1_2-check eco3
 	  echo "release1_3-check: PASS 6_final.def is release 1.3's (sha256 $$sha)"; \
 	else \
 	  echo "release1_3-check: FAIL 6_final.def has sha256 $$sha, release 1.3 has $(RELEASE1_3_DEF)"; exit 1; \
+	fi
+
+# The grade as release 2.0 recorded it
+release2_0-check: grade
+	@sha=$$(sha256sum $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sha" = "$(RELEASE2_0_DEF)" ]; then \
+	  echo "release2_0-check: PASS 6_final.def is the grade's of release 2.0 (sha256 $$sha)"; \
+	else \
+	  echo "release2_0-check: FAIL 6_final.def has sha256 $$sha, release 2.0's grade has $(RELEASE2_0_DEF)"; exit 1; \
 	fi
 
 grade-tree: $(GRADE_TREE_STAMP)

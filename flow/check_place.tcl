@@ -54,6 +54,15 @@ puts "CHECK endpoints: [llength $endpoints] listed by check_setup, each bounded 
 # Macros
 # -----------------------------------------------------------------------------
 
+# Macro count and orientations of release 1.0's row and of the compact
+# derivative's two rows (MACRO_PLAN)
+set plans {
+  row          {9  {R0 MY}}
+  compact_plan {16 {R0 MY MX R180}}
+}
+set plan [expr {[info exists ::env(MACRO_PLAN)] ? $::env(MACRO_PLAN) : "row"}]
+lassign [dict get $plans $plan] macro_count macro_orients
+
 set core      [$block getCoreArea]
 set grid      [[ord::get_db_tech] getManufacturingGrid]
 set macros    {}
@@ -62,8 +71,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 9} {
-  fail "expected 9 macros, found [llength $macros]"
+if {[llength $macros] != $macro_count} {
+  fail "expected $macro_count macros, found [llength $macros]"
 }
 foreach inst $macros {
   set name [$inst getName]
@@ -78,7 +87,7 @@ foreach inst $macros {
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
     fail "macro $name is off the manufacturing grid"
   }
-  if {[$inst getOrient] ni {R0 MY}} {
+  if {[$inst getOrient] ni $macro_orients} {
     fail "macro $name has orientation [$inst getOrient]"
   }
 }

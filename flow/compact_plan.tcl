@@ -126,5 +126,8 @@ proc place_plan_pins {} {
   set_io_pin_constraint -pin_names [get_ports {ring_* scan_in[7] scan_out[7]}] \
     -region "top:[expr {0.08 * $::die_width}]-[expr {0.42 * $::die_width}]"
 
-  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+  # Pins stand at least 0.6 um apart, so that each edge's group spreads over
+  # most of its span (71 west pins over 44.7 um) instead of packing next to
+  # its logic, and leaves the SoC room to reach them.
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.6
 }

@@ -71,11 +71,17 @@ proc report_histogram {label slacks} {
 # recovery to keep a wider floor (ECO3_MACRO_FLOOR, ps) on every path that
 # starts or ends at a macro and has it before the recovery. The cells of
 # those paths are the combinational cones between the macros' signal pins
-# and the registers. Each such cell keeps the smaller of the macro floor and
-# its own slack before, so that no path through it falls below that.
+# and the registers, and the registers at their far ends, whose setup and
+# clock-to-output change with their flavour. Each such cell keeps the smaller
+# of the macro floor and its own slack before, so that no path through it
+# falls below that.
 proc sequential_or_block {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]}]
+}
+
+proc register {inst} {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
 }
 
 proc macro_cone {block} {
@@ -103,10 +109,13 @@ proc macro_cone {block} {
     dict set seen [$net getName],$way 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[sequential_or_block $inst]} {
+      if {($way eq "in" && ![$iterm isOutputSignal]) || ($way eq "out" && ![$iterm isInputSignal])} {
         continue
       }
-      if {($way eq "in" && ![$iterm isOutputSignal]) || ($way eq "out" && ![$iterm isInputSignal])} {
+      if {[sequential_or_block $inst]} {
+        if {[register $inst]} {
+          dict set cone [$inst getName] 1
+        }
         continue
       }
       dict set cone [$inst getName] 1

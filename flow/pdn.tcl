@@ -229,23 +229,33 @@ proc draw_m8_tie {net_name y_target} {
   return [expr {$y / 1000.0}]
 }
 
+# The band runs from the top of the macros in the core's south half to the
+# foot of those in its north half, or to the core's top edge where there are
+# none.
+set core_box  [[ord::get_db_block] getCoreArea]
+set middle    [expr {([$core_box yMin] + [$core_box yMax]) / 2000.0}]
 set macro_top 0
+set band_top  [expr {[$core_box yMax] / 1000.0}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax] / 1000.0)}]
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2000.0 < $middle} {
+      set macro_top [expr {max($macro_top, [$box yMax] / 1000.0)}]
+    } else {
+      set band_top [expr {min($band_top, [$box yMin] / 1000.0)}]
+    }
   }
 }
-set core_box [[ord::get_db_block] getCoreArea]
 set tie_y    [expr {$macro_top + 2.0}]
 set tie_net  VDD
 set ties     0
-while {$tie_y < [$core_box yMax] / 1000.0 - 1.0} {
+while {$tie_y < $band_top - 1.0} {
   draw_m8_tie $tie_net $tie_y
   incr ties
   set tie_net [expr {$tie_net eq "VDD" ? "VSS" : "VDD"}]
   set tie_y   [expr {$tie_y + $m8_pitch / 2}]
 }
-puts "pdn: $ties M8 ties above the SRAM row"
+puts "pdn: $ties M8 ties across the logic band"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -26,20 +26,18 @@ step() {
   fi
 }
 
-# Release 1.0's flow rebuilds its layout, on which release 1.1, the release
-# 1.2 metal-only ECO and the release 1.3 power recovery are made; the checks
-# of function and the RTL proofs run on release 1.2's function, in its
-# patched tree. The proof and early sign-off of a placed layout run on the
-# 1.2 GHz grade, whose flow starts from synthesis, and no longer on release
-# 1.0's, whose layout its hash check fixes.
+# Continuous integration checks the function and the RTL proofs on release
+# 1.2's function, in its patched tree, and takes release 1.0 and the compact
+# derivative from synthesis through placement with their floorplan checks,
+# the proof of the placed netlist and the early sign-off. The releases that
+# are rebuilt to GDS and checked by hash (1.0 to 1.3 and the grade), the
+# routed layouts and the mutants run only in make signoff.
 tree=build/eco2
 step tree       make eco2-tree
 step model      bash -c "cd $tree && python3 model/test_model.py"
 step function   make function
 step flow-check make flow-check
-step eco        make eco3
-step frozen     bash -c "cd build/eco3 && signoff run signoff/clarinet_srs_eco3.toml -j 4 --only frozen,equiv,crossings --out build/signoff_frozen"
-step grade      make grade-placed
+step compact    make compact-placed
 step mutants    make -C $tree ECO_TREE= ECO2_TREE= mutant-trace
 step gate-hold  make -C $tree ECO_TREE= ECO2_TREE= check-gate-hold check-gate-hold-bad
 step taps       make -C $tree ECO_TREE= ECO2_TREE= check-window-taps check-window-taps-bad
