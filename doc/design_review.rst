@@ -397,3 +397,130 @@ The cases below were worked through the plan and showed no fault.
   ``ring_clk`` to ``clk`` and +657.7 ps back at SS.
 - Power ratios (6.0% idle, 36.3% quarter load), static IR drop (0.51%) and
   throughput (2,048 cycles a region).
+
+8. Release 3.0, the compact derivative
+======================================
+
+Section 18 of the specification was reviewed apart from its writing, against
+the requirements and the derivative's targets, by working area, pins,
+channels, wire lengths, routing, supply drop, scan, clock tree, spare reach,
+macro floor and power through run compact3's layout before and after the
+recovery, as read from its databases.
+
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| ID      | Severity | Failing case                               | Fix, or reason for none                  | Covered by               |
++=========+==========+============================================+==========================================+==========================+
+| 3.0-R1  | moderate | Section 18.8 estimates 280 ps of insertion | proposed: each pair of halves takes its  | open                     |
+|         |          | delay and keeps 70 ps of the 350 ps cap.   | clock through a buffer of its own at the |                          |
+|         |          | Run compact3 reads 329.2 ps at SS at       | channel's mouth, placed before the tree  |                          |
+|         |          | ``u_corner_turn.channel_data[0][24]``      | is built, so that the tree builder       |                          |
+|         |          | (329.0 ps after the recovery), 20.8 ps     | balances one buffer input instead of     |                          |
+|         |          | under the cap. The clock pins of           | meeting two 25 fF pins after it. Section |                          |
+|         |          | corner-turn memory 2 and of the low half   | 18.8 counts the macro clock load and the |                          |
+|         |          | of memory 3, joined to                     | seven buffer levels that compact3 has    |                          |
+|         |          | ``clknet_6_1__f_clk`` after the tree was   | ahead of the leaf gate, and gives both   |                          |
+|         |          | built, put 75 of its 99 fF on it, so its   | macro figures at SS.                     |                          |
+|         |          | leaf buffer ``clkbuf_leaf_18_clk`` takes   |                                          |                          |
+|         |          | 88.3 ps at 96.9 ps input slew. Without     |                                          |                          |
+|         |          | those three pins the flop reads 265.8 ps.  |                                          |                          |
+|         |          | The halves double the macro clock load, 14 |                                          |                          |
+|         |          | pins of 25 fF against 7. The 91.9 ps that  |                                          |                          |
+|         |          | section 18.8 gives for the earliest macro  |                                          |                          |
+|         |          | clock pin is the FF figure, and at SS it   |                                          |                          |
+|         |          | is 172.5 ps.                               |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-R2  | moderate | Section 18.7 says that each stack of a     | proposed: sections 18.3 and 18.7 state   | sign-off drop check, run |
+|         |          | half carries about the current of release  | that the model charges each half the     | in                       |
+|         |          | 1.3. The 256x64 Liberty view has the clock | clock energy and leakage of a whole      | ``build/review_compact`` |
+|         |          | energy (1.345 pJ an edge) and leakage      | macro. The flow's drop run charges each  | after the recovery       |
+|         |          | (128.9 uW) of the 256x128, so each half    | half its Liberty power and the 1.5 mW,   | (0.85% on VDD), the rest |
+|         |          | draws 2.99 mW at full clock, as each       | as sign-off does, and the integration    | open                     |
+|         |          | corner-turn 256x128 does in release 1.3's  | notes give the SRAM power of the         |                          |
+|         |          | views. With the 1.5 mW of the limits a     | hand-off views as an estimate of the     |                          |
+|         |          | half carries 4.5 mW on 702 um2 against 6.0 | typical-only model.                      |                          |
+|         |          | mW on 1,404 um2, 1.5 times the current a   |                                          |                          |
+|         |          | stack. The flow's drop run sets each half  |                                          |                          |
+|         |          | to the 1.5 mW alone, so its 0.62% leaves   |                                          |                          |
+|         |          | the Liberty power out. Sign-off's drop     |                                          |                          |
+|         |          | check, which adds it, reads 0.85% on VDD   |                                          |                          |
+|         |          | at the IFFT delay macro. The SRAMs' power  |                                          |                          |
+|         |          | at TT with the same vectorless activity    |                                          |                          |
+|         |          | rises from 29.1 to 49.9 mW, which the      |                                          |                          |
+|         |          | hand-off views pass on to the SoC.         |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-R3  | minor    | Section 18.9 puts the tightest path kind,  | proposed: the row names the multiplier   | open                     |
+|         |          | into the LS estimate at +20.6 ps, down to  | stage and its clock skew as the cause,   |                          |
+|         |          | the LS input wire and read registers 85 to | the LS input wire gets a row of its own, |                          |
+|         |          | 90 um away. In compact3 that path is the   | and section 18.4 gives the places of the |                          |
+|         |          | first multiplier stage, ``x_i[10]`` to     | units as compact3 has them.              |                          |
+|         |          | ``high_i[20]``, with 754.7 ps of logic and |                                          |                          |
+|         |          | a launch clock 67.4 ps after its capture   |                                          |                          |
+|         |          | clock (274.6 against 207.2 ps). The LS     |                                          |                          |
+|         |          | input wire, ``channel_data`` to ``y_i``    |                                          |                          |
+|         |          | and ``y_q``, keeps +630.8 ps (+696.7 ps in |                                          |                          |
+|         |          | release 1.2). The LS estimate stands       |                                          |                          |
+|         |          | mostly in channel B1 and the band (x from  |                                          |                          |
+|         |          | 71 to 122 um), with 44 of its 287 cells in |                                          |                          |
+|         |          | the middle channel, and channel A's read   |                                          |                          |
+|         |          | registers lie 3.7 to 66.3 um (median 39.3  |                                          |                          |
+|         |          | um) from their LS input registers.         |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-R4  | moderate | Section 18.9 says that the history write   | proposed: the table gives the history    | run compact4 for the     |
+|         |          | gains 54 ps (+59.7 to +114.1 ps) because   | address and the history write data in    | slew, the rest open      |
+|         |          | banks 0 and 1 lie under the accumulators.  | rows of their own, with the longer write |                          |
+|         |          | Both figures belong to the report's read   | data wire and its hold buffers as the    |                          |
+|         |          | address, ``queue_head`` to ``addr_in``.    | cause of the loss. The slew is mended by |                          |
+|         |          | The write data lost 298 ps: ``wd_in``      | a drive repair after each hold repair.   |                          |
+|         |          | keeps +181.8 ps against +479.7 ps in       |                                          |                          |
+|         |          | release 1.2. Its nets now reach both rows, |                                          |                          |
+|         |          | with medians of 55 to 137 um a half and up |                                          |                          |
+|         |          | to 174.5 um, against 61.5 and 66.0 um, and |                                          |                          |
+|         |          | its worst path, from the clear flag        |                                          |                          |
+|         |          | through the clear gate to bank 2, carries  |                                          |                          |
+|         |          | nine hold buffers. The ``BUFx2`` hold      |                                          |                          |
+|         |          | buffers at the roots of bits 2 and 3 drive |                                          |                          |
+|         |          | 152.6 and 157.0 um to the high halves of   |                                          |                          |
+|         |          | all three banks, and their outputs stand   |                                          |                          |
+|         |          | at 325.3 and 327.8 ps against the 320 ps   |                                          |                          |
+|         |          | slew limit, before and after the recovery. |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-R5  | minor    | Section 18.7 keeps the grid of release 1.0 | proposed: the ties are drawn across the  | open                     |
+|         |          | with its M8 ties across the band. The grid | band, from the south row's halo to the   |                          |
+|         |          | script draws the ties from 2 um above the  | north row's (45.24 to 93.98 um), or      |                          |
+|         |          | highest macro, which is now the north row  | section 18.7 states that the derivative  |                          |
+|         |          | (top at 137.06 um), so compact3 has none   | has none and why it needs none.          |                          |
+|         |          | ("0 M8 ties above the SRAM row") against   |                                          |                          |
+|         |          | 12 in release 1.0. The flow reads 0.62%    |                                          |                          |
+|         |          | drop on VDD and 0.63% on VSS without them, |                                          |                          |
+|         |          | because every strap is a feed.             |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-R6  | minor    | Section 18.6 gives mean pin pitches of     | proposed: section 18.6 gives the placed  | open                     |
+|         |          | 0.63, 0.67 and 1.0 um and 13 M4 tracks a   | spans from the DEF, since the            |                          |
+|         |          | pin on the west edge, and has the north    | derivative's own LEF hands them to the   |                          |
+|         |          | pins routed down over the north row on M5. | integrator, or the pin placement is      |                          |
+|         |          | Those are the spans that the pins may use. | given a minimum step that spreads the    |                          |
+|         |          | Compact3 places the 71 west pins in 8.83   | pins as the table says.                  |                          |
+|         |          | um (83.15 to 91.98 um) and the 67 east     |                                          |                          |
+|         |          | pins in 6.34 um (47.24 to 53.58 um), with  |                                          |                          |
+|         |          | neighbours as close as 0.096 um, and the   |                                          |                          |
+|         |          | 68 ``ring_*`` pins in 7.49 um over channel |                                          |                          |
+|         |          | B1 (80.27 to 87.76 um). Their buffers      |                                          |                          |
+|         |          | stand in that channel's top rows, and the  |                                          |                          |
+|         |          | ring and scan port nets have 1.9 um of M5  |                                          |                          |
+|         |          | over the north macros.                     |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-R7  | moderate | Section 18.1 sets 19.01 mW of              | proposed: section 18.1 gives an estimate | ``make views``           |
+|         |          | standard-cell power at full load, 0.02 mW  | from the full-load activity on compact3  | (breakdown limits), not  |
+|         |          | above release 1.3's 18.99 mW, with no      | after the recovery, with the growth of   | yet run on the           |
+|         |          | estimate for the derivative. Compact3      | the clock network, before the            | derivative               |
+|         |          | after the recovery has 504 clock buffers   | derivative's views are built. The        |                          |
+|         |          | against 364, 14 macro clock pins of 25 fF  | buffers of 3.0-R1 take part of the macro |                          |
+|         |          | against 7 (175 fF more on the ungated      | clock load off the ungated tree.         |                          |
+|         |          | tree, about 0.09 mW at 0.7 V and 1.0625    |                                          |                          |
+|         |          | GHz) and 6,069 hold buffers against 4,947. |                                          |                          |
+|         |          | With the same vectorless activity at TT    |                                          |                          |
+|         |          | its clock network reads 6.81 against 6.47  |                                          |                          |
+|         |          | mW (+0.34 mW), while its data path reads   |                                          |                          |
+|         |          | 1.59 mW less, so the 0.1% margin rests on  |                                          |                          |
+|         |          | activity that has not been simulated.      |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+

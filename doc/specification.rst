@@ -2038,3 +2038,337 @@ keeps the ports, pins, pin order and outline, so the grade drops into release
 frozen check among them, and failed on mutants alone, at 25 of 30 with the
 survivors of releases 1.0 to 1.3. The pending row
 ``clarinet_srs_1200:mutants:all`` carries that figure.
+
+18. Compact derivative
+======================
+
+The compact derivative carries release 1.2's function at 1.0625 GHz in an
+outline 17.5% smaller than release 1.3's. The SoC carries eight instances of
+the block, so the outline counts eight times. The derivative is a product of
+its own, with its own outline, pin places and LEF, laid out from synthesis
+beside release 1.3 and the 1.2 GHz grade. Its one RTL change is the 256x128
+memory wrapper, which is built from two ``fakeram_256x64`` halves.
+
+18.1 Targets
+------------
+
+The derivative's targets are listed below. Every other requirement is release
+1.3's, and its limits file equals release 1.0's but for the macro power table
+and the die area.
+
+=============================== ========================= =========================
+Item                            Release 1.3               Compact derivative
+=============================== ========================= =========================
+die                             230.04 x 153.36 um        208.98 x 139.32 um
+die area                        35,279 um2                29,115 um2 (29,116 at most)
+rows                            552                       500
+256x128 memories                ``fakeram_256x128``       two ``fakeram_256x64``
+``clk`` period at SS            941 ps                    941 ps
+setup / hold uncertainty        28 / 8 ps                 28 / 8 ps
+insertion delay at SS           at most 350 ps            at most 350 ps
+standard cells, full load, TT   18.99 mW (result)         at most 19.01 mW
+standard-cell leakage, SS       262 uW (result)           at most 440 uW
+spare-group reach               21.2 um (release 1.1)     at most 21.2 um
+macro paths after recovery      (no floor)                65 ps where they had it
+pin sides                       west, east, north         as release 1.3
+=============================== ========================= =========================
+
+Both power figures come from the power breakdown of the hand-off views, whose
+script fails above these limits in the derivative's view build.
+
+18.2 Outline and area
+---------------------
+
+Release 1.0 placed 17,936 um2 of cells and macros at its floorplan (run record
+rtl_freeze). At 65% starting utilization that needs a core of 27,594 um2. With
+the 1.5:1 shape and the 2.16 um margin of section 8.1, 500 rows give a core of
+204.66 x 135.00 um (27,629 um2) in a die of 208.98 x 139.32 um (29,115 um2).
+
+The derivative's own floorplan, counted the same way, is given below. It
+holds release 1.1's and 1.2's logic, since its RTL is release 1.2's, and the
+spare groups that placement adds (section 18.10). The figures are those of run
+compact3.
+
+=============================================== =============
+Item                                            Area (um2)
+=============================================== =============
+cells at floorplan, scan flops, taps, end caps  7,649.8
+14 x ``fakeram_256x64`` (16.72 x 42.00 um)      9,831.4
+``fakeram7_256x32`` (8.36 x 42.00 um)           351.1
+``fakeregfile_32x46`` (6.08 x 16.80 um)         102.1
+total at floorplan                              17,934.4
+starting utilization of 27,629 um2              64.9%
+53 spare groups of 1.881 um2, at placement      99.7
+total with the spare groups                     18,034.1
+utilization with the spare groups               65.3%
+=============================================== =============
+
+After placement, 7,894 um2 of movable cells stand in 16,152 um2 of rows, a
+density of 49% before the tree and the repairs. Release 1.0 placed 7,729 um2 in
+22,230 um2 of rows (35%).
+
+18.3 Memory split
+-----------------
+
+Each of the seven 256x128 memories (four in the corner turn, three in the hop
+history) is a pair of ``fakeram_256x64`` halves. The low half holds bits 63 to
+0 and the high half bits 127 to 64. Both take the same clock, address, chip
+enable and write enable, so they are read and written together, and a write
+returns the old word from both. The wrapper keeps its module name and ports, so
+no other RTL changes. The halves are ``u_macro_lo`` and ``u_macro_hi`` inside
+each wrapper (``u_corner_turn.g_sram[2].u_sram.u_macro_hi``, for example).
+
+The halves have the same pin names, pin side (west edge, M4), clock-to-output
+and setup figures as the 256x128, and half its area at half its height. The
+limits charge each half 1.5 mW, half of a 256x128's 3 mW. The kit's Liberty
+view of a half, however, carries the whole 256x128's clock energy (1.345 pJ an
+edge) and leakage (128.9 uW), so each half draws as much as a 256x128 from
+its own view (section 18.7). Each half has 139 signal pins on its 42 um edge,
+3.31 pins a micron against the 256x128's 3.18 (267 on 84 um).
+
+18.4 Macro rows
+---------------
+
+The 16 macros stand in two rows, one on the core's south edge and one on its
+north edge, with the logic band between them. Every macro's signal pins face a
+channel, and the two halves of one memory face each other across the same
+channel, where their shared address and control pins meet. Each macro's clock,
+address and control pins lie at the end of its edge that faces the band, so
+the south row is placed as drawn (R0, MY) and the north row flipped (MX,
+R180). A clock pin at the far end of a channel hangs a long stub on the tree
+branch that it joins: in run compact2, with the south row flipped the other
+way, the history branch came out 100 ps late and the tree missed the 350 ps
+cap (section 18.8).
+
+The rows run from west to east as below, in die coordinates of run compact3.
+Halves back to back stand 0.128 um apart.
+
+=================================== ======= ================ =================================================
+Macro or channel                    Orient. x (um)           Contents
+=================================== ======= ================ =================================================
+*south row, y = 2.16 um*
+corner-turn memory 0, low half      MY      2.16 to 18.88    antennas 0 to 3, buffer 0
+channel A0                                  18.88 to 36.18   address, write data, hold buffers, read data
+corner-turn memory 0, high half     R0      36.18 to 52.90
+corner-turn memory 1, low half      MY      53.03 to 69.75   antennas 4 to 7, buffer 0
+channel B0                                  69.75 to 87.05   as channel A0
+corner-turn memory 1, high half     R0      87.05 to 103.77
+history bank 0, low half            MY      103.90 to 120.62 hops 0 to 3
+channel C                                   120.62 to 137.92 as channel A0, bank 0
+history bank 0, high half           R0      137.92 to 154.64
+history bank 1, low half            MY      154.76 to 171.48 hops 4 to 7
+channel D                                   171.48 to 188.78 as channel A0, bank 1
+history bank 1, high half           R0      188.78 to 205.50
+*north row, y = 95.064 um*
+corner-turn memory 2, low half      R180    2.16 to 18.88    antennas 0 to 3, buffer 1
+channel A1                                  18.88 to 36.18   as channel A0
+corner-turn memory 2, high half     MX      36.18 to 52.90
+corner-turn memory 3, low half      R180    53.03 to 69.75   antennas 4 to 7, buffer 1
+channel B1                                  69.75 to 87.05   as channel A0
+corner-turn memory 3, high half     MX      87.05 to 103.77
+base sequence 256x32                R180    103.90 to 112.26 backs onto corner-turn memory 3
+middle channel                              112.26 to 129.55 base-sequence and delay pins
+IFFT delay 32x46                    R0      129.55 to 135.63 on the band's edge, y = 95.04 um
+history bank 2, low half            R180    135.76 to 152.48 hops 8 to 11
+channel E                                   152.48 to 169.78 as channel A0, bank 2
+history bank 2, high half           MX      169.78 to 186.50
+north-east bay                              186.50 to 206.82 logic
+=================================== ======= ================ =================================================
+
+The south row is 203.34 um long in a 204.66 um core. The north row ends at
+186.5 um and leaves a bay of 20.3 by 42 um in the north-east corner. The corner-turn memories of buffer 1 stand
+over those of buffer 0, so the read select of each antenna half takes two
+memories that lie 93 um apart across the band, at the same x. The flipped
+halves stand 24 nm above the 2.16 um grid, which keeps their M4 pins on the
+M4 tracks. The logic band runs from 45.24 to 93.98 um (48.74 um) between the
+halos.
+
+Placement is timing-driven and has no fences, so the units follow their
+nets rather than the data flow's order. In run compact6 the median places
+(x, y in um) were: the ingress at (19, 67) and the IFFT's stages 2 to 6 with
+their twiddles west of x = 60, the reorder buffer at (79, 56), the corner
+turn's logic and the LS estimate at about (82, 100) under the north row, the
+shift separation at (113, 73), the accumulators at (135, 52), the ring and
+configuration logic at about (158, 100) between channel E and the bay, and
+the report and history at (191, 58) and (194, 90).
+
+18.5 Channels
+-------------
+
+Every channel is 17.28 um wide, as in release 1.0, for the same two reasons.
+The rows beside a macro must keep 14 um after the 1.08 um halos, or they get
+no tap cell (14 + 2 x 1.08 = 16.16 um), and the macros' 50 ps hold at every
+corner needs room for about five hold buffers on each input. A channel now
+serves one memory instead of two, with 138 input nets (64 + 64 data, 8
+address, chip and write enable) and 128 read bits, so five ``BUFx2`` (0.0729 um2)
+on each input net take about 50 um2 of the channel's 15.12 x 42 um (635 um2)
+of rows. The
+channels of the north row open onto the band at their south ends and those of
+the south row at their north ends, so each clock pin lies 1.4 um and each
+address pin at most 4.9 um from the band.
+
+18.6 Pins
+---------
+
+The pins keep release 1.3's sides and rules (section 8.3), spread along the
+shorter edges. The west and east pins lie within the band, 2 um inside its
+halos, and the pin placer holds every two pins at least 0.6 um apart, so that
+each group spreads over most of its span instead of packing next to its
+logic. The spans and pitches below are the placed pins of run compact6.
+
+=========== ===== ====== ======================= ============= =================
+Edge        Pins  Layer  Placed span (um)        Least pitch   Allowed span (um)
+=========== ===== ====== ======================= ============= =================
+west        71    M4     48.20 to 91.88 (43.7)   0.624 um      47.24 to 91.98
+east        67    M4     47.58 to 88.76 (41.2)   0.624 um      47.24 to 91.98
+north ring  70    M5     17.00 to 87.52 (70.5)   0.624 um      16.72 to 87.77
+north other 17    M5     15.76 to 193.21         0.960 um      (one place each)
+=========== ===== ====== ======================= ============= =================
+
+On the north edge, ``clk`` is at the centre (104.49 um), with ``rst_n`` 2 um
+east and ``scan_en`` 2 um west of it. The ring group (``ring_*``,
+``scan_in[7]`` and ``scan_out[7]``) lies between 8% and 42% of the die width,
+over corner-turn memories 2 and 3, and routes down over them and their
+channels on M5 to M7, which the macros leave free. The pins of chain i (0 to
+6) lie at (2 i + 1) / 14 of the core width. The least pitch is 13 M4 tracks.
+
+18.7 Power grid
+---------------
+
+The grid is release 1.0's (section 10): M1 and M2 followpins, M9 straps of
+0.288 um every 2.7 um a net from edge to edge, M8 ties across the logic band,
+and the M9 straps as block pins. The ties are drawn from 2 um above the
+macros of the core's south half to the foot of those in its north half, 9 of
+them in the derivative's band. The macro grid joins every 256x64 and the
+256x32 to the M9 straps by one-cut stacks at each crossing of an M4 supply
+stripe, whatever the macro's orientation, and the 32x46 keeps its own M8
+straps and stacks (it stays in R0). Every M9 strap crosses both macro rows
+and the band, and every strap is a feed, so no point of the grid lies farther
+than 1.35 um from one.
+
+A half draws the 1.5 mW of the limits on top of its Liberty power, and its
+Liberty view carries a whole 256x128's clock energy and leakage, 2.99 mW at
+full clock. A half therefore puts 4.5 mW through the stacks of 702 um2, where
+a 256x128 of release 1.3 puts 6.0 mW through those of 1,404 um2, 1.5 times the
+current a stack. The static drop target stays 2% a rail, and run compact6's
+figures are given in section 18.11.
+
+18.8 Clock tree
+---------------
+
+The ``clk`` root is at the centre of the north edge, over the base-sequence
+macro. The tree crosses the north row (42 um) on M6 and M7 to reach the band,
+which costs about 20 ps that release 1.3's root did not have. In exchange the
+band is 48.7 um high instead of release 1.3's 64.0, and the farthest flops are 100 um west or
+east of the root instead of 113. The macro clock pins join the register tree
+after it is built, as in section 14.4, and they lie within 4 um of the band.
+
+================================================== ============
+Stage                                              ps at SS
+================================================== ============
+clock pin buffer and root driver                   30
+drop over the north row, 42 um                     20
+trunk, up to 100 um east or west                   65
+branch into the band or a channel, up to 90 um     60
+unit clock gate                                    35
+leaf clock gate                                    35
+leaf buffer to the flops                           35
+total (estimate)                                   280
+left of the 350 ps cap                             70
+================================================== ============
+
+Run compact3 gives 329.2 ps at the latest flop and 91.9 ps at the earliest
+macro clock pin in the flow's timer after routing.
+
+18.9 Budgets at 941 ps
+----------------------
+
+The table below gives the worst setup slack of each path kind at 941 ps on
+release 1.2's routed layout (run record release1_2) and on the derivative's
+routed layout before the recovery (run compact3), both in the flow's timer at
+SS. Release 1.3's own figures sit at the recovery's 15 ps floor and show no
+budget, so release 1.2 stands for the full outline.
+
+=============================== =============== ============== ==================================
+Path                            Release 1.2     compact3       Cause of the change
+=============================== =============== ============== ==================================
+corner-turn read                +526.4          +398.2         read select across the band
+corner-turn write               +256.6          +164.3         write fan-out to eight halves
+history read                    +158.4          +93.7          banks in both rows to the report
+history address (report read)   +59.7           +114.1         banks nearer the report
+history write data              +479.7          +181.8         nets reach both rows
+base-sequence read              +641.4          +610.6         unchanged
+base-sequence write             +268.5          +243.7         unchanged
+IFFT delay read                 +138.8          +128.5         delay macro on the band's edge
+IFFT delay write                +112.4          +85.2          as above
+ingress ports                   +82.3           +212.9         shorter edge, nearer the ingress
+egress ports, ``m_axis_tready`` +103.6          +96.7          input to the report's clock gate
+LS input wire (section 9.3)     +696.7          +630.8         read registers nearer the LS input
+LS first multiplier stage       +38.5           +20.6          67 ps of clock skew
+into the IFFT                   +23.0           +38.3
+into the shift separation       +27.1           +39.5
+into the report                 +72.4           +72.1
+=============================== =============== ============== ==================================
+
+The corner-turn read and write lose 128 and 92 ps, because the select and the
+write fan-out now span both rows, but keep over 160 ps. The history write data
+lose 298 ps: each bit reaches the high or low halves of all three banks,
+which stand in both rows, over up to 175 um, and the worst path carries nine
+hold buffers. The LS input wire keeps over 600 ps, since the corner-turn
+logic and the LS estimate both gather under the north row's west channels.
+The tightest path kind is the LS estimate's first multiplier stage
+(``x_i`` to ``high_i``), whose capture clock arrives 67 ps before its launch
+clock. Every macro path has at least 85 ps before the recovery, so the
+recovery's 65 ps macro floor binds on all of them.
+
+18.10 Implementation settings
+-----------------------------
+
+The derivative is built by release 1.0's flow in a tree of its own, with
+release 1.1's and 1.2's patches and a third that names the wrapper's file and
+the 256x64 in ``design.json`` and in the constraints' macro derate. The
+settings that differ from release 1.0's flow are listed below, one place per
+stage, and they all stand in ``flow/compact.mk``. Releases 1.0 to 1.3 and the
+grade rebuild with their DEF hashes, which shows that none of these settings
+reaches them.
+
+=============== ================================ ============================================
+Stage           Setting                          Reason
+=============== ================================ ============================================
+RTL             the wrapper from two halves      The memory split of section 18.3. The
+                (``RTL_FILES``) and the macro    macro list reaches synthesis, the proofs,
+                list (``MACRO_CELLS``)           the flow, the views and the own checks.
+floorplan       500 rows (``CORE_ROWS``)         The outline of section 18.2.
+floorplan       macro rows and pins of           Sections 18.4 and 18.6. The script finds
+                ``flow/compact_plan.tcl``        the halves by name below each wrapper.
+                (``MACRO_PLAN``)
+placement       spare groups after the           Every logic cell within 21.2 um of a group
+                electrical repair, 15 um reach   at the end (design review 2.0-R5). Placed
+                (``SPARE_GROUPS=repaired``,      after timed placement with a 20 um reach,
+                ``SPARE_REACH``)                 the groups of run compact1 left cells
+                                                 29.9 um away at placement, the farthest
+                                                 being port and repair buffers.
+tree, routing   setup repair 20 ps above the     As the grade (section 17.6): the recovery
+                target (``SETUP_MARGIN``)        needs slack above its 15 ps floor.
+tree, routing   drive repair after each hold     A hold buffer lands at the root of the net
+                repair (``REPAIR_AFTER_HOLD``)   that it delays. The history write data
+                                                 reach banks in both rows, and in run
+                                                 compact3 two such buffers drove 325 and
+                                                 328 ps edges, over the 320 ps limit.
+routed ECO      setup repair after the port      The port balance moves trunk buffers. In
+                balance (``ECO_SETUP_REPAIR``)   run compact4 the LS estimate's multiplier
+                                                 paths fell from +41.7 to +13.8 ps there,
+                                                 under the recovery's floor.
+recovery        65 ps kept on every macro path   The SRAMs are timed from one typical view
+                that has it before               with a 10% derate (design review 2.0-R2).
+                (``ECO3_MACRO_FLOOR``)           The cells between the macros and the
+                                                 registers keep the smaller of 65 ps and
+                                                 their own slack before.
+recovery        no pin taken above 320 ps        The recovery on run compact3 slowed the
+                (``ECO3_MAX_SLEW``)              edge of one over-limit hold buffer from
+                                                 325 to 329 ps, since its floors judge
+                                                 slack alone.
+views           power breakdown limits of        Section 18.1.
+                19.01 mW and 440 uW
+                (``BREAKDOWN_LIMITS``)
+=============== ================================ ============================================
