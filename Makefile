@@ -687,6 +687,55 @@ grade-drc-compare: grade
 	  --final $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --work build/drc_compare_grade \
 	  --jobs $(DRC_COMPARE_JOBS)
 
+# The comparison's report written again from its tile reports, where the
+# inputs' sha256 match its record (about a minute). A folder without a record
+# gets one only where every tile log's input polygon counts equal those of the
+# present GDS. No prerequisite, since a rebuild writes the GDS files again.
+GRADE_DRC_GDS := --start $(GRADE_TREE)/build/layout/6_final.gds --final $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.gds
+
+.PHONY: grade-drc-reuse grade-drc-trace grade-drc-bad
+grade-drc-reuse:
+	python3 scripts/drc_compare.py --reuse $(GRADE_DRC_GDS) --top $(TOP) --work build/drc_compare_grade \
+	  --jobs $(DRC_COMPARE_JOBS)
+
+# Nets at the grade's new M4 markers (about one minute)
+GRADE_DRC_TRACE := --compare build/drc_compare_grade \
+  --start-def $(GRADE_TREE)/build/layout/6_final.def --final-def $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.def \
+  --rerouted  $(GRADE_TREE)/$(FLOW_RESULTS)/eco3_changed_nets.txt \
+  --start-gds $(GRADE_TREE)/build/layout/6_final.gds --final-gds $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.gds
+
+grade-drc-trace:
+	python3 scripts/drc_trace.py $(GRADE_DRC_TRACE) --top $(TOP) --out build/drc_trace_grade
+
+# The reuse seen to fail on a copy of the folder without one tile report and
+# on the final GDS given as the start, and the trace without its search
+# beside one-sided tip markers
+grade-drc-bad:
+	rm -rf build/drc_reuse_bad build/drc_trace_grade/bad
+	mkdir -p build/drc_reuse_bad/removed build/drc_reuse_bad/swapped
+	for file in $$(ls build/drc_compare_grade | grep -v '^drc_compare.rpt$$'); do \
+	  ln -s $(BUILD_REAL)/drc_compare_grade/$$file build/drc_reuse_bad/swapped/; \
+	  [ $$file = start_17.lyrdb ] || ln -s $(BUILD_REAL)/drc_compare_grade/$$file build/drc_reuse_bad/removed/; \
+	done
+	test -f build/drc_reuse_bad/removed/inputs.json -a ! -e build/drc_reuse_bad/removed/start_17.lyrdb
+	if python3 scripts/drc_compare.py --reuse $(GRADE_DRC_GDS) --top $(TOP) --work build/drc_reuse_bad/removed; then \
+	  echo "grade-drc-bad: FAIL the reuse passed a folder without start_17.lyrdb"; exit 1; \
+	elif grep -q "^drc-compare: FAIL no tile file start_17.lyrdb " build/drc_reuse_bad/removed/drc_compare.rpt; then \
+	  echo "grade-drc-bad: PASS the reuse fails on a folder without start_17.lyrdb"; \
+	else echo "grade-drc-bad: FAIL the reuse failed for another reason"; exit 1; fi
+	if python3 scripts/drc_compare.py --reuse --start $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.gds \
+	  --final $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --work build/drc_reuse_bad/swapped; then \
+	  echo "grade-drc-bad: FAIL the reuse passed the final GDS as the start"; exit 1; \
+	elif grep -q "^drc-compare: FAIL the start GDS .* has sha256 " build/drc_reuse_bad/swapped/drc_compare.rpt; then \
+	  echo "grade-drc-bad: PASS the reuse fails on the final GDS given as the start"; \
+	else echo "grade-drc-bad: FAIL the reuse failed for another reason"; exit 1; fi
+	if python3 scripts/drc_trace.py $(GRADE_DRC_TRACE) --partner-reach 0 --top $(TOP) --out build/drc_trace_grade/bad; then \
+	  echo "grade-drc-bad: FAIL the trace passed without its search beside tip markers"; exit 1; \
+	elif grep -q "^drc-trace: FAIL no M4 shape at place 9 (M4.S.3) differs between the releases" \
+	  build/drc_trace_grade/bad/drc_trace.rpt; then \
+	  echo "grade-drc-bad: PASS the trace fails on a place whose cause it does not reach"; \
+	else echo "grade-drc-bad: FAIL the trace failed for another reason"; exit 1; fi
+
 # The grade's power limits seen to fail: the breakdown of its views judged
 # again against limits below its figures (a few seconds, once make views has
 # built them)

@@ -177,3 +177,156 @@ the grade: the comparison's report lists the first 40 of the 44 new M4.S.5
 places, and the trace stopped on that, as it must, with
 ``drc-trace: FAIL build/drc_compare_grade/drc_compare.rpt lists 40 of the 44
 new markers of M4.S.5``.
+
+6. Every new place traced
+=========================
+
+The comparison script now lists every new place of each rule, and
+``--reuse`` writes its report again from the tile reports of a finished run
+without running the deck. A run records the sha256 of both GDS files, with
+the dates of the library and cell headers cleared, of the deck and of every
+tile report in ``inputs.json``, once the GDS files hash the same after the
+runs as before them. A reuse fails on any mismatch and on a missing or
+unreadable tile report or log.
+
+The run of section 5 predates that record, and the grade was rebuilt in the
+working build while it ran. 55 of the 70 start tiles began before the start
+GDS was written again, and the last write of the final GDS during the run came
+ten minutes before the first final tile began. A rebuild writes new dates
+into the GDS, so the raw sha256 changes while the date-cleared one does
+not. The views' copy of the final GDS, made before the comparison began, and
+the present final GDS give the same one (f2f45fe2f11bef05). The grade was
+rebuilt twice more during the checks below, and both DEFs kept the hashes of
+section 5 and both GDS files their date-cleared sha256 throughout.
+The tile reports were therefore tied to the present files in two ways:
+
+- The deck logs the flat and hierarchical polygon count of each of its 35
+  input layers. ``make grade-drc-reuse``, finding no record, clipped every
+  one of the 140 tiles from the present GDS files again and found the counts
+  of every log equal, and only then wrote the record (159 s).
+- The deck was run again from the present start GDS on the 12 start tiles
+  that own new places and began before the rewrite (tiles 12, 18, 20, 21,
+  25 to 27, 33, 35, 36, 43 and 54), four runs at a time for 28 minutes, with
+  the GDS's date-cleared sha256 equal to the record before and after. Each
+  report's markers inside its tile equal the stored ones, rule by rule and
+  place by place (2,994 to 6,691 markers a tile).
+
+The recipe was then run again on the record (62 s). The rule table is that of
+section 5, and the list of new M4.S.5 places now ends with the four that were
+cut::
+
+  Inputs      sha256 start 6252b32787c57f82, final f2f45fe2f11bef05 (GDS dates
+              cleared), deck dc78ccd8b2b30498; input counts of all 140 tile logs
+              equal to the present GDS, 35 layers each, checked before the first reuse
+  New markers of M4.S.5 (44, all by place, um)
+       ...
+       204.938    105.720
+       204.938    105.744
+       205.585    124.776
+       205.585    124.800
+
+``make grade-drc-trace`` reads those markers, the grade's two DEFs (sha256
+a48872c979f1c890 and d76115ab99b8b5d8), both GDS files and the recovery's
+list of 1,726 rerouted nets (47 s). Its closing line is::
+
+  drc-trace: DONE 24 places traced, 2 by shapes within 0.048 um; of 48 net
+  entries 25 on rerouted nets, 2 on power nets, 21 on other nets
+
+Its first run ended DONE as well, but at the places of the M4.S.3 and M4.S.4
+markers it named only the V4 pad of VDD, which is the same in both releases.
+The two rules mark the edge of one tip alone. The deck sizes M4 by 48 nm
+across the tracks and measures 40 nm along them, so the facing tip does not
+touch the marker. The trace now fails on a place where no shape touching the
+markers differs between the releases. Before that test, it takes the shapes
+within 48 nm of such markers (``--partner-reach``). That change leaves
+release 1.3's trace report equal byte for byte (``make eco3-drc-trace``, 55
+s, and ``make eco3-drc-trace-bad``, 91 s, with both of its PASS lines), so
+run record eco3_drc stays as it is.
+
+The 24 places are listed below. The length is the parallel run of the two
+shapes for M4.S.5 and the gap between the tips along the tracks for M4.S.3
+and M4.S.4. No start marker of the same rule touches any of the places.
+
+===== ================= ======= ======= ====== =============== ========== ==================
+Place Middle (um)       Rule    Markers Length New M4 in grade Rerouted,  Not rerouted,
+                                                               M4 changed M4 unchanged
+===== ================= ======= ======= ====== =============== ========== ==================
+1     44.882, 121.044   M4.S.5  2       1 nm   patch           net4568    _16174_
+2     68.163, 88.404    M4.S.5  2       28 nm  V3 pad and wire net3033    net5158
+3     68.430, 144.612   M4.S.5  2       10 nm  V3 pad and wire net2369    net2052
+4     73.427, 17.076    M4.S.5  2       1 nm   patch           _42740_    _40530_
+5     76.921, 122.436   M4.S.5  2       1 nm   patch, V3 pad   net258     net934
+6     85.058, 98.052    M4.S.5  2       1 nm   patch           net942     _21101_
+7     85.457, 132.420   M4.S.5  2       1 nm   patch           net1596    _30256_
+8     104.713, 119.316  M4.S.5  2       1 nm   patch           _30246_    net5157
+9     129.663, 15.939   M4.S.3  1       34 nm  V3 pad and wire _10425_    VDD, V4 pad
+10    129.663, 15.939   M4.S.4  1       34 nm  V3 pad and wire _10425_    VDD, V4 pad
+11    137.160, 23.076   M4.S.5  2       22 nm  V3 pad and wire _39469_    _39455_
+12    138.625, 23.028   M4.S.5  2       1 nm   patch           _39469_    _38310_
+13    171.458, 125.940  M4.S.5  2       1 nm   patch           net5394    _03200_
+14    173.435, 117.108  M4.S.5  2       12 nm  V3 pad and wire net5418    net1071
+15    175.565, 110.004  M4.S.5  2       1 nm   patch           net5453    _03133_
+16    178.179, 120.516  M4.S.5  2       28 nm  V3 pad and wire net5415    _00730_
+17    186.833, 145.284  M4.S.5  2       1 nm   patch           net5445    _17370_
+18    188.776, 138.756  M4.S.5  2       1 nm   patch           net5133    _13020_ (clock)
+19    189.334, 103.620  M4.S.5  2       37 nm  V3 pad and wire net856     net1104
+20    190.075, 97.716   M4.S.5  2       12 nm  V3 pad and wire net3354    _17412_
+21    193.816, 134.964  M4.S.5  2       1 nm   V3 pad; patch   net1886,   none
+                                                               net2614
+22    204.149, 100.836  M4.S.5  2       1 nm   patch           net5104    _25701_
+23    204.938, 105.732  M4.S.5  2       1 nm   patch           net5104    _04193_
+24    205.585, 124.788  M4.S.5  2       1 nm   patch           net5101    net875
+===== ================= ======= ======= ====== =============== ========== ==================
+
+Every new marker lies at an M4 shape that the recovery added for one of 22
+rerouted nets. At 21 places it faces an unchanged shape of a net off the
+list, a clock net at place 18 among them, and at places 9 and 10 the unchanged
+V4 pad of VDD. At place 21 both shapes are new, a V3 pad of net1886 and a
+patch of net2614. At 15 places the new shape is a patch that lengthens a V3
+pad, and its end overlaps the neighbour's end by 1 nm, as at ten of release
+1.3's places. At the other seven M4.S.5 places a V3 pad and its wire end run
+10 to 37 nm beside the neighbour. At places 9 and 10 the V3 pad of _10425_
+ends 34 nm from the VDD pad along the tracks and lies 42 nm from it across
+them, the same case as release 1.3's place 14. The technology LEF that the
+router reads has no rule on the parallel run of M4 on adjacent tracks, and
+its M4 corner spacing of 40 nm is met at places 9 and 10 (54 nm). Within 0.5
+um of every place the DEF's M4 shapes equal layer 40/0 of the same release's
+GDS, in both releases.
+
+7. Reuse and trace seen to fail
+===============================
+
+``make grade-drc-bad`` (179 s) runs the reuse on two copies of the folder of
+links and the trace without its partner search. Its result lines are::
+
+  drc-compare: FAIL no tile file start_17.lyrdb in build/drc_reuse_bad/removed
+  grade-drc-bad: PASS the reuse fails on a folder without start_17.lyrdb
+  drc-compare: FAIL the start GDS build/grade1200/build/flow/6_final.gds has
+  sha256 f2f45fe2f11bef05, the tile reports were made from 6252b32787c57f82
+  grade-drc-bad: PASS the reuse fails on the final GDS given as the start
+  drc-trace: FAIL no M4 shape at place 9 (M4.S.3) differs between the
+  releases; no M4 shape at place 10 (M4.S.4) differs between the releases
+  grade-drc-bad: PASS the trace fails on a place whose cause it does not reach
+
+The following runs were made by hand on copies of the folder. A copy whose
+``start_5.lyrdb`` has one marker moved by 1 nm failed on the record
+(``start_5.lyrdb has sha256 57ebe6c80b2ba69f, the record has
+7851ab8da6187ae7``). A copy without the record and with that report cut in
+half passed the log check and then failed with ``start_5.lyrdb cannot be
+read``, and it wrote no record. Before the record existed, the final GDS
+given as the start failed on the log check (``start_0.log: input 1/0 had 546
+flat and 24 hierarchical polygons, the present GDS gives 546 and 23``).
+
+A whole new run, with its record written at the end, was made only on a
+12 um square clipped from both layouts around places 9 and 10 (``--tile 0``,
+63 s). Its reuse gave the same report, and the deck on the present GDS
+found the new M4.S.3 and M4.S.4 markers at 129.663, 15.939 um.
+
+Some items stay open. The comparison stays failed on the 46 new markers of
+stock M4 classes, and the whole die was not run again. Its report rests on the
+tile reports of section 5. For the 43 start tiles that began before the
+rewrite and own no new place, only the logs' polygon counts tie them to the
+present start GDS, and counts would miss a shape moved inside a tile. The
+trace reads the M4 shapes of wires and vias only, and the GDS check shows no
+other M4 shape near any place. ``make eco3-drc-compare-bad`` was not run
+again with the changed comparison script.

@@ -13,6 +13,8 @@
 import argparse
 import collections
 import concurrent.futures
+import hashlib
+import json
 import math
 import os
 import re
@@ -83,12 +85,16 @@ def deck_text(path):
         return handle.read()
 
 
-def write_run_deck(text, threads, target):
+def run_deck_text(text, threads):
     text, found = re.subn(r"^threads\(\d+\)", "threads(%d)" % threads, text, flags=re.M)
     if found != 1:
         raise CompareError("the deck sets its thread count %d times, expected once" % found)
+    return FLAT_REPORT + "\n" + text
+
+
+def write_run_deck(text, threads, target):
     with open(target, "w") as handle:
-        handle.write(FLAT_REPORT + "\n" + text)
+        handle.write(run_deck_text(text, threads))
 
 
 def rule_label(name, description):
@@ -278,10 +284,6 @@ def marker_key(item, report):
     return tuple(key)
 
 
-# new markers listed for each rule that got worse
-LISTED = 40
-
-
 def marker_centre(key):
     points = [point for _, shape in key for point in shape]
     return ((min(x for x, _ in points) + max(x for x, _ in points)) / 200000,
@@ -292,6 +294,8 @@ def read_report(report, core):
     """Rules of a report and the places of their markers inside the core."""
     root = ElementTree.parse(report).getroot()
     top = root.findtext("top-cell")
+    if root.find("categories") is None or root.find("items") is None:
+        raise CompareError("%s holds no rule list or no marker list" % report)
     rules = {}
     for category in root.find("categories").findall("category"):
         rules[category.findtext("name")] = category.findtext("description") or ""
@@ -317,7 +321,7 @@ def read_report(report, core):
 
 def run_deck(args, deck, release, gds, tile, index):
     outer, core = tile
-    stem = os.path.join(args.work, "%s_%d" % (release, index) if core else release)
+    stem = tile_stem(args.work, release, index, core is not None)
     if core:
         clip(gds, outer, stem + ".gds")
         gds = stem + ".gds"
@@ -355,6 +359,259 @@ def merge(results):
 
 
 # =============================================================================
+# Input record and reuse
+# =============================================================================
+
+# A finished run leaves a record of the sha256 of both GDS files, the deck and
+# every tile report. --reuse writes the report again from the tile reports,
+# and only where the record matches the present files.
+RECORD = "inputs.json"
+RUN_DECK = "asap7_flat_report.drc"
+TILE_FILE = re.compile(r"^(start|final)(_\d+)?\.(lyrdb|log)$")
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# A rebuild writes the same layout with new dates in the library and cell
+# headers, so the GDS files are hashed with those dates cleared.
+def gds_digest(path):
+    with open(path, "rb") as handle:
+        data = bytearray(handle.read())
+    offset = 0
+    while offset < len(data):
+        length = (data[offset] << 8) | data[offset + 1]
+        kind = data[offset + 2] if length >= 4 else None
+        if kind is None:
+            raise CompareError("%s: GDS record of %d bytes at byte %d" % (path, length, offset))
+        if kind in (0x01, 0x05):
+            data[offset + 4:offset + length] = bytes(length - 4)
+        offset += length
+        if kind == 0x04:
+            return hashlib.sha256(data).hexdigest()
+    raise CompareError("%s ends without ENDLIB" % path)
+
+
+def input_digests(args):
+    return {"start": gds_digest(args.start), "final": gds_digest(args.final), "deck": file_digest(args.deck)}
+
+
+def tile_stem(work, release, index, tiled):
+    return os.path.join(work, "%s_%d" % (release, index) if tiled else release)
+
+
+def clear_work(work):
+    """Tile reports and logs of an earlier run, and its record."""
+    for name in os.listdir(work):
+        if TILE_FILE.match(name) or name == RECORD:
+            os.remove(os.path.join(work, name))
+
+
+def write_record(args, inputs, die, threads, runs, established):
+    reports = {}
+    for release, _, tile, index in runs:
+        report = tile_stem(args.work, release, index, tile[1] is not None) + ".lyrdb"
+        reports[os.path.basename(report)] = file_digest(report)
+    record = {
+        "generator": "scripts/drc_compare.py",
+        "established": established,
+        "gds_sha256": "dates of the library and cells cleared",
+        "start": {"path": args.start, "sha256": inputs["start"]},
+        "final": {"path": args.final, "sha256": inputs["final"]},
+        "deck": {"path": args.deck, "sha256": inputs["deck"]},
+        "run_deck": {"path": RUN_DECK, "sha256": file_digest(os.path.join(args.work, RUN_DECK)),
+                     "threads": threads},
+        "top": args.top, "tile": args.tile, "margin": args.margin, "die": list(die),
+        "reports": reports,
+    }
+    with open(os.path.join(args.work, RECORD), "w") as handle:
+        json.dump(record, handle, indent=1)
+        handle.write("\n")
+
+
+def expected_reports(args, runs):
+    names = [os.path.basename(tile_stem(args.work, release, index, tile[1] is not None))
+             for release, _, tile, index in runs]
+    present = set(name for name in os.listdir(args.work) if TILE_FILE.match(name))
+    stray = sorted(name for name in present if os.path.splitext(name)[0] not in names)
+    if stray:
+        raise CompareError("%s holds tile files of another tiling, first %s" % (args.work, stray[0]))
+    for name in names:
+        for suffix in (".lyrdb", ".log"):
+            if not os.path.isfile(os.path.join(args.work, name + suffix)):
+                raise CompareError("no tile file %s in %s" % (name + suffix, args.work))
+    return names
+
+
+def run_deck_threads(path):
+    with open(path) as handle:
+        found = re.findall(r"^threads\((\d+)\)", handle.read(), re.M)
+    if len(found) != 1:
+        raise CompareError("%s sets its thread count %d times, expected once" % (path, len(found)))
+    return int(found[0])
+
+
+def check_record(args, text, inputs, die, runs):
+    """Inputs of the record against the present files; the record's wording."""
+    path = os.path.join(args.work, RECORD)
+    try:
+        with open(path) as handle:
+            record = json.load(handle)
+    except ValueError as error:
+        raise CompareError("%s cannot be read: %s" % (path, error))
+    for name, label in (("start", "start GDS"), ("final", "final GDS"), ("deck", "deck")):
+        if record[name]["sha256"] != inputs[name]:
+            raise CompareError("the %s %s has sha256 %s, the tile reports were made from %s"
+                               % (label, getattr(args, name), inputs[name][:16], record[name]["sha256"][:16]))
+    for name, value in (("top", args.top), ("tile", args.tile), ("margin", args.margin), ("die", list(die))):
+        if record[name] != value:
+            raise CompareError("the tile reports were made with %s %s, not %s" % (name, record[name], value))
+
+    run_deck = os.path.join(args.work, RUN_DECK)
+    threads = record["run_deck"]["threads"]
+    if file_digest(run_deck) != record["run_deck"]["sha256"]:
+        raise CompareError("%s is not the deck the tile reports were made with" % run_deck)
+    with open(run_deck) as handle:
+        if handle.read() != run_deck_text(text, threads):
+            raise CompareError("%s is not the deck %s with %d threads" % (run_deck, args.deck, threads))
+
+    names = expected_reports(args, runs)
+    if sorted(record["reports"]) != sorted(name + ".lyrdb" for name in names):
+        raise CompareError("the record lists %d tile reports, the tiling has %d" % (len(record["reports"]), len(names)))
+    for name in names:
+        digest = file_digest(os.path.join(args.work, name + ".lyrdb"))
+        if digest != record["reports"][name + ".lyrdb"]:
+            raise CompareError("%s.lyrdb has sha256 %s, the record has %s"
+                               % (name, digest[:16], record["reports"][name + ".lyrdb"][:16]))
+    return threads, record["established"]
+
+
+# A run that predates the record is taken only where each tile log's input
+# counts equal those of the same tile clipped from the present GDS. The deck
+# logs the flat and the hierarchical polygon count of every input layer, and
+# the deep shape store splits polygons as it does in the run.
+LOGGED_INPUT = re.compile(r'^"input" in: (\S+):(\d+)\n\s+Polygons \(raw\): (\d+) \(flat\)\s+(\d+) \(hierarchical\)',
+                          re.M)
+
+
+def deck_inputs(run_deck):
+    layers = {}
+    with open(run_deck) as handle:
+        for number, line in enumerate(handle, 1):
+            match = re.match(r"^\s*\w+\s*=\s*input\((\d+)\s*,\s*(\d+)\)", line)
+            if match:
+                layers[number] = (int(match.group(1)), int(match.group(2)))
+    if not layers:
+        raise CompareError("%s reads no input layer" % run_deck)
+    return layers
+
+
+def logged_run(log, layers):
+    """Input counts, report file and elapsed seconds that a tile log names."""
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    counts = {}
+    for match in LOGGED_INPUT.finditer(text):
+        if os.path.basename(match.group(1)) != RUN_DECK:
+            raise CompareError("%s names deck %s" % (log, match.group(1)))
+        line = int(match.group(2))
+        if line not in layers or layers[line] in counts:
+            raise CompareError("%s logs an input at line %d of the deck, which reads none there" % (log, line))
+        counts[layers[line]] = (int(match.group(3)), int(match.group(4)))
+    if len(counts) != len(layers):
+        raise CompareError("%s logs %d of the deck's %d input layers" % (log, len(counts), len(layers)))
+    written = re.findall(r"^Writing report database: (\S+) \.\.", text, re.M)
+    elapsed = re.findall(r"^Total elapsed: ([\d.]+)s", text, re.M)
+    if len(written) != 1 or len(elapsed) != 1:
+        raise CompareError("%s does not end with one written report" % log)
+    return counts, os.path.basename(written[0]), float(elapsed[0])
+
+
+def clipped_inputs(gds, outer, layers, scratch):
+    """Input counts of one tile clipped from a GDS, as the deck reads them."""
+    import klayout.db as kdb
+
+    if outer is None:
+        layout = kdb.Layout()
+        layout.read(gds)
+    else:
+        clip(gds, outer, scratch)
+        layout = kdb.Layout()
+        layout.read(scratch)
+        os.remove(scratch)
+    top = layout.top_cell()
+    store = kdb.DeepShapeStore()
+    counts = {}
+    for layer in set(layers.values()):
+        index = layout.find_layer(*layer)
+        if index is None:
+            counts[layer] = (0, 0)
+            continue
+        region = kdb.Region(top.begin_shapes_rec(index), store)
+        counts[layer] = (region.count(), region.hier_count())
+    return counts
+
+
+def check_logs(args, text, inputs, die, runs):
+    """Every tile log against the present GDS."""
+    run_deck = os.path.join(args.work, RUN_DECK)
+    if not os.path.isfile(run_deck):
+        raise CompareError("no run deck %s" % run_deck)
+    threads = run_deck_threads(run_deck)
+    with open(run_deck) as handle:
+        if handle.read() != run_deck_text(text, threads):
+            raise CompareError("%s is not the deck %s with %d threads" % (run_deck, args.deck, threads))
+    layers = deck_inputs(run_deck)
+    expected_reports(args, runs)
+
+    logs = {}
+    for release, gds, tile, index in runs:
+        stem = tile_stem(args.work, release, index, tile[1] is not None)
+        logged = logged_run(stem + ".log", layers)
+        if logged[1] != os.path.basename(stem) + ".lyrdb":
+            raise CompareError("%s.log names report %s" % (stem, logged[1]))
+        logs[stem] = (logged[0], gds, tile[0] if tile[1] is not None else None)
+
+    pool = concurrent.futures.ProcessPoolExecutor(max_workers=max(1, args.jobs))
+    try:
+        checks = {stem: (logged, pool.submit(clipped_inputs, gds, outer, layers, stem + "_check.gds"))
+                  for stem, (logged, gds, outer) in logs.items()}
+        for stem, (logged, job) in sorted(checks.items()):
+            present = job.result()
+            differ = sorted(layer for layer in present if present[layer] != logged[layer])
+            if differ:
+                layer = differ[0]
+                raise CompareError("%s.log: input %d/%d had %d flat and %d hierarchical polygons, the present GDS "
+                                   "gives %d and %d (%d layers differ)"
+                                   % (stem, *layer, *logged[layer], *present[layer], len(differ)))
+    finally:
+        pool.shutdown(cancel_futures=True)
+
+    established = ("input counts of all %d tile logs equal to the present GDS, %d layers each, checked before "
+                   "the first reuse" % (len(runs), len(layers)))
+    return threads, established
+
+
+def reused_results(args, runs):
+    """Rules and markers of each tile report, with the deck time its log gives."""
+    layers = deck_inputs(os.path.join(args.work, RUN_DECK))
+    results = {}
+    for release, _, tile, index in runs:
+        stem = tile_stem(args.work, release, index, tile[1] is not None)
+        try:
+            rules, markers = read_report(stem + ".lyrdb", tile[1])
+        except ElementTree.ParseError as error:
+            raise CompareError("%s.lyrdb cannot be read: %s" % (stem, error))
+        results[(release, index)] = (rules, markers, logged_run(stem + ".log", layers)[2])
+    return results
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -370,6 +627,8 @@ def main():
     parser.add_argument("--margin", type=float, default=MARGIN_UM, help="tile margin in um")
     parser.add_argument("--timeout", type=int, default=180, help="minutes a run may take")
     parser.add_argument("--report", help="table file, by default drc_compare.rpt in the work folder")
+    parser.add_argument("--reuse", action="store_true",
+                        help="write the report from the tile reports of a finished run, without running the deck")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     args.report = args.report or os.path.join(args.work, "drc_compare.rpt")
@@ -390,9 +649,10 @@ def main():
         for path in (args.start, args.final):
             if not os.path.isfile(path):
                 raise CompareError("no GDS at %s" % path)
-        if shutil.which("klayout") is None:
+        if not args.reuse and shutil.which("klayout") is None:
             raise CompareError("klayout is not on PATH")
         text = deck_text(args.deck)
+        inputs = input_digests(args)
         implants, variables = implant_layers(KIT, text)
         concerned, grid_reads, grid_enabled = implant_rules(text, variables)
 
@@ -402,30 +662,51 @@ def main():
         if facts["final"][0] != die:
             raise CompareError("the die differs between the releases: %s and %s" % (die, facts["final"][0]))
 
-        # runs side by side share the threads
         parts = tiles(die, args.tile, args.margin)
         runs = [(release, gds, tile, index) for release, gds in (("start", args.start), ("final", args.final))
                 for index, tile in enumerate(parts)]
-        workers = max(1, min(args.jobs, len(runs)))
-        threads = max(1, args.jobs // workers)
-        deck = os.path.abspath(os.path.join(args.work, "asap7_flat_report.drc"))
-        write_run_deck(text, threads, deck)
+        deck = os.path.abspath(os.path.join(args.work, RUN_DECK))
+        if args.reuse:
+            recorded = os.path.isfile(os.path.join(args.work, RECORD))
+            if recorded:
+                threads, established = check_record(args, text, inputs, die, runs)
+            else:
+                threads, established = check_logs(args, text, inputs, die, runs)
+            results = reused_results(args, runs)
+            if not recorded:
+                write_record(args, inputs, die, threads, runs, established)
+        else:
+            # runs side by side share the threads
+            clear_work(args.work)
+            workers = max(1, min(args.jobs, len(runs)))
+            threads = max(1, args.jobs // workers)
+            write_run_deck(text, threads, deck)
 
-        # the first failed run cancels the runs not yet started
-        pool = concurrent.futures.ThreadPoolExecutor(max_workers=workers)
-        jobs = {pool.submit(run_deck, args, deck, release, gds, tile, index): (release, index)
-                for release, gds, tile, index in runs}
-        results = {}
-        try:
-            for job in concurrent.futures.as_completed(jobs):
-                results[jobs[job]] = job.result()
-        finally:
-            pool.shutdown(cancel_futures=True)
+            # the first failed run cancels the runs not yet started
+            pool = concurrent.futures.ThreadPoolExecutor(max_workers=workers)
+            jobs = {pool.submit(run_deck, args, deck, release, gds, tile, index): (release, index)
+                    for release, gds, tile, index in runs}
+            results = {}
+            try:
+                for job in concurrent.futures.as_completed(jobs):
+                    results[jobs[job]] = job.result()
+            finally:
+                pool.shutdown(cancel_futures=True)
+
+            # Each tile reads the GDS when it starts, so a layout written again
+            # during the run would mix two layouts in one comparison.
+            rehashed = input_digests(args)
+            for name in ("start", "final", "deck"):
+                if rehashed[name] != inputs[name]:
+                    raise CompareError("%s changed during the run" % getattr(args, name))
+            established = "sha256 of the inputs taken before and after the runs"
+            write_record(args, inputs, die, threads, runs, established)
         start_rules, start = merge([results[("start", index)] for index in range(len(parts))])
         final_rules, final = merge([results[("final", index)] for index in range(len(parts))])
         if set(start_rules) != set(final_rules):
             raise CompareError("the reports of the two releases hold different rule sets")
-    except (CompareError, OSError, RuntimeError, ValueError, ElementTree.ParseError) as error:
+    except (CompareError, OSError, RuntimeError, ValueError, KeyError, TypeError,
+            ElementTree.ParseError) as error:
         return finish(1, "drc-compare: FAIL %s" % error)
 
     # run summary
@@ -435,10 +716,17 @@ def main():
     say("Deck        %s (run as %s, %d threads a run)" % (args.deck, deck, threads))
     say("Start       %s" % args.start)
     say("Final       %s" % args.final)
+    say("Inputs      sha256 start %s, final %s (GDS dates cleared), deck %s; %s"
+        % (inputs["start"][:16], inputs["final"][:16], inputs["deck"][:16], established))
     say("Die         %.2f x %.2f um, %s" % (die[2] - die[0], die[3] - die[1],
         "one run a release" if len(parts) == 1 else "%d tiles of %.0f um with a %.0f um margin" % (len(parts), args.tile, args.margin)))
-    say("Run time    %.0f s in all, %d runs %d at a time, longest %.0f s; deck time %.0f s on the start, %.0f s on the final"
-        % (time.time() - began, len(runs), workers, longest, spent["start"], spent["final"]))
+    if args.reuse:
+        say("Run time    %.0f s to check and read the tile reports of %d runs, deck not run; from the tile logs "
+            "longest %.0f s, deck time %.0f s on the start, %.0f s on the final"
+            % (time.time() - began, len(runs), longest, spent["start"], spent["final"]))
+    else:
+        say("Run time    %.0f s in all, %d runs %d at a time, longest %.0f s; deck time %.0f s on the start, %.0f s on the final"
+            % (time.time() - began, len(runs), workers, longest, spent["start"], spent["final"]))
     say()
 
     # rule table
@@ -485,9 +773,9 @@ def main():
     # verdict, with the places of the new markers
     worse = [row for row in rows if row[3] > row[2] or row[4]]
     for name, _, _, _, new, rule in sorted(worse):
-        places = sorted(marker_centre(key) for key in (final[rule] - start[rule]))
-        say("New markers of %s (%d, the first %d by place, um)" % (name, new, min(new, LISTED)))
-        for x, y in places[:LISTED]:
+        places = sorted(marker_centre(key) for key in (final[rule] - start[rule]).elements())
+        say("New markers of %s (%d, all by place, um)" % (name, new))
+        for x, y in places:
             say("  %10.3f %10.3f" % (x, y))
         say()
     if worse:

@@ -47,10 +47,11 @@ def listed_markers(report):
     expected = {}
     with open(report) as handle:
         for line in handle:
-            header = re.match(r"New markers of (\S+) \((\d+), the first (\d+) by place, um\)", line)
+            # reports before the full list gave the first 40 of each rule
+            header = re.match(r"New markers of (\S+) \((\d+), (?:all|the first (\d+)) by place, um\)", line)
             if header:
                 rule = header.group(1)
-                if header.group(2) != header.group(3):
+                if header.group(3) and header.group(2) != header.group(3):
                     raise TraceError("%s lists %s of the %s new markers of %s"
                                      % (report, header.group(3), header.group(2), rule))
                 expected[rule] = int(header.group(2))
@@ -417,11 +418,22 @@ def yes_no(value):
     return "yes" if value else "no"
 
 
-def trace(place, designs, rerouted):
+def shapes_at(boxes, designs):
+    return {release: sorted(set(shape for box in boxes for shape in designs[release].touching(box)))
+            for release in RELEASES}
+
+
+def trace(place, designs, rerouted, reach):
     """Nets of the shapes touching the markers of a place, in both releases."""
-    touched = {release: sorted(set(shape for box in place["boxes"]
-                                   for shape in designs[release].touching(box)))
-               for release in RELEASES}
+    touched = shapes_at(place["boxes"], designs)
+
+    # The tip rules M4.S.3 and M4.S.4 can mark the edge of one tip alone, and
+    # the facing tip, which may be the one that changed, does not touch it.
+    # Where no touching shape changed, shapes within reach are taken instead.
+    place["widened"] = bool(touched["final"]) and touched["start"] == touched["final"] and reach > 0
+    if place["widened"]:
+        touched = shapes_at([(box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
+                             for box in place["boxes"]], designs)
     nets = []
     for name in sorted(set(name for release in RELEASES for name, _, _ in touched[release])):
         before = designs["start"].layer_shapes(name)
@@ -449,6 +461,8 @@ def main():
     parser.add_argument("--top", default="clarinet_srs")
     parser.add_argument("--reach", type=float, default=0.1, help="um between markers of one place")
     parser.add_argument("--window", type=float, default=0.5, help="um around a place in the GDS check")
+    parser.add_argument("--partner-reach", type=float, default=0.048,
+                        help="um around markers whose touching shapes are unchanged, in which shapes are taken")
     parser.add_argument("--out", default="build/drc_trace", help="folder of the report")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -502,11 +516,14 @@ def main():
 
     problems = []
     for number, place in enumerate(places, 1):
-        place["touched"], place["nets"] = trace(place, designs, rerouted)
+        place["touched"], place["nets"] = trace(place, designs, rerouted, round(args.partner_reach * 1000))
         place["before"] = sum(1 for key in start_markers.get(place["rule"], ())
                               if any(touches(key_box(key), box) for box in place["boxes"]))
         if not place["touched"]["final"]:
             problems.append("no wire or via of the final release touches place %d (%s)" % (number, place["rule"]))
+        elif place["touched"]["start"] == place["touched"]["final"]:
+            problems.append("no %s shape at place %d (%s) differs between the releases"
+                            % (args.layer, number, place["rule"]))
 
     # run summary
     say("Markers     %s, %d tile reports a release" % (compare, tiles))
@@ -539,13 +556,19 @@ def main():
             say(layout % (lead + (net["name"], net["use"], yes_no(net["rerouted"]), yes_no(net["changed"]),
                                   net["start"], net["final"], net["new"])))
             lead = ("", "", "", "", "")
+    widened = [str(number) for number, place in enumerate(places, 1) if place["widened"]]
+    if widened:
+        say("At places %s no shape touching the markers differs between the releases, and the shapes"
+            % ", ".join(widened))
+        say("within %.3f um of the markers are counted instead." % args.partner_reach)
     say()
 
     # shapes at each place
     say("Shapes touching the markers (um)")
     for number, place in enumerate(places, 1):
-        say("  place %d, %s, markers %s" % (number, place["rule"], "  ".join(
-            "(%.3f %.3f %.3f %.3f)" % tuple(value / 1000 for value in box) for box in place["boxes"])))
+        say("  place %d, %s, markers %s%s" % (number, place["rule"], "  ".join(
+            "(%.3f %.3f %.3f %.3f)" % tuple(value / 1000 for value in box) for box in place["boxes"]),
+            ", shapes within %.3f um" % args.partner_reach if place["widened"] else ""))
         for release in RELEASES:
             for name, rect, kind in place["touched"][release]:
                 say("    %-5s  %-18s  %-20s  %.3f %.3f %.3f %.3f"
@@ -569,9 +592,10 @@ def main():
     if problems:
         return finish(1, "drc-trace: FAIL %s" % "; ".join(problems))
     entries = [net for place in places for net in place["nets"]]
-    return finish(0, "drc-trace: DONE %d places traced; of %d net entries %d on rerouted nets, "
+    return finish(0, "drc-trace: DONE %d places traced%s; of %d net entries %d on rerouted nets, "
                      "%d on power nets, %d on other nets"
-                  % (len(places), len(entries), sum(1 for net in entries if net["rerouted"]),
+                  % (len(places), ", %d by shapes within %.3f um" % (len(widened), args.partner_reach) if widened else "",
+                     len(entries), sum(1 for net in entries if net["rerouted"]),
                      sum(1 for net in entries if net["use"] in ("POWER", "GROUND")),
                      sum(1 for net in entries if not net["rerouted"] and net["use"] not in ("POWER", "GROUND"))))
 
