@@ -29,3 +29,14 @@
      "fakeram7_256x32",
      "fakeregfile_32x46"
    ],
+--- a/scripts/check_fourstate.py
++++ b/scripts/check_fourstate.py
+@@ -25,7 +25,7 @@
+     """The design's RTL files in their listed order, taken from folder."""
+     with open("design.json") as handle:
+         files = json.load(handle)["files"]
+-    return [os.path.join(folder, os.path.basename(path)) for path in files]
++    return [os.path.join(folder, os.path.relpath(path, "rtl")) for path in files]
+ 
+ 
+ def simulate(label, sources, args, models):

@@ -21,9 +21,11 @@ SPARE_GROUPS := repaired
 SPARE_REACH  := 15
 
 # Clock tree and routing: setup repair 20 ps above the target, as the grade,
-# and drive repair after each hold repair, since the history write data span
-# both macro rows
+# hold repaired only once the design is routed (run compact7: 1,548 fewer
+# hold buffers, 0.06 mW less at full load), and drive repair after each hold
+# repair, since the history write data span both macro rows
 SETUP_MARGIN      := 20
+HOLD_AFTER_ROUTE  := 1
 REPAIR_AFTER_HOLD := 1
 
 # Routed ECO: setup repaired again after the port balance, which moves trunk

@@ -243,7 +243,11 @@ report_clock_latency
 # SETUP_MARGIN.
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 10
+# A layout may leave hold to the routed stages (HOLD_AFTER_ROUTE), whose
+# parasitics are extracted rather than estimated.
+if {![info exists ::env(HOLD_AFTER_ROUTE)]} {
+  repair_timing -hold -hold_margin 10
+}
 
 # A hold buffer lands at the root of the net that it delays. Where that net
 # spans both macro rows (REPAIR_AFTER_HOLD), its drive is repaired again.

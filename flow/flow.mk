@@ -24,7 +24,8 @@ NETLIST_STEP ?= synth
 # repairs of the tree and routing stages (SETUP_MARGIN, ps). Only the grade
 # and the compact derivative set them. The derivative also has its own
 # outline (CORE_ROWS), macro and pin plan (MACRO_PLAN, a script in the flow
-# folder), macros (MACRO_CELLS), an electrical repair after each hold repair
+# folder), macros (MACRO_CELLS), hold repair left to the routed stages
+# (HOLD_AFTER_ROUTE), an electrical repair after each hold repair
 # (REPAIR_AFTER_HOLD), a setup repair in the routed ECO (ECO_SETUP_REPAIR),
 # and a setup floor on the macros' paths and a slew limit in the threshold
 # recovery (ECO3_MACRO_FLOOR, ECO3_MAX_SLEW, ps).
@@ -35,6 +36,7 @@ SETUP_MARGIN      ?=
 CORE_ROWS         ?=
 MACRO_PLAN        ?=
 REPAIR_AFTER_HOLD ?=
+HOLD_AFTER_ROUTE  ?=
 ECO_SETUP_REPAIR  ?=
 ECO3_MACRO_FLOOR  ?=
 ECO3_MAX_SLEW     ?=
@@ -48,6 +50,7 @@ FLOW_ENV = \
   $(if $(CORE_ROWS),CORE_ROWS=$(CORE_ROWS)) \
   $(if $(MACRO_PLAN),MACRO_PLAN=$(MACRO_PLAN)) \
   $(if $(REPAIR_AFTER_HOLD),REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD)) \
+  $(if $(HOLD_AFTER_ROUTE),HOLD_AFTER_ROUTE=$(HOLD_AFTER_ROUTE)) \
   $(if $(ECO_SETUP_REPAIR),ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)) \
   $(if $(ECO3_MACRO_FLOOR),ECO3_MACRO_FLOOR=$(ECO3_MACRO_FLOOR)) \
   $(if $(ECO3_MAX_SLEW),ECO3_MAX_SLEW=$(ECO3_MAX_SLEW)) \
