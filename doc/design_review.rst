@@ -401,25 +401,82 @@ The cases below were worked through the plan and showed no fault.
 8. Release 3.0, the compact derivative
 ======================================
 
-Section 18 of the specification was reviewed apart from its writing, against
-the requirements and the derivative's targets, by working area, pins,
-channels, wire lengths, routing, supply drop, scan, clock tree, spare reach,
-macro floor and power through run compact3's layout before and after the
-recovery, as read from its databases.
+The findings below were made on release 2.0's record (runs release2_0, grade1
+and ci16) and on the compact derivative's plan and first layouts, and the
+derivative's own hazards are listed with them.
 
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
 | ID      | Severity | Failing case                               | Fix, or reason for none                  | Covered by               |
 +=========+==========+============================================+==========================================+==========================+
-| 3.0-R1  | moderate | Section 18.8 estimates 280 ps of insertion | proposed: each pair of halves takes its  | open                     |
-|         |          | delay and keeps 70 ps of the 350 ps cap.   | clock through a buffer of its own at the |                          |
-|         |          | Run compact3 reads 329.2 ps at SS at       | channel's mouth, placed before the tree  |                          |
-|         |          | ``u_corner_turn.channel_data[0][24]``      | is built, so that the tree builder       |                          |
-|         |          | (329.0 ps after the recovery), 20.8 ps     | balances one buffer input instead of     |                          |
-|         |          | under the cap. The clock pins of           | meeting two 25 fF pins after it. Section |                          |
-|         |          | corner-turn memory 2 and of the low half   | 18.8 counts the macro clock load and the |                          |
-|         |          | of memory 3, joined to                     | seven buffer levels that compact3 has    |                          |
-|         |          | ``clknet_6_1__f_clk`` after the tree was   | ahead of the leaf gate, and gives both   |                          |
-|         |          | built, put 75 of its 99 fF on it, so its   | macro figures at SS.                     |                          |
+| 3.0-1   | moderate | Continuous integration took 1,504 s (run   | Continuous integration keeps release     | not yet measured on a    |
+|         |          | ci16) with other runs beside it, over its  | 1.2's function checks and RTL proofs and | clean clone with nothing |
+|         |          | 20-minute aim, and the derivative adds a   | takes release 1.0 and the derivative     | else running (open)      |
+|         |          | step of its own.                           | through placement. The rebuilds to GDS   |                          |
+|         |          |                                            | with their hash checks, the frozen check |                          |
+|         |          |                                            | and sign-off's mutants run only in make  |                          |
+|         |          |                                            | signoff (release history, section 7).    |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-2   | moderate | The grade's whole-die DRC comparison       | The comparison lists every place and     | run grade1, sections 6   |
+|         |          | listed 40 of its 44 new M4.S.5 places, so  | writes its report again from its tile    | and 7; make              |
+|         |          | its trace stopped (run grade1, section 5). | reports where their inputs are provably  | grade-drc-reuse,         |
+|         |          |                                            | the same. The trace ran to the end: 24   | grade-drc-trace and      |
+|         |          |                                            | places, each on a net that the grade's   | grade-drc-bad            |
+|         |          |                                            | recovery routed again.                   |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-3   | moderate | Finding 2.0-R2: the SRAM paths rest on a   | The derivative's recovery keeps 65 ps on | stage checks of          |
+|         |          | typical-only view with a 10% derate, and   | every macro path that has it before,     | eco3_1_recover and       |
+|         |          | the kit's flops are 1.40 to 1.46 times     | with the registers at the paths' far     | eco3_2_route, runs       |
+|         |          | slower at SS than at TT.                   | ends held too, and all 2,156 macro       | compact6 and compact7    |
+|         |          |                                            | signal pins keep it. Release 1.3 and the |                          |
+|         |          |                                            | grade stay open.                         |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-4   | minor    | Finding 2.0-R5: the grade's spare groups   | The derivative places its groups after   | make check-spares and    |
+|         |          | reach every logic cell within 29.7 um,     | the electrical repair with a 15 um       | check-spares-bad, run    |
+|         |          | against 21.2 um in release 1.1.            | reach: 56 groups, every logic cell       | compact6                 |
+|         |          |                                            | within 17.18 um at the end. Release 1.3  |                          |
+|         |          |                                            | and the grade stay as they are.          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-5   | moderate | Pin density on the shorter edges: 71       | The pins stand at least 0.624 um (13 M4  | run compact6: sign-off   |
+|         |          | ingress pins share 44.7 um of the west     | tracks) apart.                           | routing and DRC          |
+|         |          | edge, against 60 um in release 1.3.        |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-6   | moderate | Routing over the macro rows: the ring      | The macros block M1 to M4 only. Global   | runs compact3 to         |
+|         |          | group and the other north pins route down  | routing leaves no gcell edge over its    | compact7 (routing logs); |
+|         |          | over the north row, and the band's nets    | physical capacity, and detailed routing  | sign-off routing and     |
+|         |          | cross the channels of both rows.           | ends with no violation.                  | DRC, run compact6        |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-7   | minor    | Supply drop at macros far from the grid's  | Every M9 strap crosses both rows and is  | sign-off ir, run         |
+|         |          | feed.                                      | a feed, so no point of the grid is more  | compact6                 |
+|         |          |                                            | than 1.35 um from one. The worst drop is |                          |
+|         |          |                                            | at the IFFT delay macro, 0.85% on VDD.   |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| 3.0-8   | moderate | The recovery's macro floor against the     | The floor is kept, since it answers      | runs compact6 and        |
+|         |          | power target: 3,700 cells between the      | finding 2.0-R2. Its cost in power was    | compact7; open           |
+|         |          | macros and the registers keep the smaller  | not measured apart; the target is missed |                          |
+|         |          | of 65 ps and their slack, and the target   | by 0.24 mW (finding 3.0-R7).             |                          |
+|         |          | has 0.02 mW of room.                       |                                          |                          |
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+
+Section 18 of the specification was then reviewed apart from its writing,
+against the requirements and the derivative's targets, by working area, pins,
+channels, wire lengths, routing, supply drop, scan, clock tree, spare reach,
+macro floor and power through run compact3's layout before and after the
+recovery, as read from its databases. The findings and their fixes are listed
+below.
+
++---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+| ID      | Severity | Failing case                               | Fix, or reason for none                  | Covered by               |
++=========+==========+============================================+==========================================+==========================+
+| 3.0-R1  | moderate | Section 18.8 estimates 280 ps of insertion | Section 18.8 gives the layouts' own      | make check-clock and     |
+|         |          | delay and keeps 70 ps of the 350 ps cap.   | figures at SS: 333.5 ps at the latest    | sign-off clocks, runs    |
+|         |          | Run compact3 reads 329.2 ps at SS at       | flop and 145.5 ps at the earliest macro  | compact6 and compact7    |
+|         |          | ``u_corner_turn.channel_data[0][24]``      | clock pin in run compact6, 16.5 ps under |                          |
+|         |          | (329.0 ps after the recovery), 20.8 ps     | the cap. A buffer for each pair of       |                          |
+|         |          | under the cap. The clock pins of           | halves was not added, since the cap and  |                          |
+|         |          | corner-turn memory 2 and of the low half   | the port skew hold and the tree stage is |                          |
+|         |          | of memory 3, joined to                     | shared with the other products.          |                          |
+|         |          | ``clknet_6_1__f_clk`` after the tree was   |                                          |                          |
+|         |          | built, put 75 of its 99 fF on it, so its   |                                          |                          |
 |         |          | leaf buffer ``clkbuf_leaf_18_clk`` takes   |                                          |                          |
 |         |          | 88.3 ps at 96.9 ps input slew. Without     |                                          |                          |
 |         |          | those three pins the flop reads 265.8 ps.  |                                          |                          |
@@ -429,15 +486,15 @@ recovery, as read from its databases.
 |         |          | clock pin is the FF figure, and at SS it   |                                          |                          |
 |         |          | is 172.5 ps.                               |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 3.0-R2  | moderate | Section 18.7 says that each stack of a     | proposed: sections 18.3 and 18.7 state   | sign-off drop check, run |
-|         |          | half carries about the current of release  | that the model charges each half the     | in                       |
-|         |          | 1.3. The 256x64 Liberty view has the clock | clock energy and leakage of a whole      | ``build/review_compact`` |
-|         |          | energy (1.345 pJ an edge) and leakage      | macro. The flow's drop run charges each  | after the recovery       |
-|         |          | (128.9 uW) of the 256x128, so each half    | half its Liberty power and the 1.5 mW,   | (0.85% on VDD), the rest |
-|         |          | draws 2.99 mW at full clock, as each       | as sign-off does, and the integration    | open                     |
-|         |          | corner-turn 256x128 does in release 1.3's  | notes give the SRAM power of the         |                          |
-|         |          | views. With the 1.5 mW of the limits a     | hand-off views as an estimate of the     |                          |
-|         |          | half carries 4.5 mW on 702 um2 against 6.0 | typical-only model.                      |                          |
+| 3.0-R2  | moderate | Section 18.7 says that each stack of a     | Sections 18.3 and 18.7 give the halves'  | sign-off ir, runs        |
+|         |          | half carries about the current of release  | Liberty power and the 1.5 times the      | compact6 and compact7    |
+|         |          | 1.3. The 256x64 Liberty view has the clock | current a stack. Sign-off's drop check   |                          |
+|         |          | energy (1.345 pJ an edge) and leakage      | counts it and reads 0.85% on VDD and     |                          |
+|         |          | (128.9 uW) of the 256x128, so each half    | 0.41% on VSS in run compact6, worst at   |                          |
+|         |          | draws 2.99 mW at full clock, as each       | the IFFT delay macro.                    |                          |
+|         |          | corner-turn 256x128 does in release 1.3's  |                                          |                          |
+|         |          | views. With the 1.5 mW of the limits a     |                                          |                          |
+|         |          | half carries 4.5 mW on 702 um2 against 6.0 |                                          |                          |
 |         |          | mW on 1,404 um2, 1.5 times the current a   |                                          |                          |
 |         |          | stack. The flow's drop run sets each half  |                                          |                          |
 |         |          | to the 1.5 mW alone, so its 0.62% leaves   |                                          |                          |
@@ -448,11 +505,11 @@ recovery, as read from its databases.
 |         |          | rises from 29.1 to 49.9 mW, which the      |                                          |                          |
 |         |          | hand-off views pass on to the SoC.         |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 3.0-R3  | minor    | Section 18.9 puts the tightest path kind,  | proposed: the row names the multiplier   | open                     |
-|         |          | into the LS estimate at +20.6 ps, down to  | stage and its clock skew as the cause,   |                          |
-|         |          | the LS input wire and read registers 85 to | the LS input wire gets a row of its own, |                          |
-|         |          | 90 um away. In compact3 that path is the   | and section 18.4 gives the places of the |                          |
-|         |          | first multiplier stage, ``x_i[10]`` to     | units as compact3 has them.              |                          |
+| 3.0-R3  | minor    | Section 18.9 puts the tightest path kind,  | Section 18.9 names the multiplier stage  | run compact3 (flow's     |
+|         |          | into the LS estimate at +20.6 ps, down to  | and its clock skew as the cause and      | timer)                   |
+|         |          | the LS input wire and read registers 85 to | gives the LS input wire a row of its     |                          |
+|         |          | 90 um away. In compact3 that path is the   | own, and section 18.4 gives the units'   |                          |
+|         |          | first multiplier stage, ``x_i[10]`` to     | places as run compact6 has them.         |                          |
 |         |          | ``high_i[20]``, with 754.7 ps of logic and |                                          |                          |
 |         |          | a launch clock 67.4 ps after its capture   |                                          |                          |
 |         |          | clock (274.6 against 207.2 ps). The LS     |                                          |                          |
@@ -465,12 +522,12 @@ recovery, as read from its databases.
 |         |          | registers lie 3.7 to 66.3 um (median 39.3  |                                          |                          |
 |         |          | um) from their LS input registers.         |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 3.0-R4  | moderate | Section 18.9 says that the history write   | proposed: the table gives the history    | run compact4 for the     |
-|         |          | gains 54 ps (+59.7 to +114.1 ps) because   | address and the history write data in    | slew, the rest open      |
-|         |          | banks 0 and 1 lie under the accumulators.  | rows of their own, with the longer write |                          |
-|         |          | Both figures belong to the report's read   | data wire and its hold buffers as the    |                          |
-|         |          | address, ``queue_head`` to ``addr_in``.    | cause of the loss. The slew is mended by |                          |
-|         |          | The write data lost 298 ps: ``wd_in``      | a drive repair after each hold repair.   |                          |
+| 3.0-R4  | moderate | Section 18.9 says that the history write   | Section 18.9 gives the history address   | runs compact4 and        |
+|         |          | gains 54 ps (+59.7 to +114.1 ps) because   | and the write data rows of their own,    | compact6 (sign-off       |
+|         |          | banks 0 and 1 lie under the accumulators.  | with the cause. The slew is mended by a  | electrical)              |
+|         |          | Both figures belong to the report's read   | drive repair after each hold repair and  |                          |
+|         |          | address, ``queue_head`` to ``addr_in``.    | a slew limit in the recovery (section    |                          |
+|         |          | The write data lost 298 ps: ``wd_in``      | 18.10).                                  |                          |
 |         |          | keeps +181.8 ps against +479.7 ps in       |                                          |                          |
 |         |          | release 1.2. Its nets now reach both rows, |                                          |                          |
 |         |          | with medians of 55 to 137 um a half and up |                                          |                          |
@@ -484,22 +541,22 @@ recovery, as read from its databases.
 |         |          | at 325.3 and 327.8 ps against the 320 ps   |                                          |                          |
 |         |          | slew limit, before and after the recovery. |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 3.0-R5  | minor    | Section 18.7 keeps the grid of release 1.0 | proposed: the ties are drawn across the  | open                     |
-|         |          | with its M8 ties across the band. The grid | band, from the south row's halo to the   |                          |
-|         |          | script draws the ties from 2 um above the  | north row's (45.24 to 93.98 um), or      |                          |
-|         |          | highest macro, which is now the north row  | section 18.7 states that the derivative  |                          |
-|         |          | (top at 137.06 um), so compact3 has none   | has none and why it needs none.          |                          |
-|         |          | ("0 M8 ties above the SRAM row") against   |                                          |                          |
+| 3.0-R5  | minor    | Section 18.7 keeps the grid of release 1.0 | The grid script draws the ties from 2 um | run compact6; make       |
+|         |          | with its M8 ties across the band. The grid | above the macros of the core's south     | release2_0-check         |
+|         |          | script draws the ties from 2 um above the  | half to the foot of those in its north   |                          |
+|         |          | highest macro, which is now the north row  | half, 9 ties in the derivative's band.   |                          |
+|         |          | (top at 137.06 um), so compact3 has none   | Releases 1.0 to 1.3 and the grade keep   |                          |
+|         |          | ("0 M8 ties above the SRAM row") against   | their DEF hashes.                        |                          |
 |         |          | 12 in release 1.0. The flow reads 0.62%    |                                          |                          |
 |         |          | drop on VDD and 0.63% on VSS without them, |                                          |                          |
 |         |          | because every strap is a feed.             |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 3.0-R6  | minor    | Section 18.6 gives mean pin pitches of     | proposed: section 18.6 gives the placed  | open                     |
-|         |          | 0.63, 0.67 and 1.0 um and 13 M4 tracks a   | spans from the DEF, since the            |                          |
-|         |          | pin on the west edge, and has the north    | derivative's own LEF hands them to the   |                          |
-|         |          | pins routed down over the north row on M5. | integrator, or the pin placement is      |                          |
-|         |          | Those are the spans that the pins may use. | given a minimum step that spreads the    |                          |
-|         |          | Compact3 places the 71 west pins in 8.83   | pins as the table says.                  |                          |
+| 3.0-R6  | minor    | Section 18.6 gives mean pin pitches of     | The pins stand at least 0.6 um apart:    | run compact6 (floorplan  |
+|         |          | 0.63, 0.67 and 1.0 um and 13 M4 tracks a   | west 48.20 to 91.88 um, east 47.58 to    | log, sign-off routing    |
+|         |          | pin on the west edge, and has the north    | 88.76 um, ring group 17.00 to 87.52 um.  | and DRC)                 |
+|         |          | pins routed down over the north row on M5. | Section 18.6 gives the placed spans.     |                          |
+|         |          | Those are the spans that the pins may use. |                                          |                          |
+|         |          | Compact3 places the 71 west pins in 8.83   |                                          |                          |
 |         |          | um (83.15 to 91.98 um) and the 67 east     |                                          |                          |
 |         |          | pins in 6.34 um (47.24 to 53.58 um), with  |                                          |                          |
 |         |          | neighbours as close as 0.096 um, and the   |                                          |                          |
@@ -509,13 +566,13 @@ recovery, as read from its databases.
 |         |          | ring and scan port nets have 1.9 um of M5  |                                          |                          |
 |         |          | over the north macros.                     |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
-| 3.0-R7  | moderate | Section 18.1 sets 19.01 mW of              | proposed: section 18.1 gives an estimate | ``make views``           |
-|         |          | standard-cell power at full load, 0.02 mW  | from the full-load activity on compact3  | (breakdown limits), not  |
-|         |          | above release 1.3's 18.99 mW, with no      | after the recovery, with the growth of   | yet run on the           |
-|         |          | estimate for the derivative. Compact3      | the clock network, before the            | derivative               |
-|         |          | after the recovery has 504 clock buffers   | derivative's views are built. The        |                          |
-|         |          | against 364, 14 macro clock pins of 25 fF  | buffers of 3.0-R1 take part of the macro |                          |
-|         |          | against 7 (175 fF more on the ungated      | clock load off the ungated tree.         |                          |
+| 3.0-R7  | moderate | Section 18.1 sets 19.01 mW of              | Section 18.1 keeps the target. Run       | make views (breakdown    |
+|         |          | standard-cell power at full load, 0.02 mW  | compact6 reads 19.31 mW in the views'    | limits), runs compact6   |
+|         |          | above release 1.3's 18.99 mW, with no      | breakdown, and five attempts (run        | and compact7; open       |
+|         |          | estimate for the derivative. Compact3      | compact7) reach 19.25 mW at best. The    |                          |
+|         |          | after the recovery has 504 clock buffers   | miss stays open in signoff/pending with  |                          |
+|         |          | against 364, 14 macro clock pins of 25 fF  | its cause, wire that reaches both rows.  |                          |
+|         |          | against 7 (175 fF more on the ungated      |                                          |                          |
 |         |          | tree, about 0.09 mW at 0.7 V and 1.0625    |                                          |                          |
 |         |          | GHz) and 6,069 hold buffers against 4,947. |                                          |                          |
 |         |          | With the same vectorless activity at TT    |                                          |                          |

@@ -396,15 +396,19 @@ from the committed files.
 
 The test command, ``make ci``, runs the steps of continuous integration and
 ends with a pass and fail count. It builds the release 1.2 tree and runs there
-the model's self-test, the function checks of sign-off with coverage and
-mutants, the mutant output traces and the gate-hold, window-taps and
-delay-writes proofs. On release 1.0 it runs the flow through placement with
-its constraint, macro, supply and floorplan checks, the equivalence of the
-placed netlist with the RTL and the early sign-off of the placed layout. It
-then builds releases 1.0 to 1.2 to GDS, checks their hashes, takes release
-1.3's power recovery through its routing, its equivalence proof with release
-1.2 and its finish, and runs sign-off's frozen, equivalence and crossing
-checks on it.
+the model's self-test, the function checks of sign-off with coverage, the
+mutant output traces and the gate-hold, window-taps and delay-writes proofs.
+On release 1.0 and on the compact derivative it runs the flow from synthesis
+through placement with the constraint, macro, supply and floorplan checks of
+each plan, the equivalence of the placed netlist with the RTL and the early
+sign-off of the placed layout, and on the derivative it sees the floorplan
+check fail on a mirrored macro.
+
+The rest runs only in ``make signoff``: the rebuild of releases 1.0 to 1.3 and
+of the grade to GDS with their hash checks, the routed layouts of all three
+products with their whole sign-off runs (mutants and the frozen checks among
+them), the lock check of every configuration and the own checks of each
+layout.
 
 Each release can also be built alone. The commands are listed below.
 

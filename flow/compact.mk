@@ -42,5 +42,7 @@ ECO3_BASE_DB   := $(COMPACT_LAYOUT)/6_final.odb
 ECO3_MACRO_FLOOR := 65
 ECO3_MAX_SLEW    := 320
 
-# Views: the power breakdown fails above release 1.3's targets
+# Views: the derivative's limits for the datasheet's macro power, and the
+# power breakdown fails above release 1.3's targets
+VIEW_LIMITS      := signoff/clarinet_srs_compact.limits.toml
 BREAKDOWN_LIMITS := --max-full-mw 19.01 --max-leakage-uw 440

@@ -23,7 +23,7 @@ VIEW_ENV = $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_SPEF=$(V
   VIEW_ORIGIN="$(VIEW_ORIGIN)"
 
 VIEW_TABLES = python3 scripts/view_tables.py --views $(VIEW_DIR) --work $(VIEW_WORK) \
-  --def $(FLOW_RESULTS)/6_final.def
+  --def $(FLOW_RESULTS)/6_final.def $(if $(VIEW_LIMITS),--limits $(VIEW_LIMITS))
 
 .PHONY: views-doc
 
@@ -36,11 +36,13 @@ VIEW_TABLES = python3 scripts/view_tables.py --views $(VIEW_DIR) --work $(VIEW_W
 # output delays differently (34 ps on m_axis_tvalid at SS). The router
 # writes the timing models and the abstract from its own database, one
 # session for each corner.
-# In a checkout, the views are those of release 1.3 and of the 1.2 GHz grade,
-# each built in its tree on its recovered layout; in a tree, or with ECO_TREE
-# empty, those of the layout in FLOW_RESULTS. Views name a commit, so a
-# checkout with changes builds none. The grade's power breakdown sets release
-# 1.3's beside its own.
+# In a checkout, the views are those of release 1.3, of the 1.2 GHz grade
+# and of the compact derivative, each built in its tree on its recovered
+# layout; in a tree, or with ECO_TREE empty, those of the layout in
+# FLOW_RESULTS. Views name a commit, so a checkout with changes builds none.
+# The grade's and the derivative's power breakdowns set release 1.3's beside
+# their own, and each breakdown runs last, so that a product over its power
+# limits still has every view.
 ifneq ($(ECO_TREE),)
 
 .PHONY: views-clean
@@ -50,11 +52,13 @@ views-clean:
 	  git status --short 2>/dev/null | head -10; exit 1; \
 	fi
 
-views: views-clean eco3 grade
+views: views-clean eco3 grade compact
 	$(MAKE) -C $(ECO3_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" views -o flow-final
 	$(MAKE) -C $(GRADE_TREE) ECO_TREE= ECO2_TREE= ECO3_TREE= GRADE_TREE= GRADE=1200 VIEW_COMMIT="$(VIEW_COMMIT)" \
 	  VIEW_RUN="$(VIEW_RUN)" BREAKDOWN_COMPARE=$(BUILD_REAL)/eco3/$(VIEW_DIR)/$(TOP)_power_breakdown.json \
 	  views -o flow-final
+	$(COMPACT_MAKE) VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" \
+	  BREAKDOWN_COMPARE=$(BUILD_REAL)/eco3/$(VIEW_DIR)/$(TOP)_power_breakdown.json views -o flow-final
 
 # Both products' tables, with the outline, pins, supply grid, layers and LEF
 # that they share seen to agree
@@ -94,13 +98,13 @@ views: flow-final
 	python3 scripts/check_power.py --simulator '$(CHECK_ACTIVITY_SIMULATOR)' --timer '$(CHECK_TIMER) {script}' \
 	  --netlist $(VIEW_DIR)/$(TOP).v --def $(FLOW_RESULTS)/6_final.def --spef $(VIEW_DIR)/$(TOP).spef \
 	  --work $(VIEW_WORK)/power --reports $(VIEW_DIR) --origin "$(VIEW_ORIGIN)" --keep
+	@$(VIEW_TABLES) --out $(VIEW_DIR)/$(TOP)_datasheet.rst
 	python3 scripts/power_breakdown.py --timer '$(CHECK_TIMER) {script}' --netlist $(VIEW_DIR)/$(TOP).v \
 	  --def $(FLOW_RESULTS)/6_final.def --spef $(VIEW_DIR)/$(TOP).spef \
 	  --vcds $(foreach load,idle quarter full,$(load)=$(VIEW_WORK)/power/$(load).vcd) \
 	  --work $(VIEW_WORK)/breakdown --out $(VIEW_DIR)/$(TOP)_power_breakdown.rpt \
 	  --json $(VIEW_DIR)/$(TOP)_power_breakdown.json --origin "$(VIEW_ORIGIN)" --reference $(VIEW_DIR) \
 	  $(if $(BREAKDOWN_COMPARE),--compare $(BREAKDOWN_COMPARE)) $(BREAKDOWN_LIMITS)
-	@$(VIEW_TABLES) --out $(VIEW_DIR)/$(TOP)_datasheet.rst
 	@ls -l $(VIEW_DIR)
 
 # The datasheet's generated tables, from views already built. Their origin is

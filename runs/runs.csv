@@ -37,3 +37,8 @@ mutants17,2026-12-25,a06942c,sign-off,,,,,,,"mutants check alone tried again on 
 release2_0,2026-12-25,0ecdda5,sign-off,14.2,0,10.1,,0,8548,"release 2.0 from a clean checkout: make signoff 5,919 s, both products SIGNOFF OPEN on mutants alone, releases 1.0 to 1.3 and the grade's DEF equal to their records, lock PASS for all five configurations; views 3,218 s name 0ecdda5 (grade 22.01 mW, 337 uW within limits); record equal; release run on the grade SIGNOFF FAIL on mutants alone, record 18 of 18"
 grade_drc,2026-12-25,0ecdda5,sign-off,,,,,,,"flow's deck over the whole die of the grade before and after its recovery (140 tile runs, 8,844 s at 4 jobs): FAIL on 46 new markers of stock M4 classes (M4.S.5 44, M4.S.3 1, M4.S.4 1), total down 34, no implant marker; the trace stops since the report lists 40 of 44 places"
 ci16,2026-12-25,b3f953e,continuous integration,,,,,,,"clean clone with an empty HOME and an empty build folder, with the views of release2_0 and the grade's DRC comparison running beside it: 11 steps passed, 0 failed, 1,504 s (25.1 minutes), the grade step 251 s"
+compact1,2026-12-25,84e28b7,sign-off,38.6,0,11.7,0,0,8626,"compact derivative, first plan with the south row flipped: routed clean; clock 77 to 372 ps, port skew 105.6 ps and 6 slew pins fail sign-off (run stopped at 755 s); spares reach 29.9 um at placement"
+compact2,2026-12-25,84e28b7,route,-50.0,-116.3,11.3,0,0,8876,"spare groups after the repair (56, 17.6 um); history branch up to 100 ps late behind macro clock stubs, 9,382 hold buffers, ingress 50 ps short"
+compact3,2026-12-25,84e28b7,sign-off,20.6,0,11.6,0,0,8547,"rows turned so clock pins face the band: clock 95 to 329 ps; recovery keeps 65 ps at 2,156 macro pins (+15.0 ps); sign-off fails one slew pin (hold6293, 328.7 ps) on a history write data net"
+compact4,2026-12-25,84e28b7,route,13.6,0,11.6,0,0,8549,"drive repair after each hold repair: no slew pin over; routed ECO's port balance falls to +13.8 ps, under the recovery floor"
+compact5,2026-12-25,84e28b7,route,19.3,0,11.6,0,0,8561,"setup repair in the routed ECO after the port balance: +19.3 ps, no slew pin over"
