@@ -845,6 +845,22 @@ compact-checks: compact eco2-tree
 	  check-spares check-spares-bad eco3-equiv-bad
 	$(MAKE) compact-wrapper-check compact-wrapper-check-bad compact-rtl-equiv compact-rtl-equiv-bad
 
+# The flow's DRC deck over the whole die of the derivative's layout before
+# and after its threshold recovery (about two hours at 4 jobs), and the nets
+# at its new M4 markers (about a minute, from the comparison as it stands)
+.PHONY: compact-drc-compare compact-drc-trace
+compact-drc-compare: compact
+	python3 scripts/drc_compare.py --start $(COMPACT_TREE)/build/layout/6_final.gds \
+	  --final $(COMPACT_TREE)/$(FLOW_RESULTS)/6_final.gds --top $(TOP) --work build/drc_compare_compact \
+	  --jobs $(DRC_COMPARE_JOBS)
+
+compact-drc-trace:
+	python3 scripts/drc_trace.py --compare build/drc_compare_compact \
+	  --start-def $(COMPACT_TREE)/build/layout/6_final.def --final-def $(COMPACT_TREE)/$(FLOW_RESULTS)/6_final.def \
+	  --rerouted $(COMPACT_TREE)/$(FLOW_RESULTS)/eco3_changed_nets.txt \
+	  --start-gds $(COMPACT_TREE)/build/layout/6_final.gds --final-gds $(COMPACT_TREE)/$(FLOW_RESULTS)/6_final.gds \
+	  --top $(TOP) --out build/drc_trace_compact
+
 # ------------------------------------------------------------------------------
 # Compact derivative stages, run inside the tree
 # ------------------------------------------------------------------------------
@@ -883,18 +899,19 @@ compact-floorplan-bad: compact-place
 # Pictures of the documents
 # ------------------------------------------------------------------------------
 
-# Release 1.3's whole layout for the README, its downsized cells and the
-# grade's whole layout for the release history. The viewer writes full-colour PNGs of 0.4 to 1.7 MB, so both
+# Release 1.3's and the compact derivative's whole layouts for the README,
+# release 1.3's downsized cells and the grade's whole layout for the release
+# history. The viewer writes full-colour PNGs of 0.4 to 1.7 MB, so both
 # are cut to a 256-colour palette without dither, and the cells picture, which
 # its script draws 1400 pixels wide, is halved first. Metadata are stripped so
 # that a rerun gives the same bytes. Neither may reach DOC_PICTURE_LIMIT, and
 # doc/ is written only once both are within it.
 DOC_PICTURE_DIR   := build/doc_pictures
 DOC_PICTURE_LIMIT ?= 204800
-DOC_PICTURES      := layout_small layout_eco3_small layout_grade_small
+DOC_PICTURES      := layout_small layout_eco3_small layout_grade_small layout_compact_small
 
 .PHONY: doc-pictures
-doc-pictures: eco3 grade
+doc-pictures: eco3 grade compact
 	mkdir -p $(DOC_PICTURE_DIR)
 	$(PICTURE_ENV) PICTURE_DEF=$(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(DOC_PICTURE_DIR)/layout_full.png \
 	  PICTURE_WIDTH=640 openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(DOC_PICTURE_DIR)/layout_full.log 2>&1 \
@@ -908,6 +925,12 @@ doc-pictures: eco3 grade
 	  || { tail -20 $(DOC_PICTURE_DIR)/grade_full.log; exit 1; }
 	magick $(DOC_PICTURE_DIR)/grade_full.png -strip -alpha off +dither -colors 256 \
 	  PNG8:$(DOC_PICTURE_DIR)/layout_grade_small.png
+	$(PICTURE_ENV) MACRO_CELLS="fakeram_256x64 fakeram7_256x32 fakeregfile_32x46" \
+	  PICTURE_DEF=$(COMPACT_TREE)/$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(DOC_PICTURE_DIR)/compact_full.png \
+	  PICTURE_WIDTH=582 openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(DOC_PICTURE_DIR)/compact_full.log 2>&1 \
+	  || { tail -20 $(DOC_PICTURE_DIR)/compact_full.log; exit 1; }
+	magick $(DOC_PICTURE_DIR)/compact_full.png -strip -alpha off +dither -colors 256 \
+	  PNG8:$(DOC_PICTURE_DIR)/layout_compact_small.png
 	@for picture in $(DOC_PICTURES); do \
 	  size=$$(stat -c %s $(DOC_PICTURE_DIR)/$$picture.png); \
 	  if [ $$size -ge $(DOC_PICTURE_LIMIT) ]; then \
