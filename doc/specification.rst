@@ -2087,7 +2087,7 @@ the 1.5:1 shape and the 2.16 um margin of section 8.1, 500 rows give a core of
 The derivative's own floorplan, counted the same way, is given below. It
 holds release 1.1's and 1.2's logic, since its RTL is release 1.2's, and the
 spare groups that placement adds (section 18.10). The figures are those of run
-compact3.
+compact7.
 
 =============================================== =============
 Item                                            Area (um2)
@@ -2098,12 +2098,12 @@ cells at floorplan, scan flops, taps, end caps  7,649.8
 ``fakeregfile_32x46`` (6.08 x 16.80 um)         102.1
 total at floorplan                              17,934.4
 starting utilization of 27,629 um2              64.9%
-53 spare groups of 1.881 um2, at placement      99.7
-total with the spare groups                     18,034.1
+56 spare groups of 1.881 um2, at placement      105.3
+total with the spare groups                     18,039.7
 utilization with the spare groups               65.3%
 =============================================== =============
 
-After placement, 7,894 um2 of movable cells stand in 16,152 um2 of rows, a
+After placement, 7,898 um2 of movable cells stand in 16,152 um2 of rows, a
 density of 49% before the tree and the repairs. Release 1.0 placed 7,729 um2 in
 22,230 um2 of rows (35%).
 
@@ -2277,8 +2277,12 @@ total (estimate)                                   280
 left of the 350 ps cap                             70
 ================================================== ============
 
-Run compact3 gives 329.2 ps at the latest flop and 91.9 ps at the earliest
-macro clock pin in the flow's timer after routing.
+The estimate fell short. The macro clock pins join the tree after it is built,
+and three 25 fF pins on one leaf net slowed its buffer by about 60 ps in run
+compact3 (design review, finding 3.0-R1), and the derivative has 16 macro
+clock pins against release 1.3's nine. The own clock check reads 333.5 ps at
+the latest flop and 145.5 ps at the earliest macro clock pin at SS in run
+compact6, 16.5 ps under the cap, and sign-off's port skew is 22.2 ps at SS.
 
 18.9 Budgets at 941 ps
 ----------------------
@@ -2372,3 +2376,55 @@ views           power breakdown limits of        Section 18.1.
                 19.01 mW and 440 uW
                 (``BREAKDOWN_LIMITS``)
 =============== ================================ ============================================
+
+18.11 Results
+-------------
+
+The derivative's build (run compact7, commit 3f79f8d, final DEF sha256
+dd7b098efd7aee53) keeps compact6's layout flow with hold repaired only once
+the design is routed. The figures below are the flow's timer at SS for the
+layout before the recovery, and sign-off's, the own checks' and the views'
+power breakdown's for the final layout of compact6 and compact7.
+
+===================================== =================== =================== ===================
+Figure                                compact6            compact7            Target
+===================================== =================== =================== ===================
+setup before the recovery (flow)      +38.2 ps            +41.3 ps            above the 15 ps
+                                                                              floor
+hold buffers                          7,069               5,521
+placed cells after the recovery       49,878              48,257
+swaps and downsized cells             16,265 and 1,876    16,386 and 902
+macro pins keeping 65 ps              2,156 of 2,156      2,156 of 2,156      all that had it
+standard cells, full load, TT         19.31 mW            19.25 mW            19.01 mW at most
+standard-cell leakage, SS             279.9 uW            279.4 uW            440 uW at most
+idle and quarter load, of full        6.7%, 37.5%         6.8%, 37.4%         15% and 40%
+spare groups, reach                   56, 17.18 um        56, 17.18 um        21.2 um at most
+setup at SS, hold at FF (sign-off)    +19.6, +7.7 ps      +19.5, +10.0 ps     0 ps or more
+insertion, latest flop (own check)    333.5 ps            332.8 ps            350 ps at most
+static drop, VDD and VSS (sign-off)   0.85%, 0.41%        0.85%, 0.41%        2% at most
+SLVT share (own check)                2.7%                3.3%                28% at most
+===================================== =================== =================== ===================
+
+The full-load target is missed. Against release 1.3 the derivative spends
+0.28 mW more in repair buffers and 0.19 mW more in hold buffers (compact6),
+while its clock tree draws 0.32 mW less, and it routes 372 mm of wire against
+311 mm, because the corner-turn and history write data reach macros in both
+rows. Five attempts (run compact7) gained 0.06 mW at best, and the miss is an
+open item of ``signoff/pending``.
+
+18.12 Sign-off
+--------------
+
+The derivative's configuration ``signoff/clarinet_srs_compact.toml`` includes
+its locked limits, which equal release 1.0's but for the macro power table
+(the 256x64 at 1.5 mW) and the die area goal (29,116 um2 at most), and the
+block file, and it has its own macro table with the 256x64's model. It
+freezes nothing, since the derivative replaces no layout. The whole runs of
+compact6 and compact7 passed all 27 checks (SIGNOFF PASS). Sign-off draws 30
+mutants from the derivative's own file list, of which 26 were caught against a
+bar of 26, with survivors 3, 5, 10 and 25. The lock check passes at the root
+for all six configurations. The RTL proofs of release 1.2 (gate hold, window
+taps, delay writes) hold for the derivative, because its RTL equals release
+1.2's with the wrapper a black box and the wrapper equals one 256x128 (run
+record compact_proofs).
+

@@ -42,3 +42,6 @@ compact2,2026-12-25,84e28b7,route,-50.0,-116.3,11.3,0,0,8876,"spare groups after
 compact3,2026-12-25,84e28b7,sign-off,20.6,0,11.6,0,0,8547,"rows turned so clock pins face the band: clock 95 to 329 ps; recovery keeps 65 ps at 2,156 macro pins (+15.0 ps); sign-off fails one slew pin (hold6293, 328.7 ps) on a history write data net"
 compact4,2026-12-25,84e28b7,route,13.6,0,11.6,0,0,8549,"drive repair after each hold repair: no slew pin over; routed ECO's port balance falls to +13.8 ps, under the recovery floor"
 compact5,2026-12-25,84e28b7,route,19.3,0,11.6,0,0,8561,"setup repair in the routed ECO after the port balance: +19.3 ps, no slew pin over"
+compact6,2026-12-25,ad950db,sign-off,19.6,0,7.7,0,0,8537,"M8 ties across the band, pins 0.6 um apart: SIGNOFF PASS with 27 checks (mutants 26 of 30), lock PASS, own checks PASS; full load 19.31 mW against the 19.01 mW target, leakage 280 uW; releases 1.0 to 1.3 and the grade keep their DEF hashes"
+compact7,2026-12-25,3f79f8d,sign-off,19.5,0,10.0,0,0,8416,"SIGNOFF PASS with 27 checks, own checks and proofs PASS, releases keep their hashes; five attempts on full-load power, best 19.25 mW with hold repaired only after routing (kept), others 19.31 to 22.77 mW; target missed by 0.24 mW, pending row"
+compact_proofs,2026-12-25,9f2249e,proof,,,,,,,"the compact wrapper of two 256x64 halves proved equal to one 256x128 with the memories, and the derivative RTL to release 1.2 with the wrapper a black box; both seen to fail on bad copies; run again in make signoff-compact from 7147144"
