@@ -2354,6 +2354,11 @@ placement       spare groups after the           Every logic cell within 21.2 um
                                                  being port and repair buffers.
 tree, routing   setup repair 20 ps above the     As the grade (section 17.6): the recovery
                 target (``SETUP_MARGIN``)        needs slack above its 15 ps floor.
+tree            hold repaired only once the      The tree stage's hold repair on estimated
+                design is routed                 wires padded paths that ended far above
+                (``HOLD_AFTER_ROUTE``)           their need. Left to the routed stages, it
+                                                 took 1,548 buffers fewer and saved 0.06 mW
+                                                 at full load (run compact7).
 tree, routing   drive repair after each hold     A hold buffer lands at the root of the net
                 repair (``REPAIR_AFTER_HOLD``)   that it delays. The history write data
                                                  reach banks in both rows, and in run
