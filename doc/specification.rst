@@ -2431,5 +2431,8 @@ bar of 26, with survivors 3, 5, 10 and 25. The lock check passes at the root
 for all six configurations. The RTL proofs of release 1.2 (gate hold, window
 taps, delay writes) hold for the derivative, because its RTL equals release
 1.2's with the wrapper a black box and the wrapper equals one 256x128 (run
-record compact_proofs).
+record compact_proofs). The flow's deck over the whole die of run compact7's
+layout before and after the recovery found 24 new markers of stock M4 classes,
+none on an implant layer, each at a new M4 shape of a net that the recovery
+routed again (run record compact_drc).
 
