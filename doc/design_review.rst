@@ -408,9 +408,9 @@ derivative's own hazards are listed with them.
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
 | ID      | Severity | Failing case                               | Fix, or reason for none                  | Covered by               |
 +=========+==========+============================================+==========================================+==========================+
-| 3.0-1   | moderate | Continuous integration took 1,504 s (run   | Continuous integration keeps release     | not yet measured on a    |
-|         |          | ci16) with other runs beside it, over its  | 1.2's function checks and RTL proofs and | clean clone with nothing |
-|         |          | 20-minute aim, and the derivative adds a   | takes release 1.0 and the derivative     | else running (open)      |
+| 3.0-1   | moderate | Continuous integration took 1,504 s (run   | Continuous integration keeps release     | make ci, run ci17: 434 s |
+|         |          | ci16) with other runs beside it, over its  | 1.2's function checks and RTL proofs and | on a clean clone with    |
+|         |          | 20-minute aim, and the derivative adds a   | takes release 1.0 and the derivative     | nothing else running     |
 |         |          | step of its own.                           | through placement. The rebuilds to GDS   |                          |
 |         |          |                                            | with their hash checks, the frozen check |                          |
 |         |          |                                            | and sign-off's mutants run only in make  |                          |
