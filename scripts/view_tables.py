@@ -16,7 +16,6 @@ import tomllib
 DESIGN = "clarinet_srs"
 CORNERS = ["SS", "TT", "FF"]
 CONDITIONS = {"SS": "0.63 V, 100 C", "TT": "0.70 V, 25 C", "FF": "0.77 V, 0 C"}
-MACROS = os.environ["MACRO_CELLS"].split()
 SUPPLY_LAYERS = {"M9"}
 INTERFACES = [
     ("ingress", "clk", re.compile(r"s_axis_")),
@@ -675,7 +674,8 @@ def macro_table(reports, limits, netlist):
         masters[match.group(2).replace("\\", "")] = match.group(1)
     rows = []
     total = 0.0
-    for master in MACROS:
+    # Single-port SRAMs ahead of the base sequence and the register file
+    for master in sorted(set(masters.values()), key=lambda name: (not name.startswith("fakeram_"), name)):
         instances = [power for name, power in reports["full"]["instances"] if masters.get(name) == master]
         if not instances or master not in fixed:
             raise TableError("no full-load power or fixed power for %s" % master)
@@ -780,6 +780,19 @@ def pair(products, labels):
     return tables
 
 
+def third_product(product, products, labels, args):
+    """A product of its own outline: every table once more, under the suffix _3, and its row in the origin."""
+    if product["lef_sha"] == products[0]["lef_sha"]:
+        raise TableError("the LEF of %s equals that of %s, though its outline is its own" % (args.label3, labels[0]))
+    build(product, args.work3, args.limits3, args.insertion_cap)
+    tables = {name + "_3": rst_table(*table) for name, table in product["tables"].items()}
+    tables["origin"] = ("The generated tables of this document come from the views of the builds below.\n\n"
+                        + rst_table(["Product", "Views", "LEF sha256, first 16 digits"],
+                                    [[label, item["origin"], item["lef_sha"][:16]]
+                                     for label, item in zip(labels + [args.label3], products + [product])]))
+    return tables
+
+
 def main():
     parser = argparse.ArgumentParser(description="datasheet tables from the hand-off views")
     parser.add_argument("--views", required=True, help="folder of the views")
@@ -792,6 +805,11 @@ def main():
     parser.add_argument("--def2", help="final DEF of the second product")
     parser.add_argument("--limits2", help="limits of the second product, by default those of the first")
     parser.add_argument("--label2", help="name of the second product")
+    parser.add_argument("--views3", help="folder of a third product's views, of an outline and LEF of its own")
+    parser.add_argument("--work3", help="folder of the third product's work files")
+    parser.add_argument("--def3", help="final DEF of the third product")
+    parser.add_argument("--limits3", help="limits of the third product")
+    parser.add_argument("--label3", help="name of the third product")
     parser.add_argument("--insertion-cap", type=float, default=350.0)
     parser.add_argument("--out", help="file for every table")
     parser.add_argument("--update", help="document whose generated tables are replaced")
@@ -799,6 +817,9 @@ def main():
     second = [args.views2, args.work2, args.def2, args.label, args.label2]
     if any(second) and not all(second):
         parser.error("a second product needs --views2, --work2, --def2, --label and --label2")
+    third = [args.views3, args.work3, args.def3, args.limits3, args.label3]
+    if any(third) and not (all(third) and all(second)):
+        parser.error("a third product needs --views3, --work3, --def3, --limits3 and --label3, and a second product")
 
     try:
         first = load(args.views, args.def_file)
@@ -812,6 +833,8 @@ def main():
             build(first, args.work, args.limits, args.insertion_cap)
             build(products[1], args.work2, args.limits2 or args.limits, args.insertion_cap)
             tables = pair(products, labels)
+            if args.views3:
+                tables.update(third_product(load(args.views3, args.def3), products, labels, args))
         else:
             tables = single(build(first, args.work, args.limits, args.insertion_cap))
         if args.out:
@@ -835,7 +858,11 @@ def main():
     except (TableError, OSError, ValueError, KeyError, IndexError) as error:
         print("view-tables: FAIL %s" % error)
         return 1
-    if args.views2:
+    if args.views3:
+        print("view-tables: PASS %d tables of %s, %s and %s, each product's LEF, Liberty and scan order checked "
+              "against its layout, the first two products' LEF, outline, pins, supply grid and layers the same, "
+              "and the third's LEF its own" % (len(tables), args.label, args.label2, args.label3))
+    elif args.views2:
         print("view-tables: PASS %d tables of %s and %s, each product's LEF, Liberty and scan order checked "
               "against its layout, and both products' LEF, outline, pins, supply grid and layers the same"
               % (len(tables), args.label, args.label2))
