@@ -60,13 +60,16 @@ views: views-clean eco3 grade compact
 	$(COMPACT_MAKE) VIEW_COMMIT="$(VIEW_COMMIT)" VIEW_RUN="$(VIEW_RUN)" \
 	  BREAKDOWN_COMPARE=$(BUILD_REAL)/eco3/$(VIEW_DIR)/$(TOP)_power_breakdown.json views -o flow-final
 
-# Both products' tables, with the outline, pins, supply grid, layers and LEF
-# that they share seen to agree
+# The tables of release 1.3 and the grade, with the outline, pins, supply
+# grid, layers and LEF that they share seen to agree, and the compact
+# derivative's own, with its LEF seen to differ
 views-doc:
 	python3 scripts/view_tables.py --label "release 1.3" --views $(ECO3_TREE)/$(VIEW_DIR) \
 	  --work $(ECO3_TREE)/$(VIEW_WORK) --def $(ECO3_TREE)/$(FLOW_RESULTS)/6_final.def \
 	  --label2 "1.2 GHz grade" --views2 $(GRADE_TREE)/$(VIEW_DIR) --work2 $(GRADE_TREE)/$(VIEW_WORK) \
 	  --def2 $(GRADE_TREE)/$(FLOW_RESULTS)/6_final.def --limits2 signoff/clarinet_srs_1200.limits.toml \
+	  --label3 "compact derivative" --views3 $(COMPACT_TREE)/$(VIEW_DIR) --work3 $(COMPACT_TREE)/$(VIEW_WORK) \
+	  --def3 $(COMPACT_TREE)/$(FLOW_RESULTS)/6_final.def --limits3 signoff/clarinet_srs_compact.limits.toml \
 	  --update doc/integration.rst
 
 else
