@@ -79,3 +79,19 @@ clarinet_srs_1200,setup_slack_ns,0.014166
 clarinet_srs_1200,synth_cells,39758
 clarinet_srs_1200,timed_endpoints,50886
 clarinet_srs_1200,wire_length_um,312205
+clarinet_srs_compact,bench_power_from_ns,56142
+clarinet_srs_compact,bench_power_to_ns,71560
+clarinet_srs_compact,bench_region_cycles,2048
+clarinet_srs_compact,cell_area_um2,8416.16
+clarinet_srs_compact,core_area_um2,27629.1
+clarinet_srs_compact,die_area_um2,29115.1
+clarinet_srs_compact,excepted_endpoints,3144
+clarinet_srs_compact,exceptions,10
+clarinet_srs_compact,hold_slack_ns,0.009961
+clarinet_srs_compact,max_delays_ns,10.941
+clarinet_srs_compact,period_ns,0.941
+clarinet_srs_compact,power_mw,71.8723
+clarinet_srs_compact,setup_slack_ns,0.019508
+clarinet_srs_compact,synth_cells,39056
+clarinet_srs_compact,timed_endpoints,51026
+clarinet_srs_compact,wire_length_um,366956
