@@ -15,15 +15,21 @@ edge. Behaviour at the ports is given in the Clarinet-SRS interface document,
 and the floorplan and budgets in the Clarinet-SRS specification, sections 8 to
 12.
 
-The block comes as two products with one outline, one set of pins and one LEF
-abstract. Release 1.3 is closed at a ``clk`` period of 941 ps (1.0625 GHz) at
-SS, and the 1.2 GHz grade (release 2.0) at 833 ps. The grade has release 1.2's
-function, which release 1.3 keeps, laid out anew in release 1.3's outline and
-pins (specification, section 17). Either product therefore fills the same place
-in the SoC floorplan with the same pin access and supply connection. The Liberty
-timing models, the stand-alone constraints, the netlist, the SPEF, the GDS, the
-power reports and the scan order differ, and each product has its own. Section
-12 gives what changes for an SoC that takes the grade.
+The block comes as three products. Release 1.3 is closed at a ``clk`` period of
+941 ps (1.0625 GHz) at SS, and the 1.2 GHz grade (release 2.0) at 833 ps. The
+grade has release 1.2's function, which release 1.3 keeps, laid out anew in
+release 1.3's outline and pins (specification, section 17), so these two have
+one outline, one set of pins and one LEF abstract. Either of them fills the same
+place in the SoC floorplan with the same pin access and supply connection. The
+Liberty timing models, the stand-alone constraints, the netlist, the SPEF, the
+GDS, the power reports and the scan order differ, and each product has its
+own. Section 12 gives what changes for an SoC that takes the grade.
+
+The compact derivative (release 3.0) has release 1.2's function at 941 ps in an
+outline 17.5% smaller, with its 256x128 memories each built from two 256x64
+macros (specification, section 18). Its outline, pin places and LEF abstract
+are its own and differ from release 1.3's, so it needs a place of its own in
+the SoC floorplan. Section 13 gives all of its tables.
 
 Release 1.1 changes one thing in the block's function: every bit of every report
 beat is now defined. In release 1.0 (commit d333e04) a history word that had not
@@ -40,23 +46,25 @@ release 1.0 cell in place (section 9).
 The tables between ``begin generated table`` and ``end generated table``
 markers are written by ``make views-doc`` from the views that ``make views``
 built in each product's tree, and the table below names the layout and commit
-of each build. Where a figure differs between the products, its table has a
-column for each product or is given once for each. The outline, the pins, the
-layers and the supply grid are given once, because ``make views-doc`` fails
-unless both products agree in them (section 1.5). Every other figure names the
-run it comes from. Both products' views come from run release2_0 (commit
-0ecdda5).
+of each build. Where a figure differs between release 1.3 and the grade, its
+table has a column for each product or is given once for each. Their outline,
+pins, layers and supply grid are given once, because ``make views-doc`` fails
+unless both products agree in them (section 1.5). The compact derivative's
+tables, those with the suffix ``_3``, stand in section 13, and ``make
+views-doc`` fails if its LEF equals release 1.3's. Every other figure names the
+run it comes from. The views of all three products come from run release3_0.
 
 .. begin generated table: origin
 
 The generated tables of this document come from the views of the builds below.
 
-============= ============================================================================================ ===========================
-Product       Views                                                                                        LEF sha256, first 16 digits
-============= ============================================================================================ ===========================
-release 1.3   run release2_0, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit 0ecdda5 582149d8742767da
-1.2 GHz grade run release2_0, layout 6_final.def (sha256 d76115ab99b8b5d8) in build/flow of commit 0ecdda5 582149d8742767da
-============= ============================================================================================ ===========================
+================== ============================================================================================ ===========================
+Product            Views                                                                                        LEF sha256, first 16 digits
+================== ============================================================================================ ===========================
+release 1.3        run release3_0, layout 6_final.def (sha256 b8c35513f148cb29) in build/flow of commit 34bad06 582149d8742767da
+1.2 GHz grade      run release3_0, layout 6_final.def (sha256 d76115ab99b8b5d8) in build/flow of commit 34bad06 582149d8742767da
+compact derivative run release3_0, layout 6_final.def (sha256 dd7b098efd7aee53) in build/flow of commit 34bad06 e6770c7435801863
+================== ============================================================================================ ===========================
 
 .. end generated table
 
@@ -189,17 +197,19 @@ straps only at the north and south edges is not covered by that figure. The
 block's 2% per rail counts from these pins, and the SoC's own drop down to them
 must fit in the SoC's share of the supply budget.
 
-1.5 One abstract for both products
-----------------------------------
+1.5 One abstract for release 1.3 and the grade
+----------------------------------------------
 
-Release 1.3 and the grade have the same LEF abstract. ``make views-doc``
+Release 1.3 and the grade have the same LEF abstract. The compact derivative
+has its own (section 13.1). ``make views-doc``
 compares the two products before it reads their other views, and fails on the
 first difference. The two ``clarinet_srs.lef`` files must agree in size, in
 every pin with its direction, layers and shapes, and in the obstructions, and
 then in every statement line, with comment lines left out. The two final DEFs
 must agree in die area, rows, and the place, direction and shapes of every pin,
-supply pins included. In the views of run release2_0 the two files are
-identical byte for byte, and the origin table above gives the sha256 of each.
+supply pins included. In the views of runs release2_0 and release3_0 the two
+files are identical byte for byte, and the origin table above gives the sha256
+of each.
 
 2. Port timing
 ==============
@@ -237,9 +247,9 @@ edge. A neighbour therefore keeps its budget when the grade takes release 1.3's
 place. The inside share is the period less the outside delay and the setup
 uncertainty (28 ps on ``clk``, 200 ps on ``ring_clk`` and in shift mode). At the
 grade's 833 ps it is 475 ps at the west edge and 335 ps at the east edge, 108 ps
-less than in release 1.3, in the views of run release2_0. In functional mode the
-scan ports and ``scan_en`` have 40% of their chain clock's period outside the
-block, which on ``clk`` is 376.4 ps in release 1.3 and 333.2 ps in the grade.
+less than in release 1.3, in the views of runs release2_0 and release3_0. In
+functional mode the scan ports and ``scan_en`` have 40% of their chain
+clock's period outside the block, which on ``clk`` is 376.4 ps in release 1.3 and 333.2 ps in the grade.
 The functional ports keep their delays in shift mode, where both clocks run at
 10 ns, and ``make views-doc`` fails if a shift file gives one of them another
 delay. Inputs, clocks included, are timed with a ``BUFx4_ASAP7_75t_L`` driver
@@ -294,9 +304,9 @@ Clock        Corner release 1.3                                         1.2 GHz 
 
 .. end generated table
 
-The grade's flops are clocked earlier than release 1.3's. In the views of run
-release2_0, the mean ``clk`` arrival at SS is 241.7 ps in release 1.3 and 227.7 ps
-in the grade, 14.0 ps earlier (10.1 ps at TT and 7.8 ps at FF). An SoC that
+The grade's flops are clocked earlier than release 1.3's. In the views of runs
+release2_0 and release3_0, the mean ``clk`` arrival at SS is 241.7 ps in
+release 1.3 and 227.7 ps in the grade, 14.0 ps earlier (10.1 ps at TT and 7.8 ps at FF). An SoC that
 takes the grade must therefore balance its ``clk`` again against the grade's
 own mean.
 
@@ -440,10 +450,10 @@ Clock        Corner Port registers Min / mean / max (ps)    All sinks Min / mean
 .. end generated table
 
 The specification caps the ``clk`` insertion delay at 350 ps at every flop and
-SRAM clock pin at SS in both products. The project's own insertion check read
+SRAM clock pin at SS in every product. The project's own insertion check read
 320.0 ps at most for release 1.3 in runs signoff5 and signoff6, and 310.4 ps for
-the grade in runs grade1 and release2_0. ``make views`` and ``make views-doc`` fail when the SS
-latest of a product's table exceeds the cap. ``ring_clk`` has no cap. The
+the grade in runs grade1, release2_0 and release3_0. ``make views`` and ``make
+views-doc`` fail when the SS latest of a product's table exceeds the cap. ``ring_clk`` has no cap. The
 earliest sinks of ``clk`` are SRAM clock pins, and no SRAM is a port register.
 
 4. Resets
@@ -675,8 +685,9 @@ port-register latencies of section 3 do not rest on those views.
 
 ``make views`` builds the views below into ``views`` in the flow's results
 folder of each product's tree, from that product's final layout. None is
-committed. The LEF abstract is the same for both products (section 1.5), and
-every other view below differs between them. CORNER is SS, TT or FF,
+committed. The LEF abstract is the same for release 1.3 and the grade (section
+1.5), and every other view below differs between them. Every view of the
+compact derivative, its LEF included, is its own (section 13). CORNER is SS, TT or FF,
 MODE is ``func`` or ``shift``, and LOAD is ``idle``, ``quarter`` or ``full``.
 
 ================================== ==========================================================
@@ -872,3 +883,332 @@ The grade holds 39 spare groups of the cells of section 9.2, placed by its own
 flow, and every logic cell lies within 29.7 um of a group (specification,
 section 17.7). The spare inventory of section 10 is release 1.3's and does not
 apply to the grade.
+
+13. Compact derivative
+======================
+
+The compact derivative (release 3.0) is a product of its own. Release 1.2's
+function was synthesized at 941 ps with each 256x128 memory built from two
+``fakeram_256x64`` halves, and placed, routed and recovered by the flow in an
+outline of 208.98 x 139.32 um (specification, section 18). Behaviour at the
+ports, the register map, the resets, the reset lengths and the start-up
+sequence are those of releases 1.2 and 1.3 (sections 4 and 5), and so are the
+port list, the pin sides, the pin layers and the budgets. Everything that
+hangs on the layout is its own: the outline, the pin places, the LEF abstract,
+the timing models and their reference arrival, the clock latency, the scan
+order, the power, the netlist, the SPEF and the GDS. The tables of this
+section are built from the derivative's views by ``make views-doc``, which
+fails if its LEF equals release 1.3's.
+
+13.1 Outline, pins and abstract
+-------------------------------
+
+The outline is a 1.5:1 rectangle of 500 rows, 17.5% smaller than release
+1.3's. Its origin and orientation are as in section 1.1.
+
+.. begin generated table: outline_3
+
+================= ===========================================
+Item              Value
+================= ===========================================
+die (LEF size)    208.98 x 139.32 um
+die area          29,115.1 um2
+aspect ratio      1.50 : 1
+core, lower left  2.16, 2.16 um
+core, upper right 206.82, 137.16 um
+origin            lower left corner of the die, orientation N
+================= ===========================================
+
+.. end generated table
+
+The pins keep release 1.3's sides and layers: ingress on the west edge and
+reports on the east edge on M4, the ring, the scan ports, ``clk`` and
+``rst_n`` on the north edge on M5, and none on the south edge. The 16 macros
+stand in two rows along the south and north edges of the core, so the west and
+east pins lie within the logic band between them, and every two pins stand at
+least 0.6 um apart (specification, section 18.6). ``clk`` is at the centre of
+the north edge, and the pins of chain i (0 to 6) lie at (2 i + 1) / 14 of the
+core width. Positions count as in section 1.2.
+
+.. begin generated table: pins_3
+
+===== ======================= ========= ==== ===== ================ =============
+Edge  Port                    Direction Pins Layer Position (um)    Pin (um)
+===== ======================= ========= ==== ===== ================ =============
+west  ``s_axis_tvalid``       input     1    M4    48.204           0.084 x 0.024
+west  ``s_axis_tuser[3:0]``   input     4    M4    48.828 to 50.70  0.084 x 0.024
+west  ``s_axis_tready``       output    1    M4    51.324           0.084 x 0.024
+west  ``s_axis_tlast``        input     1    M4    51.948           0.084 x 0.024
+west  ``s_axis_tdata[63:0]``  input     64   M4    52.572 to 91.884 0.084 x 0.024
+north ``scan_in[0]``          input     1    M5    15.756           0.024 x 0.084
+north ``scan_in[7]``          input     1    M5    17.004           0.024 x 0.084
+north ``scan_out[0]``         output    1    M5    17.772           0.024 x 0.084
+north ``scan_in[1]``          input     1    M5    45.036           0.024 x 0.084
+north ``scan_out[7]``         output    1    M5    45.084           0.024 x 0.084
+north ``ring_rst_n``          input     1    M5    45.708           0.024 x 0.084
+north ``ring_out_valid``      output    1    M5    46.332           0.024 x 0.084
+north ``ring_out_data[31:0]`` output    32   M5    46.956 to 66.30  0.024 x 0.084
+north ``scan_out[1]``         output    1    M5    47.004           0.024 x 0.084
+north ``ring_in_valid``       input     1    M5    66.924           0.024 x 0.084
+north ``ring_in_data[31:0]``  input     32   M5    67.548 to 87.516 0.024 x 0.084
+north ``scan_in[2]``          input     1    M5    74.268           0.024 x 0.084
+north ``scan_out[2]``         output    1    M5    76.236           0.024 x 0.084
+north ``ring_clk``            input     1    M5    81.276           0.024 x 0.084
+north ``scan_en``             input     1    M5    102.492          0.024 x 0.084
+north ``scan_in[3]``          input     1    M5    103.50           0.024 x 0.084
+north ``clk``                 input     1    M5    104.508          0.024 x 0.084
+north ``scan_out[3]``         output    1    M5    105.468          0.024 x 0.084
+north ``rst_n``               input     1    M5    106.476          0.024 x 0.084
+north ``scan_in[4]``          input     1    M5    132.732          0.024 x 0.084
+north ``scan_out[4]``         output    1    M5    134.748          0.024 x 0.084
+north ``scan_in[5]``          input     1    M5    161.964          0.024 x 0.084
+north ``scan_out[5]``         output    1    M5    163.98           0.024 x 0.084
+north ``scan_in[6]``          input     1    M5    191.196          0.024 x 0.084
+north ``scan_out[6]``         output    1    M5    193.212          0.024 x 0.084
+east  ``m_axis_tdata[63:0]``  output    64   M4    47.58 to 86.892  0.084 x 0.024
+east  ``m_axis_tlast``        output    1    M4    87.516           0.084 x 0.024
+east  ``m_axis_tready``       input     1    M4    88.14            0.084 x 0.024
+east  ``m_axis_tvalid``       output    1    M4    88.764           0.084 x 0.024
+===== ======================= ========= ==== ===== ================ =============
+
+.. end generated table
+
+13.2 Layers and supply grid
+---------------------------
+
+Signal and clock nets use M1 to M7, and the supply grid M8 and M9, as in
+release 1.3. The block's supply pins are its M9 straps, which run the whole
+height of the die and cross both macro rows and the band; the SoC joins them
+as in section 1.4.
+
+.. begin generated table: layers_3
+
+===== ====================== ====================== ===============
+Layer Signal and clock nets  Supply grid            LEF obstruction
+===== ====================== ====================== ===============
+M1    vias to cell pins only followpins             whole die
+M2    wires                  followpins, via stacks whole die
+M3    wires                  via stacks             whole die
+M4    wires                  via stacks             whole die
+M5    wires                  via stacks             whole die
+M6    wires                  via stacks             whole die
+M7    wires                  via stacks             whole die
+M8    none                   straps, via stacks     whole die
+M9    none                   straps                 whole die
+===== ====================== ====================== ===============
+
+.. end generated table
+
+.. begin generated table: supply_3
+
+=== ===== ====== ========== ========== ================ ===========
+Net Layer Straps Width (um) Pitch (um) Centre x (um)    Length
+=== ===== ====== ========== ========== ================ ===========
+VDD M9    76     0.288      2.70       2.835 to 205.335 full height
+VSS M9    76     0.288      2.70       4.185 to 206.685 full height
+=== ===== ====== ========== ========== ================ ===========
+
+.. end generated table
+
+13.3 Port timing
+----------------
+
+The budgets are release 1.3's (section 2.1), at the same ``clk`` period.
+
+.. begin generated table: budgets_3
+
+====================================== ========= ============= ===== =========================== ======== ========
+Ports                                  Mode      Clock         Edge  Neighbour                   Outside  Inside
+====================================== ========= ============= ===== =========================== ======== ========
+``s_axis_*``                           ``func``  ``clk``       west  front-end FFT               330 ps   583 ps
+``m_axis_*``                           ``func``  ``clk``       east  report aggregator           470 ps   443 ps
+``ring_in_*``                          ``func``  ``ring_clk``  north previous instance or master 4 ns     5.8 ns
+``ring_out_*``                         ``func``  ``ring_clk``  north next instance or master     4 ns     5.8 ns
+``scan_*``, chains 0 to 6, ``scan_en`` ``func``  ``clk``       north test controller             376.4 ps 536.6 ps
+``scan_*``, chain 7                    ``func``  ``ring_clk``  north test controller             4 ns     5.8 ns
+``scan_*``, ``scan_en``                ``shift`` chain's clock north test controller             4 ns     5.8 ns
+====================================== ========= ============= ===== =========================== ======== ========
+
+.. end generated table
+
+The reference point of the constraints is taken as in section 2.2, from the
+derivative's own clock tree. An SoC that balances ``clk`` for release 1.3
+must balance it again for the derivative.
+
+.. begin generated table: reference_3
+
+============ ====== ========= =========================== ========================================
+Clock        Corner Mean (ps) Reference early / late (ps) Reference register
+============ ====== ========= =========================== ========================================
+``clk``      SS     223.3     206.0 / 240.6               ``u_config.snap_counters[47]$_DFFE_PP_``
+``clk``      TT     164.8     149.5 / 180.0               ``u_reorder.entry[26][30]$_DFFE_PP_``
+``clk``      FF     132.4     122.3 / 142.5               ``u_config.snap_counters[5]$_DFFE_PP_``
+``ring_clk`` SS     146.8     133.9 / 159.6               ``u_ring.map_entry[26][3]$_DFFE_PP_``
+``ring_clk`` TT     108.8     99.4 / 118.3                ``u_ring.hop_entry[14][3]$_DFFE_PP_``
+``ring_clk`` FF     87.5      80.3 / 94.8                 ``u_ring.hop_entry[51][1]$_DFFE_PP_``
+============ ====== ========= =========================== ========================================
+
+.. end generated table
+
+The least slack at the ports in the derivative's stand-alone constraints, read
+as in section 2.3, is given below.
+
+.. begin generated table: port_slack_3
+
+=================== ============ ======================= ============================== =============================
+Interface           Clock        Mode, reading           Least setup slack, ps (corner) Least hold slack, ps (corner)
+=================== ============ ======================= ============================== =============================
+ingress             ``clk``      ``func``, as read       +57.5 (SS)                     +41.8 (FF)
+egress              ``clk``      ``func``, as read       +111.1 (SS)                    +33.2 (FF)
+ring                ``ring_clk`` ``func``, as read       +4,719.0 (SS)                  +11.3 (FF)
+scan, chains 0 to 6 ``clk``      ``func``, as read       +243.2 (SS)                    +15.3 (FF)
+scan, chain 7       ``ring_clk`` ``func``, as read       +5,421.2 (SS)                  +20.7 (FF)
+ingress             ``clk``      ``shift``, scan_en free +8,950.0 (SS)                  +45.0 (FF)
+egress              ``clk``      ``shift``, scan_en free +8,992.5 (SS)                  +36.3 (FF)
+ring                ``ring_clk`` ``shift``, scan_en free +4,718.2 (SS)                  +13.3 (FF)
+scan, chains 0 to 6 ``clk``      ``shift``, scan_en free +5,512.1 (SS)                  +18.5 (FF)
+scan, chain 7       ``ring_clk`` ``shift``, scan_en free +5,422.0 (SS)                  +22.7 (FF)
+=================== ============ ======================= ============================== =============================
+
+.. end generated table
+
+The timing models are written as in section 2.4, one session for each corner.
+
+.. begin generated table: models_3
+
+====== ============= ======================= ====================== ============================= ================== ================== =================
+Corner Conditions    File                    clk period, least (ps) clk tree path, min / max (ps) Latest output (ps) Largest setup (ps) Largest hold (ps)
+====== ============= ======================= ====================== ============================= ================== ================== =================
+SS     0.63 V, 100 C ``clarinet_srs_SS.lib`` 922.1                  132.3 / 301.2                 695.4              285.1              147.2
+TT     0.70 V, 25 C  ``clarinet_srs_TT.lib`` 691.7                  103.2 / 230.8                 483.6              189.2              107.2
+FF     0.77 V, 0 C   ``clarinet_srs_FF.lib`` 603.3                  86.3 / 194.7                  366.9              142.2              94.0
+====== ============= ======================= ====================== ============================= ================== ================== =================
+
+.. end generated table
+
+13.4 Clock latency
+------------------
+
+The latency is read as in section 3. The derivative has 16 SRAM clock pins
+against release 1.3's nine, which join the register tree once it is built
+(specification, section 18.8). The project's own insertion check caps the
+latest ``clk`` sink at 350 ps at SS in the derivative too, and read 332.8 ps
+over 10,443 flop and 16 SRAM clock pins in runs compact7 and release3_0.
+``make views`` and ``make views-doc`` fail above the cap. Sign-off's port
+skew at the port registers is 24.6 ps at SS and 14.5 ps at FF, against 47.05
+ps (run release3_0).
+
+.. begin generated table: latency_3
+
+============ ====== ============== ======================== ========= ======================== ===========
+Clock        Corner Port registers Min / mean / max (ps)    All sinks Min / mean / max (ps)    Latest (ps)
+============ ====== ============== ======================== ========= ======================== ===========
+``clk``      SS     225            211.84 / 231.89 / 247.91 10,459    159.34 / 223.28 / 310.33 333.35
+``clk``      TT     225            156.53 / 170.04 / 182.73 10,459    118.88 / 164.76 / 227.78 244.43
+``clk``      FF     225            126.15 / 135.84 / 146.90 10,459    97.42 / 132.39 / 187.02  200.01
+``ring_clk`` SS     684            142.73 / 146.83 / 150.22 807       142.73 / 146.75 / 150.22 163.32
+``ring_clk`` TT     684            105.59 / 108.86 / 111.74 807       105.33 / 108.82 / 111.88 121.39
+``ring_clk`` FF     684            84.57 / 87.54 / 90.94    807       84.15 / 87.55 / 91.23    98.84
+============ ====== ============== ======================== ========= ======================== ===========
+
+.. end generated table
+
+13.5 Scan
+---------
+
+The derivative's chains are stitched anew by its own flow, with release 1.3's
+ports, clocks and rules (section 5). Its scan order differs from those of
+release 1.3 and the grade, and test patterns made for either do not serve it.
+
+.. begin generated table: chains_3
+
+===== ============ ============== =============== ===== ================
+Chain Clock        Input          Output          Flops Shift at 100 MHz
+===== ============ ============== =============== ===== ================
+0     ``clk``      ``scan_in[0]`` ``scan_out[0]`` 1,492 14.92 us
+1     ``clk``      ``scan_in[1]`` ``scan_out[1]`` 1,492 14.92 us
+2     ``clk``      ``scan_in[2]`` ``scan_out[2]`` 1,492 14.92 us
+3     ``clk``      ``scan_in[3]`` ``scan_out[3]`` 1,492 14.92 us
+4     ``clk``      ``scan_in[4]`` ``scan_out[4]`` 1,492 14.92 us
+5     ``clk``      ``scan_in[5]`` ``scan_out[5]`` 1,492 14.92 us
+6     ``clk``      ``scan_in[6]`` ``scan_out[6]`` 1,491 14.91 us
+7     ``ring_clk`` ``scan_in[7]`` ``scan_out[7]`` 807   8.07 us
+===== ============ ============== =============== ===== ================
+
+.. end generated table
+
+13.6 Power
+----------
+
+The power is read as in section 6, at the derivative's ``clk`` period of
+941 ps.
+
+.. begin generated table: power_3
+
+================ ========== ========== ========== ==================== ===== =====================================
+Load             Cells (mW) SRAMs (mW) Total (mW) Cells, share of full Limit Activity
+================ ========== ========== ========== ==================== ===== =====================================
+idle             1.30       24.93      26.24      6.8%                 15%   ``+test=idle``, 1243 to 16660 ns
+one comb of four 7.19       33.80      41.00      37.4%                40%   ``+test=quarter``, 7123 to 22541 ns
+full load        19.25      49.18      68.42      100%                       ``+test=workload``, 56142 to 71560 ns
+================ ========== ========== ========== ==================== ===== =====================================
+
+.. end generated table
+
+The derivative's own target for standard-cell power at full load and TT is
+19.01 mW, release 1.3's result. It is missed, and the miss is an open item of
+the derivative's sign-off record with its attempts: the derivative routes more
+wire than release 1.3, because the corner-turn and history write data reach
+macros in both rows (specification, section 18.11). Standard-cell leakage at
+SS is held to 440 uW.
+
+Sign-off's static IR drop on the derivative, read as in section 6 with every
+strap fed, is 0.85% on VDD and 0.41% on VSS (run release3_0), against 2% a
+rail. The worst node on both rails is again the IFFT delay memory's supply
+pin, which stands on the band's edge in the north row (specification,
+section 18.4).
+
+Sign-off charges each ``fakeram_256x64`` half 1.5 mW on top of its Liberty
+power, half of a 256x128's 3 mW. The kit's Liberty view of a half carries the
+whole 256x128's clock energy and leakage, so the Liberty column below counts
+each half as much as a whole 256x128 (specification, section 18.3). The 14
+halves therefore read twice the Liberty power of release 1.3's seven
+256x128s, and the SRAM column of the power table above, 49.18 mW at full
+load in the views of run release3_0, stands against release 1.3's 28.75 mW.
+These SRAM figures are estimates (section 7).
+
+.. begin generated table: macro_power_3
+
+===================== ===== ======================= ========== ========= ==========
+SRAM                  Count Liberty, full load (mW) Fixed (mW) Each (mW) Total (mW)
+===================== ===== ======================= ========== ========= ==========
+``fakeram_256x64``    14    2.92                    1.5        4.42      61.85
+``fakeram7_256x32``   1     2.82                    1.0        3.82      3.82
+``fakeregfile_32x46`` 1     5.51                    0.8        6.31      6.31
+total                                                                    71.98
+===================== ===== ======================= ========== ========= ==========
+
+.. end generated table
+
+13.7 What changes for an SoC
+----------------------------
+
+For an SoC built around release 1.3, the derivative changes the following:
+
+- the outline and the pin places, so the SoC's floorplan, its channel to the
+  front-end FFT and the report aggregator, and its ring routing change
+  (sections 13.1 and 13.2),
+- the LEF abstract, the GDS, the netlist and the SPEF,
+- the reference arrival of the constraints and the timing models, so the SoC
+  balances ``clk`` again (section 13.3),
+- the clock latency (section 13.4),
+- the scan order and with it the test patterns (section 13.5),
+- the power (section 13.6).
+
+The derivative holds 56 spare groups of the cells of section 9.2, placed by its
+own flow after the electrical repair, and every logic cell lies within 21.2 um
+of a group (specification, section 18.10). The spare inventory of section 10
+is release 1.3's and does not apply to the derivative. Its SRAM paths keep at
+least 65 ps of setup slack at SS wherever they had it before the recovery
+(specification, section 18.10), against the typical-only SRAM views of
+section 7.
