@@ -14,8 +14,15 @@ adds cells, release 1.2 rewires spare cells on the lower metal alone, and
 release 1.3 changes the threshold flavour and drive of cells where they stand.
 Release 2.0 adds a second product, the 1.2 GHz grade, laid out anew from
 synthesis in release 1.3's outline and pins (specification, section 17), and
-builds both. No release is signed off, because the mutants check stays at 25
-of 30 caught against a bar of 26 in all of them.
+builds both. Release 3.0 adds a third, the compact derivative: release 1.2's
+function at 1.0625 GHz in an outline of its own, 17.5% smaller, with each
+256x128 memory built from two 256x64 macros (specification, section 18), laid
+out from synthesis, and builds all three. Releases 1.0 to 1.3 and the grade
+are not signed off, because the mutants check stays at 25 of 30 caught
+against a bar of 26 in all of them. The compact derivative is signed off:
+its whole run ended SIGNOFF PASS from a clean checkout of release 3.0, with
+its full-load power target, which is the project's own and not a sign-off
+check, listed open.
 
 1. Releases
 ===========
@@ -48,12 +55,20 @@ Release Commit  Change                        Run records                    Ver
                                                                              five configurations, release
                                                                              run on the grade FAIL on
                                                                              mutants
+3.0     34bad06 compact derivative beside     compact1 to compact7,          ``make signoff`` PASS for the
+                release 1.3 and the grade,    compact_proofs, compact_drc,   derivative and OPEN on mutants
+                release 1.2's function in a   release3_0                     for release 1.3 and the grade,
+                17.5% smaller outline, a new                                 lock PASS at the root for all
+                layout                                                       six configurations, release
+                                                                             run on the derivative
+                                                                             SIGNOFF PASS
 ======= ======= ============================= ============================== ===============================
 
 The mutants check catches 25 of 30 against a bar of 26 in every release,
 with survivors 2, 4, 9, 25 and 26, and control at 19 of 20 with survivor 110
 (run records mutants12 to mutants14, eco1, eco2, eco3 and grade1, tried
-again in runs mutants15 to mutants17, release1_3 and release2_0). Sign-off's proof that would replace the
+again in runs mutants15 to mutants19, release1_3, release2_0 and release3_0).
+Sign-off's proof that would replace the
 power-saving survivors 9, 25 and 26 is held to 20 s of CPU whatever the
 patience, so the reasons of their pending rows start with 'tool:'. Own proofs
 stand in and pass on the RTL of every release: ``make check-gate-hold`` for
@@ -61,7 +76,10 @@ stand in and pass on the RTL of every release: ``make check-gate-hold`` for
 With the kit's SRAM models, bank 0's read guard in the gate-hold proof stays
 unproven. Survivor 2, a stage-5 limit, cannot be reached by the bound in the
 specification, section 3.2, and survivor 4, a reset lost for one cycle, is
-hidden by the 8-cycle minimum reset, so both stay survivors.
+hidden by the 8-cycle minimum reset, so both stay survivors. The compact
+derivative's file list draws another 30 mutants, of which 26 are caught, the
+bar, with survivors 3, 5, 10 and 25, the counterparts of 2, 4, 9 and 25 (runs
+compact7 and release3_0).
 
 The final DEF of each release is checked by its hash whenever a later release
 is built. The hashes are listed below (first 16 hex digits of the sha256).
@@ -72,8 +90,9 @@ Release Final DEF sha256  Runs with the same layout
 1.0     5fd8ae98710f8df5  signoff5, signoff6, whole2, release1
 1.1     f028a4b4040314ba  eco1, release1_1
 1.2     ae7103df46d2782c  eco2, release1_2
-1.3     b8c35513f148cb29  eco3, release1_3, release2_0
-2.0     d76115ab99b8b5d8  grade1, release2_0 (the grade)
+1.3     b8c35513f148cb29  eco3, release1_3, release2_0, release3_0
+2.0     d76115ab99b8b5d8  grade1, release2_0, release3_0 (the grade)
+3.0     dd7b098efd7aee53  compact7, release3_0 (the derivative)
 ======= ================= ==========================================
 
 The grade's final layout (runs grade1 and release2_0) is drawn below by
@@ -85,6 +104,16 @@ anew.
    :width: 640
 
    The 1.2 GHz grade, release 2.0.
+
+The compact derivative's final layout (runs compact7 and release3_0) is drawn
+below in the same way and to the same scale. Its 16 macros stand in a south
+and a north row, the two halves of each memory facing each other across one
+channel, with the logic band between the rows.
+
+.. figure:: layout_compact_small.png
+   :width: 582
+
+   The compact derivative, release 3.0.
 
 2. Targets and results
 ======================
@@ -422,6 +451,9 @@ Release Command
 1.2     ``git checkout 3f530ef && make signoff``, or
         ``make signoff-release1_2``
 1.3     ``git checkout f556dee && make signoff && make views``
+2.0     ``git checkout 0ecdda5 && make signoff && make views``
+3.0     ``git checkout 34bad06 && make signoff && make views``, or
+        ``make signoff-compact`` for the derivative alone
 ======= ==================================================================
 
 The other targets are listed below.
