@@ -581,3 +581,11 @@ below.
 |         |          | 1.59 mW less, so the 0.1% margin rests on  |                                          |                          |
 |         |          | activity that has not been simulated.      |                                          |                          |
 +---------+----------+--------------------------------------------+------------------------------------------+--------------------------+
+
+Release 3.0 was then built from a clean checkout (run record release3_0,
+commit 34bad06). The derivative's final DEF came out equal to run compact7's,
+and its whole run and release run passed every sign-off check, routing, DRC,
+IR and clocks among them, with the spare-reach check, the recovery's proof and
+the wrapper and RTL proofs passing again on it. The rows above that name runs
+compact6 and compact7 therefore hold for the release as well, and finding
+3.0-8 stays open with the full-load power target.

@@ -2436,3 +2436,8 @@ layout before and after the recovery found 24 new markers of stock M4 classes,
 none on an implant layer, each at a new M4 shape of a net that the recovery
 routed again (run record compact_drc).
 
+
+Release 3.0 (commit 34bad06) built the derivative from a clean checkout with
+run compact7's final DEF. Its whole run with ``--record`` passed all 27
+checks, and its release run, in which nothing may be open, passed 28 with
+the record check (SIGNOFF PASS, run record release3_0).
