@@ -191,5 +191,6 @@ the committed ones, the derivative's among them.
 - The derivative's whole-die DRC comparison before and after its recovery
   (``make compact-drc-compare``) ran in the working build on the same layout:
   run record compact_drc.
-- Continuous integration of the release is recorded in the README and the run
-  table (ci17, on commit 35a4c55, whose flow and checks this release keeps).
+- Continuous integration is recorded in the README and the run table: ci17 on
+  commit 35a4c55, whose flow and checks this release keeps, and ci18 on commit
+  7f6863f, this record's documents commit.
