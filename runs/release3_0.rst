@@ -164,7 +164,9 @@ bad inputs, and on the grade those of run release2_0.
 ``make views`` ran on the unchanged checkout, and every view of the three
 products names commit 34bad06. The views' checks passed for all three (SPEF,
 the stand-alone constraints of both modes at each corner, the GDS, the power
-ratios, the LEF, Liberty and scan order against the layout). Release 1.3's
+ratios, the LEF, Liberty and scan order against the layout). The views' own
+power check read 6.8% and 37.4% on the derivative over the view build's
+windows, against 6.7% and 37.3% in the layout check above. Release 1.3's
 power breakdown gave 18.9913 mW of standard cells at full load and TT and
 261.60 uW of leakage at SS, the grade's 22.0137 mW and 336.68 uW within its
 limits of 22.1 mW and 733 uW, and the derivative's 19.2471 mW (``check_power``
