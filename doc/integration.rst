@@ -1156,8 +1156,9 @@ full load        19.25      49.18      68.42      100%                       ``+
 .. end generated table
 
 The derivative's own target for standard-cell power at full load and TT is
-19.01 mW, release 1.3's result. It is missed, and the miss is an open item of
-the derivative's sign-off record with its attempts: the derivative routes more
+19.01 mW, release 1.3's target. It is missed, 19.25 mW in the views of run
+release3_0, and the miss stays open in ``signoff/pending`` with its five
+attempts (run record compact7): the derivative routes more
 wire than release 1.3, because the corner-turn and history write data reach
 macros in both rows (specification, section 18.11). Standard-cell leakage at
 SS is held to 440 uW.
