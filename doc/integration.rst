@@ -468,8 +468,8 @@ section 6).
 ============== ======================== ===================== =================================
 Reset          Minimum length           Domain                Ports held while in reset
 ============== ======================== ===================== =================================
-``rst_n``      8 ``clk`` cycles         compute               ``s_axis_tready`` and
-                                                              ``m_axis_tvalid`` low
+``rst_n``      8 ``clk`` cycles (11 in  compute               ``s_axis_tready`` and
+               the 1.2 GHz grade)                             ``m_axis_tvalid`` low
 ``ring_rst_n`` 8 ``ring_clk`` cycles    ring                  ``ring_out_valid`` low,
                 (80 ns)                                       ``ring_in_*`` ignored
 ============== ======================== ===================== =================================
@@ -506,11 +506,13 @@ instance while its ring domain is in reset are lost, so the ring master resets a
 ring domain only while the ring is idle, or repeats the commands that were in
 flight.
 
-At power-up both clocks must run before either reset is released. The two
-resets may be asserted and released in any order and with any overlap. A
-start-up then goes as follows.
+At power-up, ``rst_n`` is released only after ``ring_rst_n`` has been low for
+its minimum length with both clocks running (interface document, section 6.3).
+Resets during operation may come in any order and with any overlap. A start-up
+goes as follows.
 
-1. Release both resets with both clocks running.
+1. With both clocks running, hold ``ring_rst_n`` low for 8 ``ring_clk`` cycles,
+   then release both resets.
 2. Write ``SHIFTS``, ``PORT_MAP`` and ``HOP_COUNT`` over the ring. No comb is
    mapped after reset, so every base sequence can be written now, at least 24
    ring cycles apart or after ``STATUS`` bit 4 has cleared.
@@ -866,9 +868,11 @@ section 17.8). The grade therefore takes release 1.3's place, abstract and
 supply connection unchanged (section 1.5).
 
 Behaviour at the ports, the register map, the resets and the start-up sequence
-are those of releases 1.2 and 1.3. For an SoC built around release 1.3, the
-grade changes the following:
+are those of releases 1.2 and 1.3, but for the minimum length of ``rst_n``.
+For an SoC built around release 1.3, the grade changes the following:
 
+- the minimum length of ``rst_n``, 11 ``clk`` cycles against 8, the grade's one
+  difference in resets (section 4),
 - the ``clk`` period, 833 ps at SS, and with it the inside share of the west
   and east budgets and the scan ports' functional budget (section 2.1),
 - the reference arrival of the constraints and the timing models, so the SoC

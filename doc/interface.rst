@@ -72,19 +72,22 @@ region's first beat.
 
 A region is accepted when its ``s_axis_tlast`` is on beat 960 and its hop index
 is below 12. Any other region is dropped whole, and the dropped-region counter
-(section 5.4) increments. A region whose ``s_axis_tlast`` comes later than beat
-960 is stored only up to beat 960 and ends at its ``s_axis_tlast``.
+``DROP_REGIONS`` (section 4.2) increments. A region whose ``s_axis_tlast`` comes
+later than beat 960 is stored only up to beat 960 and ends at its
+``s_axis_tlast``.
 
 Comb k (0 to 3) occupies the subcarriers n = 4m + k, m = 0 to 59.
 
 2.3 Flow control
 ----------------
 
-``s_axis_tready`` is low while the compute domain is in reset, and while both
-corner-turn buffers hold regions not yet read. A region can arrive at any rate up
-to one beat a cycle. The read side takes 512 cycles for each mapped comb of a
-region (2,048 with all four), so with all four combs mapped a steady stream of
-regions is accepted at one region per 2,048 cycles.
+``s_axis_tready`` is low while the compute domain is in reset, and, after the
+ingress has taken up to three beats of the next region into its skid buffer,
+while both corner-turn buffers hold regions not yet read. No beat is lost. A
+region can arrive at any rate up to one beat a cycle. The read side takes 512
+cycles for each mapped comb of a region (2,048 with all four), so with all four
+combs mapped a steady stream of regions is accepted at one region per 2,048
+cycles.
 
 3. Reports
 ==========
@@ -93,8 +96,8 @@ regions is accepted at one region per 2,048 cycles.
 -----------------
 
 A port's report is sent once its last hop (hop count - 1) has been written to
-the history. It is 2 + ceil(1.5 n) beats long, where n is the port's hop count,
-and ``m_axis_tlast`` marks the last beat.
+the history. It is 2 + ceil(1.5 n) beats long, where n is the port's hop count
+when its last hop was written, and ``m_axis_tlast`` marks the last beat.
 
 =============== =====================================================================
 Beat            Content
@@ -113,7 +116,8 @@ long, so D = ceil(1.5 n), and bits past its end in the last data beat are 0.
 The incomplete flag is set when any hop of the report was written out of order
 (section 3.2). The saturation flag is set when any subband or wideband power of
 the report's hops was saturated when it was written, or when one of the 40-bit
-accumulators behind it saturated.
+accumulators behind it saturated. The trailer's own limit does not set the
+flag.
 
 3.2 Hop tracking
 ----------------
@@ -128,12 +132,12 @@ pending flag. A history write for hop h of port p does the following.
 - The next-hop count becomes h + 1.
 - When h = n - 1, the port becomes pending and its report is queued.
 
-A hop with h >= n for its port is not written and changes nothing, nor is a
-hop of a port that is pending. A port with a hop count of 0 or above 12 is never
-written. A commit (section 5.2) that
-changes a port's hop count, or any port-map entry whose old or new value names
-the port, sets that port's next-hop count to 0, so a report never mixes soundings
-without the incomplete flag.
+A hop with h >= n for its port is not written and changes nothing, nor is a hop
+of a port that is pending. A port with a hop count of 0 or above 12 is never
+written. A commit (section 5.2) that changes a port's hop count, or any port-map
+entry that the commit changes and whose old or new value is enabled and names
+the port, sets that port's next-hop count to 0, so a report never mixes
+soundings without the incomplete flag.
 
 A port stays pending from the write of its last hop until the last history word
 of its report has been read. Reports leave in the order in which their ports
@@ -151,10 +155,10 @@ current sounding.
 A word that has not been written since the last compute reset reads as zero,
 both its subband powers and its wideband power, because the reset clears the
 history (section 6.1). A word written after that reset but before a commit that
-changed the port's hop count, or a port-map entry naming the port, is read as it
-stands. Both the reset and such a commit set the port's next-hop count to 0, so
-a report that holds either kind of word carries the incomplete flag (section
-3.2). Every bit of every report beat is defined.
+changed the port's hop count, or a port-map entry naming the port as section 3.2
+states, is read as it stands. Both the reset and such a commit set the port's
+next-hop count to 0, so a report that holds either kind of word carries the
+incomplete flag (section 3.2). Every bit of every report beat is defined.
 
 4. Configuration ring
 =====================
@@ -178,17 +182,18 @@ Bits        Field
 
 A response word passes unchanged. A command with a node count above 0 passes
 with its node count decreased by 1. A command with a node count of 0 is executed
-by this instance and passes on as a response with the same write bit and
-address. A read response carries the register's value in bits 15:0, and a write
-response carries the written data. A word that arrives while the ring domain is
-in reset is lost, and ``ring_out_valid`` is low throughout the reset.
+by this instance and passes on as a response with the same node count (0), write
+bit and address. A read response carries the register's value in bits 15:0, and
+a write response carries the written data. A word that arrives while the ring
+domain is in reset is lost, and ``ring_out_valid`` is low throughout the reset.
 
 4.2 Registers
 -------------
 
-All registers are 16 bits. Bits not listed read 0 and ignore writes. An address
-not listed reads 0 and ignores writes. The shadow registers are copied into the
-compute domain's active configuration by a commit.
+All registers are 16 bits. Bits not listed read 0 and ignore writes. ``CONTROL``
+and ``BASE_SEQ`` read 0. An address not listed reads 0 and ignores writes. The
+shadow registers are copied into the compute domain's active configuration by a
+commit.
 
 ============ ===================== ===== =========================================================
 Address      Name                  Type  Content
@@ -203,7 +208,8 @@ Address      Name                  Type  Content
 0x011        ``DROP_BSEQ_BUSY``    R     base-sequence writes dropped while one was in flight
 0x012        ``DROP_BSEQ_MAPPED``  R     base-sequence writes dropped for a mapped comb (snapshot)
 0x013        ``DROP_REGIONS``      R     regions dropped at the ingress (snapshot)
-0x014        ``REGIONS_READ``      R     regions read by the corner turn (snapshot)
+0x014        ``REGIONS_READ``      R     regions read by the corner turn, or released unread
+                                         while no comb is mapped (snapshot)
 0x015        ``REPORTS_SENT``      R     reports whose last beat left (snapshot)
 0x040-0x06F  ``PORT_MAP[e]``       RW    shadow, e = 12 k + w for comb k, window w:
                                          bit 6 enable, bits 5:0 port
@@ -323,7 +329,10 @@ report read                               compute reset comes after the clear ha
                                           (section 6.1)
 shadow write while a commit is busy       dropped and counted
 two windows mapped to one port            handled in comb, then window order, as section 3.2
-                                          states for each write
+                                          states for each write. A later window's write
+                                          of the last hop is dropped while the port is
+                                          still pending from the first, and otherwise is
+                                          written and queues a second report
 ring read of a counter during a snapshot  returns the previous snapshot until the new
                                           copy arrives, at most three ring cycles before
                                           snapshot done sets
@@ -340,12 +349,17 @@ domain is "in reset" between these edges. Its clock must run throughout.
 ============== ============================== ==================================
 Reset          Minimum length                 Domain cleared
 ============== ============================== ==================================
-``rst_n``      8 ``clk`` cycles               compute
+``rst_n``      8 ``clk`` cycles (11 in the    compute
+               1.2 GHz grade)
 ``ring_rst_n`` 8 ``ring_clk`` cycles          ring
 ============== ============================== ==================================
 
 The minimum length covers the synchronizer, the clock gates, which open during
-reset, and the ring domain's two-step clear (section 6.2).
+reset, the ring domain's two-step clear (section 6.2) and the snapshot copy.
+When a compute reset clears the acknowledge of a snapshot whose copy the ring
+domain has not yet taken, the waiting request is served again (section 6.1),
+and the minimum length makes the compute domain load the copy again only after
+the ring domain has taken the old one.
 
 6.1 Compute reset alone
 -----------------------
@@ -363,9 +377,12 @@ content never reaches the accumulators.
 
 A request from the ring domain that is waiting when the compute reset ends is
 then served. A commit copies the shadow, a base-sequence write is performed, and
-a snapshot is taken no earlier than 16 cycles after the reset. A request that the compute domain had served but the ring
-domain had not yet seen served may be served again, which has the same effect.
-After a compute reset software must commit the configuration again.
+a snapshot is taken no earlier than 16 cycles after the reset. A request that
+the compute domain had served but the ring domain had not yet seen served may be
+served again: a commit copies the shadow again, a snapshot copies the counters
+counted since the reset, and a base-sequence write is performed, also one that
+was dropped for a mapped comb, since no comb is mapped after the reset. After a
+compute reset software must commit the configuration again.
 
 Configuration active (``STATUS`` bit 5) clears at the first rising ``clk``
 edge of the reset, the third after ``rst_n`` falls. At 1062.5 MHz and 100 MHz
@@ -396,8 +413,9 @@ zero until it is written after the last compute reset.
 --------------------
 
 A reset of the ring domain alone first clears the three requests, and clears the
-shadow, ``BSEQ_I``, status bits 0 to 4, the ring counters and the snapshot copies
-(which then read 0 until the next snapshot) two ring cycles later, so that the compute domain never copies a shadow that is changing. A commit that
+shadow, ``BSEQ_I``, status bits 0 to 4, the ring counters and the snapshot
+copies (which then read 0 until the next snapshot) two ring cycles later, so
+that the compute domain never copies a shadow that is changing. A commit that
 the compute domain has not yet applied is abandoned when the request falls. A
 base-sequence write in flight may or may not be performed. The active
 configuration and the compute counters are kept.
@@ -413,10 +431,15 @@ tracking are kept, so reports after it read the words written before it.
 6.3 Both resets
 ---------------
 
-Both resets together clear everything listed above, in any order and overlap.
-The history clear starts when the compute reset ends, whether or not the ring
-domain is still in reset, and a later compute reset starts it again as in
-section 6.1.
+At power-up, ``rst_n`` is released only after ``ring_rst_n`` has been low for
+its minimum length with both clocks running. Before its first reset the ring
+domain's state is arbitrary and may hold a request, which the compute domain
+would serve (section 6.1).
+
+After power-up, both resets together clear everything listed above, in any order
+and overlap. The history clear starts when the compute reset ends, whether or
+not the ring domain is still in reset, and a later compute reset starts it again
+as in section 6.1.
 
 6.4 No transfer in reset
 ------------------------
