@@ -51,3 +51,5 @@ ci17,2026-12-25,35a4c55,continuous integration,,,,,,,"clean clone with an empty 
 mutants19,2026-12-25,89cc1f5,sign-off,,,,,,,"mutants check alone tried again on releases 1.0, 1.1 and 1.2 (1.6d, -j 2 each, side by side beside the release 3.0 build): 25 of 30 in each with the same survivors 2, 4, 9, 25 and 26, control 19 of 20 (survivor 110)"
 release3_0,2026-12-25,34bad06,sign-off,19.5,0,10.0,,0,8416,"release 3.0 from a clean checkout: make signoff 8,455 s, the derivative SIGNOFF PASS (27 checks), release 1.3 and the grade SIGNOFF OPEN on mutants alone, releases 1.0 to 1.3 and the grade DEF equal to their records and the derivative equal to compact7 (dd7b098efd7aee53), lock PASS for all six configurations, every own check passes; views 4,790 s name 34bad06, exit 2 on the derivative power breakdown alone (19.25 mW over 19.01); record adds the derivative rows; release run on the derivative SIGNOFF PASS, 28 checks with record 18 of 18, 1,620 s"
 ci18,2026-12-25,7f6863f,continuous integration,,,,,,,"clean clone of the release 3.0 documents commit with an empty HOME and an empty build folder, nothing else on the machine but two lock checks of a few seconds: 9 steps passed, 0 failed, 516 s (8.6 minutes), the derivative through placement 216 s"
+mutants20,2026-12-25,fe8a437,sign-off,,,,,,,"mutants check alone tried again on releases 1.0, 1.1 and 1.2 (1.6d unchanged, -j 4 each; release 1.0 beside ci19, then 1.1 and 1.2 side by side in their trees): 25 of 30 in each with the same survivors 2, 4, 9, 25 and 26, control survivor 110; 726, 691 and 704 s"
+ci19,2026-12-25,fe8a437,continuous integration,,,,,,,"clean clone of the interface and integration document corrections with an empty HOME and an empty build folder, beside the mutants20 run (-j 4): 9 steps passed, 0 failed, 976 s (16.3 minutes)"
